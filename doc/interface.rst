@@ -1,0 +1,372 @@
+Suriname-TM interface
+=====================
+
+This description covers everything that is seen at the ports and registers of
+``suriname_tm``. Cycles are ``clk`` cycles unless ``hclk`` is named. All
+ports are synchronous to the clock given in the tables. Every input is
+registered at the pin and every output comes from a register, except
+``credit_init`` and ``resp_init``, which come from the core reset
+synchronizer, and the scan outputs.
+
+Ports
+-----
+
+West edge, on ``clk``
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``cell_valid``
+     - 1
+     - in
+     - a cell is on ``cell_*`` in this cycle
+   * - ``cell_data``
+     - 512
+     - in
+     - cell payload, byte 0 in bits 7:0; lane k is bits 64k+63:64k
+   * - ``cell_client``
+     - 7
+     - in
+     - client number, below ``NUM_CLIENTS`` to be accepted
+   * - ``cell_sop``
+     - 1
+     - in
+     - first cell of a packet
+   * - ``cell_eop``
+     - 1
+     - in
+     - last cell of a packet
+   * - ``cell_empty``
+     - 6
+     - in
+     - number of unused bytes at the end of the cell, carried unchanged
+   * - ``credit_valid``
+     - 1
+     - out
+     - one credit is returned to client ``credit_client`` in this cycle
+   * - ``credit_client``
+     - 7
+     - out
+     - client of the returned credit, 0 when ``credit_valid`` is low
+   * - ``credit_init``
+     - 1
+     - out
+     - high while the core domain is in reset; the upstream clears its
+       credit counts
+
+Inputs have an input delay of 375 ps and outputs an output delay of 415 ps,
+counted from the mean clock arrival at the port registers. ``cell_sop``,
+``cell_eop`` and ``cell_empty`` are stored and returned, and the block gives
+them no meaning of its own.
+
+East edge, on ``clk``
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``slot_valid``
+     - 1
+     - in
+     - a slot request is on ``slot_*`` in this cycle
+   * - ``slot_id``
+     - 7
+     - in
+     - calendar slot, 0 to 79
+   * - ``slot_calendar``
+     - 1
+     - in
+     - calendar A (0) or B (1)
+   * - ``resp_valid``
+     - 1
+     - out
+     - the response to the request that was on the pins 7 cycles earlier
+   * - ``resp_none``
+     - 1
+     - out
+     - no cell: the slot is unassigned or out of range, or the queue is empty
+   * - ``resp_error``
+     - 1
+     - out
+     - at least one lane of the cell held an uncorrectable error
+   * - ``resp_client``
+     - 7
+     - out
+     - calendar entry of the slot, or 0x7F for a slot number of 80 or more
+   * - ``resp_sop``, ``resp_eop``
+     - 1, 1
+     - out
+     - as stored with the cell
+   * - ``resp_empty``
+     - 6
+     - out
+     - as stored with the cell
+   * - ``resp_data``
+     - 512
+     - out
+     - the corrected cell, in the lane order of ``cell_data``
+   * - ``resp_init``
+     - 1
+     - out
+     - high while the core domain is in reset; the shim cancels its
+       outstanding requests and sends none until it falls
+
+Inputs have an input delay of 335 ps and outputs an output delay of 335 ps.
+Every request with ``slot_valid`` high is answered exactly 7 cycles later with
+``resp_valid`` high, unless a core reset comes between. When ``resp_none`` is
+high, ``resp_data``, ``resp_sop``, ``resp_eop``, ``resp_empty`` and
+``resp_error`` are 0. When ``resp_valid`` is low every ``resp_*`` output other
+than ``resp_init`` is 0.
+
+North edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``
+     - 1, 32, 2, 1, 3, 32
+     - in
+     - AHB-Lite slave inputs on ``hclk``
+   * - ``hburst``, ``hprot``, ``hmastlock``
+     - 3, 4, 1
+     - in
+     - AHB-Lite inputs that the slave does not use
+   * - ``hready``
+     - 1
+     - in
+     - the previous transfer on the bus has ended
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - 32, 1, 1
+     - out
+     - AHB-Lite slave outputs on ``hclk``
+   * - ``clk``, ``hclk``
+     - 1, 1
+     - in
+     - core clock (1.2 GHz) and fabric clock (400 MHz)
+   * - ``rst_n``
+     - 1
+     - in
+     - core reset, active low, asynchronous
+   * - ``hresetn``
+     - 1
+     - in
+     - fabric reset, active low, asserted and released synchronously to
+       ``hclk``
+   * - ``scan_en``, ``scan_mode``
+     - 1, 1
+     - in
+     - scan shift enable and test mode, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - 16, 16
+     - in, out
+     - scan chains 0 to 15, chain 15 on ``hclk``
+
+AHB inputs and outputs have a delay of 1.0 ns each way on ``hclk``, and the
+scan ports 2.0 ns in ``shift`` mode.
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses. The slave decodes
+``haddr[11:0]`` and ignores ``haddr[31:12]``, which the fabric decodes into
+``hsel``. Bits not listed read 0 and are ignored on writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 10 12 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000 + 4s
+     - ``CAL_A[s]``, s < 80
+     - RW
+     - 0x7F
+     - 6:0 client of slot s in calendar A
+   * - 0x200 + 4s
+     - ``CAL_B[s]``, s < 80
+     - RW
+     - 0x7F
+     - 6:0 client of slot s in calendar B
+   * - 0x400 + 4c
+     - ``QUOTA[c]``, c < ``NUM_CLIENTS``
+     - RW
+     - 0
+     - 10:0 quota of client c in cells
+   * - 0x600 + 4c
+     - ``OCCUPANCY[c]``, c < ``NUM_CLIENTS``
+     - RO
+     - 0
+     - 10:0 stored cells, 26:16 held credits
+   * - 0x800
+     - ``DROP_BAD_CLIENT``
+     - RC
+     - 0
+     - 15:0 cells dropped for a client number at or above ``NUM_CLIENTS``
+   * - 0x804
+     - ``DROP_NO_CREDIT``
+     - RC
+     - 0
+     - 15:0 cells dropped because their client held no credit
+   * - 0x808
+     - ``DROP_NO_BUFFER``
+     - RC
+     - 0
+     - 15:0 accepted cells dropped for want of a fresh cell
+   * - 0x80C
+     - ``BAD_SLOT``
+     - RC
+     - 0
+     - 15:0 slot requests with a slot number of 80 or more
+   * - 0x810 + 4b
+     - ``ECC_CORRECTED[b]``, b < 4
+     - RC
+     - 0
+     - 15:0 cells of bank b read with a corrected error
+   * - 0x820 + 4b
+     - ``ECC_UNCORRECTABLE[b]``, b < 4
+     - RC
+     - 0
+     - 15:0 cells of bank b read with an uncorrectable error
+   * - 0x840
+     - ``STATUS``
+     - W1C
+     - 0
+     - 3:0 sticky uncorrectable flag of banks 3 to 0; 7:4 reserved, read 0
+   * - 0x844
+     - ``ECC_INJECT``
+     - RW
+     - 0
+     - 0 armed, 1 double error, 6:4 lane
+   * - 0x848
+     - ``INFO``
+     - RO
+     - see fields
+     - 7:0 ``NUM_CLIENTS``, 25:16 credit cap (1024 - 2 x ``NUM_CLIENTS`` - 256)
+   * - 0x84C
+     - ``TOTAL``
+     - RO
+     - 0
+     - 10:0 stored cells plus held credits over all clients
+
+RC counters are 16 bits, saturate at 0xFFFF, and are cleared by any write.
+The held credits in ``OCCUPANCY`` and ``TOTAL`` count the credits that have
+been issued and not yet used by a cell. Stored cells are those that no slot
+request has claimed yet.
+
+AHB-Lite transfers
+------------------
+
+A transfer starts with an address phase in which ``hsel``, ``hready`` and
+``htrans[1]`` (NONSEQ or SEQ) are high. IDLE and BUSY transfers, and address
+phases with ``hsel`` or ``hready`` low, start nothing and get a zero-wait OKAY
+response. Bursts are taken as a series of single transfers. The outcome of a
+transfer is decided by the first row that applies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Transfer
+     - Response
+   * - while ``hresetn`` is low
+     - none: the slave is in reset, ``hreadyout`` is high and ``hresp`` is
+       OKAY; the fabric issues no transfer during its own reset
+   * - while the ``hclk`` copy of the core reset is asserted
+     - ERROR
+   * - ``hsize`` other than word, or ``haddr[1:0]`` not 0
+     - ERROR
+   * - address not in the register map, or a calendar slot of 80 or more,
+       or a client at or above ``NUM_CLIENTS``
+     - ERROR
+   * - write to a read-only register
+     - ERROR, nothing written
+   * - any other read or write
+     - carried to the core domain; wait states until the acknowledge
+       returns, then OKAY with ``hrdata`` for a read
+
+ERROR takes two cycles, the first with ``hreadyout`` low, as AHB-Lite
+requires. A carried transfer takes about 6 ``hclk`` cycles of wait states: a
+toggle through a two-flop synchronizer each way and two ``clk`` cycles in the
+register file. ``hwdata`` is taken in the first cycle of the data phase.
+``hrdata`` is 0 except in the last cycle of a read's data phase.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - enqueue and dequeue of one client in the same cycle (the cell's write
+       cycle is the request's stage 3)
+     - The request sees the queue as it was before the write. If it claims
+       the last stored cell, the new cell is written into an empty queue and
+       becomes its head. Both are correct and the order is kept.
+   * - a cell arriving while the client's only cell is dequeued, in the same
+       cycle or in the next cycle
+     - In both cases the new cell becomes the head of an empty queue and is
+       returned to the next request of that client whose stage 3 is at least
+       one cycle after the write (a request on the east pins at least one
+       cycle after the cell was on the west pins).
+   * - a calendar entry written while it is looked up
+     - The lookup in the same ``clk`` cycle as the write returns the old
+       entry; later lookups return the new one.
+   * - a quota written while a cell of that client arrives
+     - Independent: the quota governs only the credits, which follow the new
+       quota from the third cycle after the write. The arriving cell is
+       accepted if its client held a credit.
+   * - a counter incremented in the cycle in which it is read
+     - The read returns the value before the increment.
+   * - a counter incremented in the cycle in which it is cleared
+     - The counter is 1 after that cycle: the clear and the increment both
+       take effect.
+   * - a status flag set in the cycle in which a write clears it
+     - The flag stays set.
+   * - error injection and a write of ``ECC_INJECT`` in the same cycle
+     - The write wins: the register holds the written value, and the cell
+       that took the error is still written with it.
+   * - two slot requests of one client in consecutive cycles
+     - Each is answered with the next cell of the queue in order, or with
+       ``resp_none`` once the queue is empty.
+   * - a credit owed while the total of stored cells and held credits is at
+       the cap
+     - The credit waits until cells leave the block.
+   * - an AHB access during a core reset
+     - ERROR.
+   * - an AHB access in the first ``hclk`` cycle after the core reset ends
+     - ERROR until the ``hclk`` copy of the core reset releases, two or three
+       ``hclk`` edges after ``rst_n`` rises; then carried normally. A write
+       that gets ERROR has no effect.
+   * - an AHB access during a fabric reset
+     - Not taken (see the table above).
+   * - an AHB access in the first ``hclk`` cycle after the fabric reset ends
+     - Taken. If an access from before the reset is still in the bridge, wait
+       states are inserted until its acknowledge has returned, and its read
+       data is discarded.
+   * - a cell or slot request during a core reset
+     - Ignored. A request on the pins in the first cycle in which
+       ``credit_init`` and ``resp_init`` are low is taken.
+   * - ``cell_valid`` high with a client that holds no credit
+     - Dropped and counted in ``DROP_NO_CREDIT``.

@@ -1,0 +1,453 @@
+Suriname-TM specification
+=========================
+
+Suriname-TM is the FlexE client traffic manager of one 400G FlexE group in a
+router's egress. It sits between the egress traffic manager to its west and
+the FlexE shim to its east. Cells of 64 bytes arrive from the west under
+per-client credits and are stored in per-client linked lists in four SRAM
+banks. The shim sends a slot request whenever it can take a cell, and the
+block answers every request, exactly 7 cycles later, with the head cell of the
+client that the calendar assigns to that slot, or with an empty indication.
+Calendars, quotas, counters and status are reached over a 32-bit AHB-Lite
+port on the fabric clock.
+
+The block is one flat level, ``suriname_tm``, in ASAP7, clocked at 1.2 GHz,
+with 40 SRAM macros. One cell can enter and one can leave in every cycle,
+which is 614 Gb/s in each direction, also when one client owns consecutive
+slots.
+
+Sizes and names
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Top module and sign-off level
+     - ``suriname_tm``
+   * - Sizing parameter
+     - ``NUM_CLIENTS``, 80 as built, 16 to 80 accepted
+   * - Calendar
+     - two tables (A and B) of 80 slots each, fixed size
+   * - Cells
+     - 1,024 of 64 bytes, in 4 banks of 256
+   * - Core clock
+     - ``clk``, 833 ps (1.2 GHz)
+   * - Fabric clock
+     - ``hclk``, 2.5 ns (400 MHz), asynchronous to ``clk``
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 10 ns
+   * - Resets
+     - ``rst_n`` (core domain, asynchronous at the pin) and ``hresetn``
+       (fabric domain, synchronous to ``hclk``), both active low
+   * - Corners
+     - SS (0.63 V, 100 C) for setup, FF for hold, TT for power
+   * - Reserved cells
+     - 2 x ``NUM_CLIENTS`` (160 at 80 clients)
+   * - Credit cap
+     - 1024 - 2 x ``NUM_CLIENTS`` - 256 (608 at 80 clients)
+
+Cell storage
+------------
+
+A cell address has 10 bits: the bank in bits 9:8 and the row in bits 7:0.
+Every bank contains nine ``fakeram_256x64`` macros for the 576-bit code word
+and one ``fakeram7_256x32`` macro for the cell's link word. Lanes 0 to 7 carry
+64 data bits each (lane k is ``cell_data[64k+63:64k]``) and the ninth macro
+carries the eight check bytes, check byte k in bits 8k+7:8k. All 40 macros
+are single-port, so a bank serves either one read or one write in a cycle,
+and a cell's link word is written in the same access as its data because the
+macros have no write mask.
+
+Each lane is protected by a (72,64) SEC-DED Hsiao code. The column of data
+bit i, for i from 0 to 55, is the i-th 8-bit vector of weight 3 in increasing
+numeric order (0x07, 0x0B, 0x0D, 0x0E, 0x13 and so on). The columns of data
+bits 56 to 63 are the first eight vectors of weight 5 in increasing numeric
+order (0x1F, 0x2F, 0x37, 0x3B, 0x3D, 0x3E, 0x4F, 0x57). Check bit j is the
+XOR of the data bits whose column has bit j set, and its own column is the
+unit vector 1 << j. On a read the syndrome is the recomputed check XOR the
+stored one. A syndrome equal to a data column flips that bit, one equal to a
+unit vector marks a check-bit error, and both count as corrected. Any other
+non-zero syndrome is uncorrectable, and the lane is delivered as read.
+
+.. list-table:: Link word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 9:0
+     - candidate A of the successor (bank 9:8, row 7:0)
+   * - 19:10
+     - candidate B of the successor, always in another bank than A
+   * - 20
+     - start of packet
+   * - 21
+     - end of packet
+   * - 27:22
+     - empty-byte count
+   * - 30:28
+     - reserved, written 0
+   * - 31
+     - reserved for the link parity of the late change, written 0
+
+Reserved pairs and select flags
+-------------------------------
+
+The dequeue read of a cycle goes to the bank that holds the head cell, so the
+enqueue write of the same cycle must be free to choose another bank. Every
+client therefore owns a reserved pair of free cells in two different banks,
+candidates A and B. When the client's next cell is written, it goes into
+candidate A unless the bank of A is read in that cycle, and then into
+candidate B. The candidate that was not taken is kept, and a fresh cell is
+allocated to make the new pair: the new candidate A is the kept cell and the
+new candidate B is the fresh cell. The written cell's link word carries this
+new pair, which is the pair reserved for its own successor.
+
+The block keeps one select flag per cell, 1,024 in all. When a cell is linked
+behind the tail of a queue, the tail's flag records which candidate was taken
+(0 for A, 1 for B). The dequeue path follows a list through the link word and
+the select flag: the successor of cell X is candidate A of X's link word if
+``sel[X]`` is 0 and candidate B if it is 1.
+
+A fresh cell is taken from the bank with the most free cells among the banks
+other than the kept cell's bank (the lowest bank number on a tie), and within
+that bank from the allocator's next free row. Because the kept cell is
+reserved, its bank holds at most 255 free cells. Whenever 256 or more cells
+are free, a fresh cell therefore exists outside the kept cell's bank.
+
+After a core reset, client c owns candidate A at bank c mod 4, row c / 4, and
+candidate B at bank (c + 2) mod 4, row 128 + c / 4 (integer division). Every
+other cell is free. The 2 x ``NUM_CLIENTS`` reserved cells are never free.
+
+Free-cell rule and credit cap
+-----------------------------
+
+The block keeps one total over all clients: the cells that are written and
+not yet returned to the free map, plus the credits that the upstream holds.
+A credit is issued only while this total is below the credit cap,
+1024 - 2 x ``NUM_CLIENTS`` - 256 (608 at 80 clients). The total therefore
+never exceeds the cap, at least 256 cells are always free, and a fresh cell
+always exists. No cell is dropped for want of a buffer, whatever the quotas
+add up to.
+
+While the quotas add up to at most the cap, the cap never binds, and every
+client is paid its full quota. Above it, owed credits wait until cells leave
+the block. Clients are served in turn, so a client with few calendar slots
+can hold buffer that another client is owed, but no cell that carries a valid
+credit is ever dropped. Moving quota from one client to another is therefore
+safe at any time. The occupancy registers show held credits beside stored
+cells, and the total register shows the sum, so software can see when
+withheld credits have drained.
+
+A cell that is accepted but finds no fresh cell is still dropped and counted
+in the no-buffer counter, and its client is owed one credit, which is
+returned. With the credit cap in force this cannot happen, and the guard
+exists only to keep the lists intact if it ever did.
+
+Credits
+-------
+
+For every client the block keeps the number of credits that the upstream
+holds (held credits, up to 1,024). A client is owed credits while its stored
+cells plus its held credits are below its quota. Stored cells are the cells of
+its queue that no slot request has claimed yet. Owed credits leave on the
+credit port, at most one per cycle, with the owed clients served round-robin.
+In steady state this returns one credit for every cell that leaves. A raised
+quota is paid out in credits, and a lowered one withholds credits until the
+client is back within it. A quota write applies to credits issued from the
+third cycle after the cycle in which the register file writes it.
+
+A cell is accepted when its client number is below ``NUM_CLIENTS`` and its
+client holds at least one credit. Accepting takes one held credit. A cell with
+a client number at or above ``NUM_CLIENTS`` is dropped and counted as a bad
+client, and a cell of a client that holds no credit is dropped and counted as
+no credit. Neither returns a credit, and neither changes the held count.
+
+``credit_init`` is high while the core domain is in reset. The upstream must
+clear its credit counts while it is high. After a core reset every quota is 0,
+so no credit is issued until software writes the quotas.
+
+Enqueue pipeline
+----------------
+
+Cycles are counted from the cycle in which the cell is on the west pins
+(cycle 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Work
+   * - 0
+     - cell on the west pins, registered at the end of the cycle
+   * - 1
+     - client check, credit check and take, ECC encoding of the eight lanes
+       with error injection, code word registered
+   * - 2
+     - write: candidate choice against the bank read in this cycle, fresh
+       allocation, write of the code word and link word into the chosen bank,
+       descriptor and select-flag update
+
+Each client has a descriptor in flops: head (10 bits), tail (10 bits), stored
+count (11 bits) and reserved pair (20 bits). In the write cycle the enqueue
+subtracts from the stored count the claim that stage 3 of the dequeue makes
+for the same client in the same cycle.
+
+* If the result is 0, the queue is empty for the enqueue. The
+  written cell becomes head and tail, and no select flag is written.
+* Otherwise the written cell is linked behind the tail: the tail's select flag
+  is written with the candidate taken, and the written cell becomes the tail.
+
+In both cases the count grows by one, less the claim, and the pair is
+replaced. When the enqueue makes a cell the head of an empty queue in the
+same cycle as a dequeue head write-back (below) for the same client, the
+enqueue's head write wins.
+
+A cell on the west pins in cycle n is written in cycle n + 2, and a slot
+request on the east pins in cycle n + 1 or later can return it, because its
+stage 3 falls in cycle n + 3 or later.
+
+Dequeue pipeline
+----------------
+
+The response leaves a fixed 7 cycles after the request, counted from the cycle
+in which the request is on the east pins (cycle 0) to the cycle in which the
+response is on the east pins. A request on the pins in cycle 0 passes through
+stage s in cycle s - 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Stage
+     - Cycle
+     - Work
+   * - 1
+     - 0
+     - slot request on the east pins, registered at the end of the cycle
+   * - 2
+     - 1
+     - calendar lookup, client registered
+   * - 3
+     - 2
+     - claim: stored count read, head read with bypass from the stages in
+       flight, head address registered
+   * - 4
+     - 3
+     - read address and chip enable driven to the head's bank, or forwarded
+       from the link macro; the select flag of the address read is registered
+   * - 5
+     - 4
+     - macro access, data and link word captured in the bank registers,
+       successor chosen, head write-back, cell returned to the free map
+   * - 6
+     - 5
+     - bank gather towards the east edge
+   * - 7
+     - 6
+     - syndrome and correction of the eight lanes, captured in the east port
+       registers
+
+A request whose calendar entry is at or above ``NUM_CLIENTS`` (the reset
+value 0x7F means unassigned), or whose slot number is 80 or more, claims
+nothing and is answered with ``resp_none``. Otherwise stage 3 claims a cell
+when the client's stored count is above 0, and decrements the count. A
+request that claims nothing is answered with ``resp_none``.
+
+A claim also decides whether the queue still holds a cell after it, which is
+the case when the count was 2 or more. Such a claim writes its successor back
+as the new head in stage 5, unless the request then in stage 4 has claimed a
+cell of the same client. That request has taken the successor already, and
+either writes back its own successor one cycle later or has emptied the
+queue. The head address that stage 3 registers comes from the first of these
+that applies:
+
+#. The request one stage ahead (in stage 4) has claimed a cell of the same
+   client and writes back. Its successor is not known yet, so the request is
+   marked forwarded and takes its address in stage 4 from the link word that
+   the earlier request reads in stage 5.
+#. The request one stage ahead has claimed a cell of the same client and does
+   not write back. The queue was emptied, so any cell now stored was written
+   into an empty queue, and the descriptor's head is used.
+#. The request two stages ahead (in stage 5) has claimed a cell of the same
+   client and writes back. Its successor, computed in this cycle, is
+   registered directly.
+#. Otherwise the descriptor's head.
+
+In stage 4 the read address is either the registered head or, for a forwarded
+request, the successor that the link macro returns in the same cycle. The
+select flag of that address is read from the 1,024 flags and registered at
+the end of stage 4, so that stage 5 sees it as a flop output. No bypass from
+the enqueue's flag write is needed. A claim that writes back implies a stored
+cell behind the claimed one, whose enqueue wrote the claimed cell's flag at
+least one cycle before the claim.
+
+Two paths start at the link macros and must close in one cycle. The
+successor loop runs from the link macro's output through the two-way choice,
+the bank decode and the distribution to the address and chip-enable pins of
+all 40 macros, and the enqueue's bank write enables and link word end on the
+same loop. The successor flag read runs from the link macro's output through
+the 1,024-way flag read to its register.
+
+A dequeued cell is returned to the free map at the end of stage 5, after its
+read. The response carries the client number of the calendar entry, or 0x7F
+for a slot number of 80 or more.
+
+Throughput follows from the pipeline. One cell is written and one read in
+every cycle, and one client can own consecutive slots with a queue of any
+depth, including one cell deep while its cells keep arriving.
+
+Register interface and clock crossing
+-------------------------------------
+
+The AHB-Lite slave runs on ``hclk``. Calendars, quotas, counters and status
+live in the core domain. A transfer is carried across by a request toggle,
+synchronized into ``clk``, with the address and write data held stable in
+``hclk`` registers, and answered by an acknowledge toggle, synchronized into
+``hclk``, with the read data held in ``clk`` registers. ``hreadyout`` is low
+until the acknowledge returns. Only word transfers are accepted. The register
+map and the response of every kind of transfer are given in the interface
+description.
+
+Resets
+------
+
+Only the reset synchronizers have asynchronous flops. Every other flop takes
+its reset synchronously from a synchronized reset, so that every other flop can
+be a scan flop.
+
+A core reset (``rst_n`` low) returns the whole core domain to its reset
+state, configuration and credit counts included. ``rst_n`` is synchronized
+into ``clk`` and, separately, into ``hclk``. Both synchronizers assert
+asynchronously and release on the second rising edge of their clock. While
+the ``clk`` copy is asserted, the west and east ports take nothing,
+``credit_valid`` and ``resp_valid`` are low, and ``credit_init`` and
+``resp_init`` are high. Slot requests that were in flight are not answered,
+and the shim must cancel its outstanding requests while ``resp_init`` is high
+and send none until it falls. The ``hclk`` copy holds the ``hclk`` half of
+the bridge in reset, so that both toggles restart at 0 together, and every
+AHB transfer ends with an ERROR response while it is asserted. A cell or slot
+request on the pins in the first cycle in which ``credit_init`` and
+``resp_init`` are low is taken.
+
+A fabric reset (``hresetn`` low) returns only the AHB slave to idle. The fabric
+asserts and releases ``hresetn`` synchronously to ``hclk``, so it is timed as
+an ordinary input and the slave takes it as a synchronous reset. The bridge is
+reset by the core reset alone, so a register access that had reached the
+bridge completes in the core domain, and a write takes full effect or none.
+The slave starts no new transfer until the acknowledge of that access has
+returned, and inserts wait states meanwhile. The configuration, the traffic
+and the credits are left alone. The slave takes a transfer whose address
+phase falls in the first cycle after ``hresetn`` rises.
+
+Error counters and injection
+----------------------------
+
+Every cell read counts once per bank: as corrected when at least one lane was
+corrected and none was uncorrectable, and as uncorrectable when any lane was
+uncorrectable. An uncorrectable cell is delivered with ``resp_error`` set and
+also sets its bank's sticky status flag. The injection register arms an error
+for the next cell on the west pins: data bit 0 of the selected lane, and also
+data bit 1 for a double error, is inverted in the stored code word. The
+register disarms itself when a cell takes the error, whether or not that cell
+is later dropped.
+
+Clocking and test
+-----------------
+
+``clk`` clocks the core and the 40 macros. The macros' clock pins are
+balanced with the register tree, or lead it by at most 70 ps at SS, and every
+register-to-macro setup budget carries that lead. Hold at the macros' inputs
+(50 ps) is met by delay cells in the channels, budgeted at two per input. The
+fabric clock serves only the AHB slave and the bridge's ``hclk`` half, near
+the north pins.
+
+Every flop is a scan flop except those of the reset synchronizers. There are
+16 chains stitched by placement, chain 15 holding the ``hclk`` flops. Clock
+gates are ICG cells whose test enable is ``scan_en``. With ``scan_mode`` high
+the reset synchronizers pass ``rst_n`` straight through, so that the resets
+are controllable during test. In ``func`` mode ``scan_en`` and ``scan_mode``
+are 0, and in ``shift`` mode both are 1.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path at SS
+     - Budget
+   * - successor loop
+     - link access 240 ps with the 10% derate, selection and distribution
+       330 ps, setup 55 ps, margin 180 ps before OCV
+   * - successor flag read
+     - link access 240 ps, 1,024-way read 400 ps, setup 20 ps, margin
+       150 ps before OCV
+   * - stage-3 head read
+     - clock-to-output 80 ps, fan-out 100 ps, 80-way read 315 ps, bypass
+       45 ps, margin about 250 ps
+   * - placed timing before routing
+     - worst setup slack within 5% of the period (-42 ps), with scan flops,
+       clock gates, OCV and uncertainty
+   * - port budgets
+     - 375 ps input delay on the west cells, 335 ps on the east slot request,
+       335 ps output delay on the east response, 415 ps on the west credits,
+       1.0 ns each way on AHB, 2.0 ns on scan in ``shift``
+
+The port budgets count from the mean clock arrival at the port registers.
+Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
+Setup uncertainty is 25 ps on ``clk`` and 75 ps on ``hclk``, and hold
+uncertainty 8 ps on both. Derates are 5% early and late on cells and nets and
+10% on the two fakeram macros, which have only a typical view, so every
+figure that rests on them is an estimate.
+
+Floorplan
+---------
+
+The die is twice as wide as it is tall, and its area is set at the floorplan
+by a starting utilization of 63%, taken as the synthesized standard-cell area
+plus the macro area over the core area. The macros take 26,685 um2
+(36 x 16.72 x 42 um and 4 x 8.36 x 42 um). With 11,000 to 15,000 um2 of
+cells the core is 60,000 to 66,000 um2, so the die is about 350 x 175 um.
+Three 42 um macros fit in that height and four do not, so the data macros
+stand in columns of three.
+
+* The 36 data macros form twelve columns of three along the south edge, bank
+  b in columns 3b to 3b + 2, bank 0 furthest west. Columns stand in
+  face-to-face pairs (mirrored on the west, unmirrored on the east), so that
+  the pins of six macros face one channel of about 12 um, which holds those
+  macros' write and read registers and their hold delay cells.
+* A control spine of about 45 um runs along the north edge over the full
+  width. It holds the descriptors, select flags, free maps, calendar,
+  credits, enqueue and dequeue control, the register file and the bridge. The
+  four link macros stand in the middle of the spine in two face-to-face pairs
+  around the dequeue control and the select flags, which keeps both paths out
+  of the link macros short.
+* A west strip of about 35 um holds the cell input registers and ECC
+  encoders, and an east strip of the same width the gather, the ECC decoders
+  and the response registers.
+* The write bus (576 bits) runs east from the west strip over the macro
+  columns on M6 and drops into every channel. The read data leaves each
+  channel's registers and is gathered east, bank by bank, on M6.
+* West pins follow the lane order of ``cell_data`` and east pins the lane
+  order of ``resp_data``, so that no bus crosses itself. AHB, clocks, resets
+  and scan are on the north edge.
+* Signals route on M1 to M7. Rails are on M1 and M2 and the mesh on M8
+  (horizontal) and M9 (vertical), with stacked vias to the rails and to the
+  macros' M4 supply pins. M3 to M7 carry no straps. Each rail is fed by the
+  chip's bumps on a 50 um pitch, at the M9 straps under each bump.
+
+Power and IR drop
+-----------------
+
+The static IR drop limit is 3% of the supply on each rail. This
+specification takes 1.5 mW for each 256x64 macro and 0.8 mW for each 256x32
+macro, 57.2 mW in all. The sign-off power analysis counts the kit's Liberty
+power of the macros instead, about 3.4 mW each with the clock running at
+1.2 GHz, which is higher, so the drop that it reports is conservative. The
+IR note of each sign-off run gives both figures.
