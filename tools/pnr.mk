@@ -1,0 +1,1 @@
+PNR ?= laypnr -exit -no_splash -threads 8
