@@ -1,0 +1,23 @@
+# unit checks, built with Verilator
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD ?= $(ROOT)/build/unit
+SEED ?= 1
+THREADS ?= 4
+
+ECC_RTL ?= $(ROOT)/rtl/tm_ecc_encode.sv $(ROOT)/rtl/tm_ecc_decode.sv
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS)
+
+.PHONY: all ecc
+all: ecc
+
+# a run passes on exit status 0 with its pass line printed
+define run_check
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) --top $(1)_tb -Mdir $(BUILD)/$(1) $(2) > $(BUILD)/$(1)_build.log 2>&1
+	$(BUILD)/$(1)/V$(1)_tb +seed=$(SEED) > $(BUILD)/$(1).log 2>&1; status=$$?; cat $(BUILD)/$(1).log; test $$status -eq 0 && grep -q '^UNIT PASS' $(BUILD)/$(1).log
+endef
+
+ecc:
+	$(call run_check,ecc,$(ROOT)/tests/unit/ecc_tb.sv $(ECC_RTL))
