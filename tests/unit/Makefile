@@ -6,11 +6,12 @@ SEED ?= 1
 THREADS ?= 4
 
 ECC_RTL ?= $(ROOT)/rtl/tm_ecc_encode.sv $(ROOT)/rtl/tm_ecc_decode.sv
+RAM_MODELS ?= $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeram7_256x32.sv
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS)
 
-.PHONY: all ecc
-all: ecc
+.PHONY: all ecc fakeram
+all: ecc fakeram
 
 # a run passes on exit status 0 with its pass line printed
 define run_check
@@ -21,3 +22,6 @@ endef
 
 ecc:
 	$(call run_check,ecc,$(ROOT)/tests/unit/ecc_tb.sv $(ECC_RTL))
+
+fakeram:
+	$(call run_check,fakeram,$(ROOT)/tests/unit/fakeram_tb.sv $(RAM_MODELS))
