@@ -1,17 +1,19 @@
-# unit checks, built with Verilator
+# unit checks of the ECC pair, the macro models and the clock gate, built with Verilator
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/unit
 SEED ?= 1
 THREADS ?= 4
 
+KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ECC_RTL ?= $(ROOT)/rtl/tm_ecc_encode.sv $(ROOT)/rtl/tm_ecc_decode.sv
 RAM_MODELS ?= $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeram7_256x32.sv
+GATE_RTL ?= $(ROOT)/rtl/tm_clock_gate.sv
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS)
 
-.PHONY: all ecc fakeram
-all: ecc fakeram
+.PHONY: all ecc fakeram clock_gate
+all: ecc fakeram clock_gate
 
 # a run passes on exit status 0 with its pass line printed
 define run_check
@@ -25,3 +27,6 @@ ecc:
 
 fakeram:
 	$(call run_check,fakeram,$(ROOT)/tests/unit/fakeram_tb.sv $(RAM_MODELS))
+
+clock_gate:
+	$(call run_check,clock_gate,$(ROOT)/tests/unit/clock_gate_tb.sv $(GATE_RTL) -v $(KIT_CELLS))
