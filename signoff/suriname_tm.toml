@@ -1,0 +1,61 @@
+include = "signoff/suriname_tm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/suriname_tm.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# macros, with the testbench's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and the chains are stitched after placement; until then scan_out is tied low in the RTL"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with scan_mode high both reset synchronizers pass rst_n straight through, so that the tester controls the resets; rst_n stays high while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.req_toggle", "u_ahb_bridge.ack_toggle"]
+reason = "request and acknowledge toggles of the register bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.addr_hold", "u_ahb_bridge.wdata_hold", "u_ahb_bridge.write_hold", "u_ahb_bridge.rdata_hold"]
+reason = "address and write data held in hclk registers, and read data held in clk registers, stable while the toggles differ and read only once the toggle has passed its synchronizer"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock"]
+reason = "the slave accepts single word transfers only, so the burst type, protection and lock of AHB-Lite carry nothing it needs"
