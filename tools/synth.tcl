@@ -16,7 +16,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set options [list -top $top -parameter NUM_CLIENTS=$env(NUM_CLIENTS)]
+# a unit synthesized alone may have no NUM_CLIENTS
+set options [list -top $top]
+if {$env(NUM_CLIENTS) ne ""} { lappend options -parameter NUM_CLIENTS=$env(NUM_CLIENTS) }
 foreach folder $env(SYNTH_INCLUDE) { lappend options -include $folder }
 foreach define $env(SYNTH_DEFINES) { lappend options -define $define }
 read_rtl {*}$options {*}$env(SYNTH_FILES)
