@@ -1,0 +1,235 @@
+source [file dirname [info script]]/platform.tcl
+
+read_physical
+read_timing {SS}
+read_verilog $::env(FLOW_NETLIST)
+link_design suriname_tm
+read_sdc $::env(FLOW_SDC)
+
+set block [ord::get_db_block]
+
+# outline from the starting utilization
+set utilization 0.63
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[llength $macros] != 40} {
+  error "expected 40 macros, found [llength $macros]"
+}
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+
+# the core starts on both the row pitch and the M4 track pitch, so that the field's macro pins land on tracks;
+# of the row counts near the target, the one closest to the utilization wins
+set row_height 0.27
+set site_width 0.054
+set margin 2.16
+set guess [expr {int(sqrt($core_target / 2.0) / $row_height)}]
+set best_miss 1.0
+for {set rows [expr {$guess - 3}]} {$rows <= $guess + 3} {incr rows} {
+  set height [expr {$rows * $row_height}]
+  set width [expr {round((2 * ($height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
+  set miss [expr {abs(($cell_area + $macro_area) / ($width * $height) - $utilization)}]
+  if {$miss < $best_miss} {
+    set best_miss $miss
+    set core_height $height
+    set core_width $width
+  }
+}
+set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {2 * $die_height}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $macro_area $die_width $die_height $core_width $core_height [expr {100 * $start_utilization}]]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# macro field
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+set strip_width 35.0
+set channel_width 12.0
+set data_width 16.72
+set data_height 42.0
+set link_width 8.36
+set link_channel 20.0
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-6) * $grid}
+}
+
+foreach inst $macros {
+  if {![regexp {u_bank([0-3])[./]u_(lane([0-7])|check|link)[./]u_macro$} [$inst getName] -> bank kind lane]} {
+    error "unexpected macro [$inst getName]"
+  }
+  if {$kind eq "link"} {
+    set link($bank) $inst
+  } elseif {$kind eq "check"} {
+    set data($bank,8) $inst
+  } else {
+    set data($bank,$lane) $inst
+  }
+}
+
+# strips take what the columns and channels leave
+set field_width [expr {12 * $data_width + 6 * $channel_width}]
+set strip_width [expr {($core_width - $field_width) / 2.0}]
+if {$strip_width < 25.0} {
+  error "west and east strips are only $strip_width um wide"
+}
+set field_left [snap [expr {$core_left + $strip_width}] 0.048]
+
+# bank b fills columns 3b..3b+2, lane l in column 3b + l % 3 and row l / 3, so the lanes rise south to north as the pins do
+set x $field_left
+for {set column 0} {$column < 12} {incr column} {
+  if {$column % 2} {
+    set x [snap_up [expr {$x + $data_width + $channel_width}] 0.048]
+    set orientation R0
+  } elseif {$column > 0} {
+    set x [snap_up [expr {$x + $data_width}] 0.048]
+    set orientation MY
+  } else {
+    set orientation MY
+  }
+  set bank [expr {$column / 3}]
+  for {set row 0} {$row < 3} {incr row} {
+    set lane [expr {3 * $row + $column % 3}]
+    set y [expr {$core_bottom + $row * $data_height}]
+    place_macro -macro_name [$data($bank,$lane) getName] -location [list $x $y] -orientation $orientation -exact
+  }
+}
+
+# link macros in the middle of the spine, flush with the north edge, in two face-to-face pairs
+set link_group [expr {4 * $link_width + 2 * $link_channel}]
+set x [snap [expr {$core_left + ($core_width - $link_group) / 2.0}] 0.048]
+set y [expr {floor(($core_top - $data_height) / 0.048) * 0.048}]
+foreach bank {0 1 2 3} {
+  if {$bank % 2} {
+    set orientation R0
+  } else {
+    set orientation MY
+  }
+  place_macro -macro_name [$link($bank) getName] -location [list $x $y] -orientation $orientation -exact
+  if {$bank % 2} {
+    set x [snap_up [expr {$x + $link_width}] 0.048]
+  } else {
+    set x [snap_up [expr {$x + $link_width + $link_channel}] 0.048]
+  }
+}
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+}
+
+# rows and taps; the halo keeps every cell 1 um clear of the macros
+set halo 1.08
+tapcell -distance 40 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $halo -halo_width_y $halo
+
+# pins
+proc place_edge {pins layer edge from to} {
+  set count [llength $pins]
+  set step [expr {($to - $from) / $count}]
+  set position [expr {$from + $step / 2.0}]
+  foreach pin $pins {
+    switch $edge {
+      west  { set location [list 0 $position] }
+      east  { set location [list $::die_width $position] }
+      north { set location [list $position $::die_height] }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+}
+
+proc bits {name} {
+  set found [lsort -dictionary [lmap term [get_ports $name] { get_name $term }]]
+  if {![llength $found]} {
+    error "no port matches $name"
+  }
+  set indexed {}
+  foreach pin $found {
+    regexp {\[(\d+)\]$} $pin -> index
+    if {![info exists index]} { set index 0 }
+    lappend indexed [list $index $pin]
+    unset index
+  }
+  lmap entry [lsort -integer -index 0 $indexed] { lindex $entry 1 }
+}
+
+set field_top [expr {$core_bottom + 3 * $data_height}]
+place_edge [bits cell_data*] M4 west [expr {$core_bottom + 1.0}] [expr {$field_top - 1.0}]
+place_edge [concat [bits cell_empty*] [bits cell_eop] [bits cell_sop] [bits cell_client*] [bits cell_valid] \
+  [bits credit_init] [bits credit_client*] [bits credit_valid]] M4 west [expr {$field_top + 1.0}] [expr {$core_top - 1.0}]
+place_edge [bits resp_data*] M4 east [expr {$core_bottom + 1.0}] [expr {$field_top - 1.0}]
+place_edge [concat [bits resp_empty*] [bits resp_eop] [bits resp_sop] [bits resp_client*] [bits resp_error] \
+  [bits resp_none] [bits resp_valid] [bits resp_init] [bits slot_calendar] [bits slot_id*] [bits slot_valid]] \
+  M4 east [expr {$field_top + 1.0}] [expr {$core_top - 1.0}]
+
+# north: scan pairs spread over the width so that each chain starts and ends above its own slice,
+# the AHB group west of the link macros, clocks and resets above the link macros
+set ahb_pins [concat [bits hsel] [bits haddr*] [bits htrans*] [bits hwrite] [bits hsize*] [bits hburst*] [bits hprot*] \
+  [bits hmastlock] [bits hready] [bits hwdata*] [bits hrdata*] [bits hreadyout] [bits hresp] [bits hclk] [bits hresetn] \
+  [bits scan_in[15]] [bits scan_out[15]]]
+set ahb_center [expr {$die_width * 0.3}]
+set ahb_span [expr {[llength $ahb_pins] * 0.576}]
+place_edge $ahb_pins M5 north [expr {$ahb_center - $ahb_span / 2}] [expr {$ahb_center + $ahb_span / 2}]
+set middle [expr {$die_width / 2.0}]
+place_edge [concat [bits scan_mode] [bits rst_n] [bits clk] [bits scan_en]] M5 north [expr {$middle - 2.0}] [expr {$middle + 2.0}]
+set slice [expr {$core_width / 15.0}]
+for {set chain 0} {$chain < 15} {incr chain} {
+  set x [expr {$core_left + ($chain + 0.5) * $slice}]
+  if {abs($x - $ahb_center) < $ahb_span / 2 + 2.0} {
+    set x [expr {$x < $ahb_center ? $ahb_center - $ahb_span / 2 - 3.0 : $ahb_center + $ahb_span / 2 + 3.0}]
+  }
+  if {abs($x - $middle) < 4.0} {
+    set x [expr {$middle + ($x < $middle ? -5.0 : 5.0)}]
+  }
+  place_edge [concat [bits scan_in[$chain]] [bits scan_out[$chain]]] M5 north [expr {$x - 1.0}] [expr {$x + 1.0}]
+}
+
+# power grid: rails on M1 and M2, M9 straps over the whole core, stacked vias from the rails to M9.
+# M8 straps run over the macros only, because a horizontal M8 strap over the rows would sit on the rails
+# of the other supply and cut their stacks to M9.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+
+# one cut column a stack keeps its landings on M3 to M7 within a track or two
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
+
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+pdngen -failed_via_report $::env(FLOW_OUT)/floorplan_vias.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+file mkdir $::env(FLOW_OUT)
+write_db $::env(FLOW_OUT)/floorplan.odb
