@@ -68,17 +68,17 @@ set_false_path -hold -from [get_ports rst_n]
 
 # register bridge
 # the request toggle and the held address and data are stable while the toggles differ, so the crossing keeps only a bound
-set_max_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.req_toggle*] -to [get_cells u_ahb_bridge.u_req_sync.stage[0]*] $clk_period
+set_max_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.req_toggle*] -to [get_cells u_ahb_bridge.u_req_sync.stage1_q*] $clk_period
 # hold has no meaning across unrelated clocks at a synchronizer's first stage
-set_false_path -hold -from [get_cells u_ahb_bridge.req_toggle*] -to [get_cells u_ahb_bridge.u_req_sync.stage[0]*]
+set_false_path -hold -from [get_cells u_ahb_bridge.req_toggle*] -to [get_cells u_ahb_bridge.u_req_sync.stage1_q*]
 # the held words are read only after the request toggle has passed the synchronizer
 set_max_delay -ignore_clock_latency -from [get_cells {u_ahb_bridge.addr_hold* u_ahb_bridge.wdata_hold* u_ahb_bridge.write_hold*}] -to [get_clocks clk] $clk_period
 # hold has no meaning for words that are stable while they are read
 set_false_path -hold -from [get_cells {u_ahb_bridge.addr_hold* u_ahb_bridge.wdata_hold* u_ahb_bridge.write_hold*}] -to [get_clocks clk]
 # the acknowledge toggle crosses back into hclk through its own synchronizer
-set_max_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.ack_toggle*] -to [get_cells u_ahb_bridge.u_ack_sync.stage[0]*] $clk_period
+set_max_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.ack_toggle*] -to [get_cells u_ahb_bridge.u_ack_sync.stage1_q*] $clk_period
 # hold has no meaning across unrelated clocks at a synchronizer's first stage
-set_false_path -hold -from [get_cells u_ahb_bridge.ack_toggle*] -to [get_cells u_ahb_bridge.u_ack_sync.stage[0]*]
+set_false_path -hold -from [get_cells u_ahb_bridge.ack_toggle*] -to [get_cells u_ahb_bridge.u_ack_sync.stage1_q*]
 # the read data are held in clk registers and read only after the acknowledge toggle has passed the synchronizer
 set_max_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.rdata_hold*] -to [get_clocks hclk] $clk_period
 # hold has no meaning for words that are stable while they are read
