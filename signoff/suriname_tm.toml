@@ -59,3 +59,13 @@ reason = "address and write data held in hclk registers, and read data held in c
 what = "unread_input"
 names = ["hburst", "hprot", "hmastlock"]
 reason = "the slave accepts single word transfers only, so the burst type, protection and lock of AHB-Lite carry nothing it needs"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]"]
+reason = "the fabric decodes haddr[31:12] into hsel, so the slave reads the address from bit 11 down"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes SEQ like NONSEQ, so only htrans[1] tells an active transfer"
