@@ -1,0 +1,185 @@
+module tm_regs #(
+  parameter int NUM_CLIENTS = 80
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reg_valid,
+  input  logic        reg_write,
+  input  logic [11:2] reg_addr,
+  // no register has fields above bit 10
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        reg_done,
+  output logic [31:0] reg_rdata,
+  output logic        cal_wr_en,
+  output logic        cal_wr_table,
+  output logic [6:0]  cal_wr_slot,
+  output logic [6:0]  cal_wr_client,
+  output logic        cal_rd_table,
+  output logic [6:0]  cal_rd_slot,
+  input  logic [6:0]  cal_rd_client,
+  output logic        quota_wr_en,
+  output logic [6:0]  quota_wr_client,
+  output logic [10:0] quota_wr_value,
+  output logic [6:0]  rd_client,
+  input  logic [10:0] quota_rd_value,
+  input  logic [10:0] held_rd_value,
+  input  logic [10:0] count_rd_value,
+  input  logic [10:0] total_value,
+  input  logic        ev_drop_bad_client,
+  input  logic        ev_drop_no_credit,
+  input  logic        ev_drop_no_buffer,
+  input  logic        ev_bad_slot,
+  input  logic [3:0]  ev_ecc_corrected,
+  input  logic [3:0]  ev_ecc_uncorrectable,
+  output logic        inj_armed,
+  output logic        inj_double,
+  output logic [2:0]  inj_lane,
+  input  logic        inj_taken
+);
+
+  localparam int COUNTERS = 12;
+  localparam int CREDIT_CAP = 1024 - 2 * NUM_CLIENTS - 256;
+
+  logic [2:0]  group;
+  logic        table_select;
+  logic [6:0]  index;
+  logic        access_valid;
+  logic        access_write;
+  logic [2:0]  access_group;
+  logic [4:0]  access_index;
+  logic [6:0]  access_wdata;
+  logic        counter_write;
+  logic        status_write;
+  logic        inject_write;
+  logic [COUNTERS-1:0] events;
+  logic [15:0] counts [COUNTERS];
+  logic [3:0]  status;
+  logic [31:0] read_value;
+
+  // cycle k: access from the bridge
+  assign group = reg_addr[11:9];
+
+  always_ff @(posedge clk) begin
+    if (reg_valid) begin
+      table_select <= reg_addr[9];
+      index <= reg_addr[8:2];
+      cal_wr_client <= reg_wdata[6:0];
+      quota_wr_value <= reg_wdata[10:0];
+      access_write <= reg_write;
+      access_group <= group;
+      access_index <= reg_addr[6:2];
+      access_wdata <= reg_wdata[6:0];
+    end
+  end
+
+  // the calendar and the client tables read combinationally from these indices
+  assign cal_wr_table = table_select;
+  assign cal_wr_slot = index;
+  assign quota_wr_client = index;
+  assign cal_rd_table = table_select;
+  assign cal_rd_slot = index;
+  assign rd_client = index;
+
+  // cycle k + 1: write strobes and read sample
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+      cal_wr_en <= 1'b0;
+      quota_wr_en <= 1'b0;
+    end else begin
+      access_valid <= reg_valid;
+      cal_wr_en <= reg_valid && reg_write && (group == 3'd0 || group == 3'd1);
+      quota_wr_en <= reg_valid && reg_write && group == 3'd2;
+    end
+  end
+
+  assign counter_write = access_valid && access_write && access_group == 3'd4;
+  assign status_write = counter_write && access_index == 5'd16;
+  assign inject_write = counter_write && access_index == 5'd17;
+
+  always_comb begin
+    read_value = '0;
+    case (access_group)
+      3'd0,
+      3'd1: read_value[6:0] = cal_rd_client;
+      3'd2: read_value[10:0] = quota_rd_value;
+      3'd3: begin
+        read_value[10:0] = count_rd_value;
+        read_value[26:16] = held_rd_value;
+      end
+      3'd4: begin
+        if (access_index < 5'(COUNTERS)) begin
+          read_value[15:0] = counts[access_index[3:0]];
+        end
+        case (access_index)
+          5'd16: read_value[3:0] = status;
+          5'd17: read_value[6:0] = {inj_lane, 2'b00, inj_double, inj_armed};
+          5'd18: begin
+            read_value[7:0] = 8'(NUM_CLIENTS);
+            read_value[25:16] = 10'(CREDIT_CAP);
+          end
+          5'd19: read_value[10:0] = total_value;
+          default: ;
+        endcase
+      end
+      default: ;
+    endcase
+  end
+
+  // cycle k + 2: answer, held until the next access
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_done <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_done <= access_valid;
+      if (access_valid) begin
+        reg_rdata <= access_write ? '0 : read_value;
+      end
+    end
+  end
+
+  // event counters, saturating, cleared by a write; an event in the clearing cycle still counts
+  assign events = {ev_ecc_uncorrectable, ev_ecc_corrected, ev_bad_slot, ev_drop_no_buffer, ev_drop_no_credit, ev_drop_bad_client};
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        counts[i] <= '0;
+      end else if (counter_write && access_index == 5'(i)) begin
+        counts[i] <= 16'(events[i]);
+      end else if (events[i] && counts[i] != 16'hFFFF) begin
+        counts[i] <= counts[i] + 16'd1;
+      end
+    end
+  end
+
+  // sticky uncorrectable flags, write 1 to clear; a flag set in the clearing cycle stays set
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status <= '0;
+    end else if (status_write) begin
+      status <= (status & ~access_wdata[3:0]) | ev_ecc_uncorrectable;
+    end else begin
+      status <= status | ev_ecc_uncorrectable;
+    end
+  end
+
+  // error injection: a write in the cycle in which the armed error is taken wins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inj_armed <= 1'b0;
+      inj_double <= 1'b0;
+      inj_lane <= '0;
+    end else if (inject_write) begin
+      inj_armed <= access_wdata[0];
+      inj_double <= access_wdata[1];
+      inj_lane <= access_wdata[6:4];
+    end else if (inj_taken) begin
+      inj_armed <= 1'b0;
+    end
+  end
+
+endmodule
