@@ -163,7 +163,8 @@ North edge
    * - ``rst_n``
      - 1
      - in
-     - core reset, active low, asynchronous
+     - core reset, active low, asynchronous, held low for at least two
+       ``hclk`` cycles with both clocks running
    * - ``hresetn``
      - 1
      - in
@@ -289,8 +290,9 @@ transfer is decided by the first row that applies:
    * - Transfer
      - Response
    * - while ``hresetn`` is low
-     - none: the slave is in reset, ``hreadyout`` is high and ``hresp`` is
-       OKAY; the fabric issues no transfer during its own reset
+     - none: from the first ``hclk`` edge at which ``hresetn`` is low the
+       slave is idle, with ``hreadyout`` high and ``hresp`` OKAY. The fabric
+       issues no transfer during its own reset.
    * - while the ``hclk`` copy of the core reset is asserted
      - ERROR
    * - ``hsize`` other than word, or ``haddr[1:0]`` not 0
@@ -305,10 +307,15 @@ transfer is decided by the first row that applies:
        returns, then OKAY with ``hrdata`` for a read
 
 ERROR takes two cycles, the first with ``hreadyout`` low, as AHB-Lite
-requires. A carried transfer takes about 6 ``hclk`` cycles of wait states: a
+requires. A carried transfer has 6 ``hclk`` wait states at the nominal
+clocks, or 7 when a synchronizer's first stage misses a toggle by a cycle: a
 toggle through a two-flop synchronizer each way and two ``clk`` cycles in the
-register file. ``hwdata`` is taken in the first cycle of the data phase.
-``hrdata`` is 0 except in the last cycle of a read's data phase.
+register file. It waits longer while an access from before a fabric reset is
+still in the bridge, or while the ``clk`` copy of the core reset is asserted.
+``hwdata`` is taken in the cycle in which the transfer is carried, which is
+the first cycle of the data phase unless it waits, and the master holds it
+through the wait states as AHB-Lite requires. ``hrdata`` is 0 except in the
+last cycle of a read's data phase.
 
 Where requests meet
 -------------------
@@ -354,11 +361,15 @@ Where requests meet
        the cap
      - The credit waits until cells leave the block.
    * - an AHB access during a core reset
-     - ERROR.
+     - ERROR. A transfer already in the bridge when the ``hclk`` copy of the
+       core reset asserts also ends with ERROR. A write among those may have
+       reached the register file, and the core reset then returns its
+       register to the reset value.
    * - an AHB access in the first ``hclk`` cycle after the core reset ends
      - ERROR until the ``hclk`` copy of the core reset releases, two or three
-       ``hclk`` edges after ``rst_n`` rises; then carried normally. A write
-       that gets ERROR has no effect.
+       ``hclk`` edges after ``rst_n`` rises; then carried. If the ``clk`` copy
+       is still asserted, the transfer waits until it releases. A write that
+       gets ERROR leaves no effect after the reset.
    * - an AHB access during a fabric reset
      - Not taken (see the table above).
    * - an AHB access in the first ``hclk`` cycle after the fabric reset ends

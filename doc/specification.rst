@@ -305,13 +305,92 @@ Register interface and clock crossing
 -------------------------------------
 
 The AHB-Lite slave runs on ``hclk``. Calendars, quotas, counters and status
-live in the core domain. A transfer is carried across by a request toggle,
-synchronized into ``clk``, with the address and write data held stable in
-``hclk`` registers, and answered by an acknowledge toggle, synchronized into
-``hclk``, with the read data held in ``clk`` registers. ``hreadyout`` is low
-until the acknowledge returns. Only word transfers are accepted. The register
-map and the response of every kind of transfer are given in the interface
+live in the core domain. The slave refuses every transfer that the interface
+description lists as ERROR by itself, and carries every other transfer to the
+register file through the bridge, one at a time. ``hreadyout`` is low until
+the acknowledge returns. Only word transfers are accepted. The register map
+and the response of every kind of transfer are given in the interface
 description.
+
+A carried transfer crosses in four steps.
+
+#. The ``hclk`` half loads the address, the write flag and the write data
+   into the held registers ``addr_hold``, ``write_hold`` and ``wdata_hold``
+   and inverts the request toggle ``req_toggle``. It does so only while the
+   request toggle equals the last acknowledge seen, which is when the ``clk``
+   half is not reading the held registers.
+#. The request toggle passes the two-flop synchronizer ``u_req_sync`` into
+   ``clk``. When its output differs from the last request seen, the ``clk``
+   half copies the held registers into ``reg_addr``, ``reg_write`` and
+   ``reg_wdata`` and gives the register file a one-cycle ``reg_valid``.
+#. The register file answers two ``clk`` cycles later. The ``clk`` half
+   loads the read data into ``rdata_hold`` and sets the acknowledge toggle
+   ``ack_toggle`` to the request level that it served.
+#. The acknowledge toggle passes ``u_ack_sync`` into ``hclk``. When its
+   output differs from the last acknowledge seen, the ``hclk`` half copies
+   ``rdata_hold`` and tells the slave, which ends the transfer with OKAY in
+   the next cycle.
+
+Each held register changes only while the other side does not sample it, so
+the paths from it need a bound of one ``clk`` period and no synchronizer. The
+register file issues its write strobes toward the core one cycle after
+``reg_valid``, and every register write takes effect at the end of that
+cycle. With ``clk`` at 1.2 GHz and ``hclk`` at 400 MHz the acknowledge
+returns within two ``hclk`` cycles of the request, so a carried transfer has
+6 wait states, or 7 when a synchronizer's first stage misses the toggle by a
+cycle.
+
+Handshake model
+~~~~~~~~~~~~~~~
+
+The handshake is checked in Murphi by ``make model-bridge``. The model
+exchanges the toggle changes as messages. Each synchronizer delivers them in
+order after any delay, and may miss a level that lasts less than a cycle. The
+master issues reads, writes and refused writes, one at a time, and each write
+carries its own value. One register stands for the whole map, and the core
+can change it at any time (a counter event). ``rst_n`` can fall at any point.
+Both copies of the core reset then assert together, each half takes the reset
+at its next edge, and the copies release in either order. ``hresetn`` can
+assert at any point, also while an access is in the bridge. A message that
+the receiving state does not expect is an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Result
+   * - every write that gets OKAY has taken effect exactly once
+     - holds
+   * - no write takes effect twice, or after its response
+     - holds
+   * - a refused write never reaches the register file
+     - holds
+   * - a read that gets OKAY returns a value that the register held between
+       its request and its acknowledge
+     - holds
+   * - both toggles and their synchronizers are in step once the bridge is
+       idle after any reset
+     - holds
+   * - the transfer on the bus always completes once resets stop (liveness),
+       and no state is stuck
+     - holds
+   * - size at 4 threads
+     - 1,854,984 states, about 20 s
+
+The model leaves out the address decode (a refused write stands for every
+ERROR case), the two-cycle ERROR response, the data widths and the register
+file's cycle timing, which it takes as one step. A fabric reset is one step,
+because the fabric issues no transfer while ``hresetn`` is low.
+
+Two counterexamples changed this specification. A ``rst_n`` pulse shorter
+than an ``hclk`` cycle let the ``clk`` copy release while the ``hclk`` half
+still held a request, and the core carried out an access that no transfer
+had made. This led to the minimum pulse width below. A write that had reached
+the register file could end with ERROR when the core reset began, because the
+``hclk`` half takes the reset first. The core reset then returns the register
+to its reset value, so the rule below states that such a write leaves no
+effect after the reset, rather than no effect at all.
 
 Resets
 ------
@@ -323,26 +402,38 @@ be a scan flop.
 A core reset (``rst_n`` low) returns the whole core domain to its reset
 state, configuration and credit counts included. ``rst_n`` is synchronized
 into ``clk`` and, separately, into ``hclk``. Both synchronizers assert
-asynchronously and release on the second rising edge of their clock. While
-the ``clk`` copy is asserted, the west and east ports take nothing,
-``credit_valid`` and ``resp_valid`` are low, and ``credit_init`` and
-``resp_init`` are high. Slot requests that were in flight are not answered,
-and the shim must cancel its outstanding requests while ``resp_init`` is high
-and send none until it falls. The ``hclk`` copy holds the ``hclk`` half of
-the bridge in reset, so that both toggles restart at 0 together, and every
-AHB transfer ends with an ERROR response while it is asserted. A cell or slot
-request on the pins in the first cycle in which ``credit_init`` and
-``resp_init`` are low is taken.
+asynchronously and release on the second rising edge of their clock.
+``rst_n`` must be held low for at least two ``hclk`` cycles (5 ns) with both
+clocks running, so that both halves of the bridge have been reset before
+either copy releases. While the ``clk`` copy is asserted, the west and east
+ports take nothing, ``credit_valid`` and ``resp_valid`` are low, and
+``credit_init`` and ``resp_init`` are high. Slot requests that were in flight
+are not answered, and the shim must cancel its outstanding requests while
+``resp_init`` is high and send none until it falls. A cell or slot request on
+the pins in the first cycle in which ``credit_init`` and ``resp_init`` are low
+is taken.
+
+The ``hclk`` copy holds the ``hclk`` half of the bridge in reset, so that
+both toggles restart at 0 together, and every AHB transfer ends with an ERROR
+response while it is asserted. A transfer that is in the bridge when the
+``hclk`` copy asserts also ends with ERROR. If it is a write that had already
+reached the register file, the core reset returns that register to its reset
+value, so the write leaves no effect after the reset. At the nominal clocks
+the ``clk`` copy releases first. If the ``hclk`` copy releases first, a
+transfer is carried and waits with wait states until the ``clk`` half leaves
+reset.
 
 A fabric reset (``hresetn`` low) returns only the AHB slave to idle. The fabric
 asserts and releases ``hresetn`` synchronously to ``hclk``, so it is timed as
-an ordinary input and the slave takes it as a synchronous reset. The bridge is
-reset by the core reset alone, so a register access that had reached the
-bridge completes in the core domain, and a write takes full effect or none.
-The slave starts no new transfer until the acknowledge of that access has
-returned, and inserts wait states meanwhile. The configuration, the traffic
-and the credits are left alone. The slave takes a transfer whose address
-phase falls in the first cycle after ``hresetn`` rises.
+an ordinary input and the slave takes it as a synchronous reset, idle from the
+first ``hclk`` edge at which ``hresetn`` is low. The bridge is reset by the
+core reset alone, so a register access that had reached the bridge completes
+in the core domain, and a write takes full effect or none. Its response is
+not given, and the read data of a read are discarded. The slave starts no new
+transfer until the acknowledge of that access has returned, and inserts wait
+states meanwhile. The configuration, the traffic and the credits are left
+alone. The slave takes a transfer whose address phase falls in the first
+cycle after ``hresetn`` rises.
 
 Error counters and injection
 ----------------------------
