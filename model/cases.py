@@ -1,0 +1,722 @@
+"""Writes the directed cases of the testbench into tests/cases.
+
+Usage: python3 model/cases.py [OUTPUT_FOLDER]
+"""
+
+import glob
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from program import (AHB_FABRIC_RESET, AHB_WAIT_CORE_RELEASE, AHB_WAIT_CORE_RESET,
+                     CELL_NO_CREDIT, CHECK_BAD_SLOT_RANGE, CHECK_EITHER,
+                     CHECK_NONE, CHECK_OCCUPANCY, CHECK_RECORDED,
+                     HTRANS_BUSY, HTRANS_IDLE, HTRANS_NONSEQ, HTRANS_SEQ, RESP_EITHER,
+                     RESP_ERROR, RESP_OKAY, Case)
+from traffic_manager import (BAD_SLOT, CAL_A, CAL_B, DROP_BAD_CLIENT, DROP_NO_BUFFER,
+                             DROP_NO_CREDIT, ECC_CORRECTED, ECC_INJECT, ECC_UNCORRECTABLE,
+                             INFO, OCCUPANCY, QUOTA, SLOTS, STATUS, TOTAL)
+
+COMMAND = "make cases (python3 model/cases.py)"
+COUNTERS = [DROP_BAD_CLIENT, DROP_NO_CREDIT, DROP_NO_BUFFER, BAD_SLOT] + \
+    [ECC_CORRECTED + 4 * b for b in range(4)] + [ECC_UNCORRECTABLE + 4 * b for b in range(4)]
+
+
+def configure(case, quotas=None, cal_a=None, cal_b=None):
+    for client, value in (quotas or {}).items():
+        case.set_quota(client, value)
+    for slot, client in (cal_a or {}).items():
+        case.write(CAL_A + 4 * slot, client)
+    for slot, client in (cal_b or {}).items():
+        case.write(CAL_B + 4 * slot, client)
+    case.sync()
+    case.settle()
+
+
+def has_credit(case, client, margin=3):
+    """Seeded traffic sends only with a margin, because the order in which the
+    block serves owed clients is its own."""
+    return case.model.upstream[client] >= margin
+
+
+def empty_queues(case, slot_of):
+    case.drain()
+    for client, slot in slot_of.items():
+        for _ in range(len(case.model.queue[client])):
+            case.cycle(slot=slot)
+    case.drain()
+    if any(case.model.queue):
+        raise ValueError(f"{case.name}: queues still hold cells")
+
+
+def read_counters(case, addresses=COUNTERS):
+    for addr in addresses:
+        case.read(addr)
+
+
+def read_occupancy(case, clients):
+    for client in clients:
+        case.read(OCCUPANCY + 4 * client)
+    case.read(TOTAL)
+
+
+def workload():
+    case = Case("workload", "sustained traffic, one client on every slot and then all 80 clients")
+    rng = random.Random(1)
+    perm = list(range(80))
+    rng.shuffle(perm)
+
+    quotas = {c: 7 for c in range(80)}
+    quotas[5] = 16
+    configure(case, quotas, cal_a={s: 5 for s in range(SLOTS)})
+    case.check_credits()
+
+    # one cell queued for every client but 5
+    for client in range(80):
+        if client != 5:
+            case.cycle(cell=client)
+
+    # calendar B is written while calendar A is in use
+    start = case.clk_mark()
+    case.ahb_wait_clk(start)
+    for slot in range(SLOTS):
+        case.write(CAL_B + 4 * slot, perm[slot])
+    written = case.ahb_mark()
+
+    # client 5 owns every slot of calendar A with a queue one cell deep
+    phase1 = 2400
+    for k in range(phase1):
+        if k == 1:
+            case.window(True)
+        cell = 5 if k < phase1 - 1 else perm[0]
+        case.cycle(cell=cell, slot=(k % SLOTS, 0) if k >= 1 else None)
+    case.clk_wait_ahb(written)
+
+    # every client in the order of calendar B
+    phase2 = 1600
+    for k in range(phase2):
+        case.cycle(cell=perm[(k + 1) % SLOTS], slot=(k % SLOTS, 1))
+    case.window(False)
+
+    for k in range(2 * SLOTS):
+        case.cycle(slot=(k % SLOTS, 1))
+    case.settle()
+    case.check_credits()
+    case.sync()
+    read_counters(case, [DROP_BAD_CLIENT, DROP_NO_CREDIT, DROP_NO_BUFFER, BAD_SLOT])
+    case.read(TOTAL)
+    case.sync()
+    return case
+
+
+def core_reset():
+    case = Case("core_reset", "core reset alone in mid-traffic with a register write in flight")
+    configure(case, {c: 12 for c in range(4)}, cal_a={s: s for s in range(4)})
+
+    # traffic on four clients
+    pre = case.clk_mark()
+    case.ahb_wait_clk(pre)
+    case.write(CAL_A + 4 * 10, 0x2A)
+    case.read(CAL_A + 4 * 10)
+    issued = case.ahb_mark()
+    case.write(CAL_A + 4 * 11, 0x15, resp=RESP_EITHER, max_wait=200)
+    for k in range(120):
+        case.cycle(cell=k % 4, slot=(k % 4, 0) if k >= 4 else None)
+    case.clk_wait_ahb(issued)
+    for k in range(120, 124):
+        case.cycle(cell=k % 4, slot=(k % 4, 0))
+
+    # the reset, with cells and requests still arriving
+    case.reset_assert()
+    case.ahb_op(AHB_WAIT_CORE_RESET)
+    case.ahb_idle(3)
+    case.read(INFO, resp=RESP_ERROR, check=CHECK_NONE)
+    case.write(CAL_A + 4 * 12, 0x33, apply=False, resp=RESP_ERROR)
+    for k in range(40):
+        case.cycle(cell=k % 4, slot=(k % 4, 0))
+    case.ahb_op(AHB_WAIT_CORE_RELEASE)
+
+    # an access in the first hclk cycle after rst_n rises, then more
+    first = case.new_record()
+    second = case.new_record()
+    case.write(CAL_A + 4 * 13, 0x44, apply=False, resp=RESP_ERROR, record=first, back_to_back=1)
+    case.write(CAL_A + 4 * 14, 0x55, apply=False, resp=RESP_EITHER, record=second, back_to_back=1)
+    case.read(INFO, back_to_back=1)
+    case.reset_release()
+
+    # the first cycle with the init outputs low is taken
+    case.cycle(cell=(0, case.next_tag()), cell_mode=CELL_NO_CREDIT, slot=(0, 0))
+    case.cycle(cell=100, slot=(90, 1))
+    for k in range(20):
+        case.cycle(slot=(k % 4, 0))
+    case.sync()
+
+    # configuration and counters are back at their reset values
+    for slot in (0, 1, 10, 11, 12, 13):
+        case.read(CAL_A + 4 * slot)
+    case.read(CAL_A + 4 * 14, check=CHECK_RECORDED, record=second, expect=0x55, alt=0x7F)
+    case.xfer(CAL_A + 4 * 13, write=0, resp=RESP_OKAY, check=CHECK_RECORDED, record=first,
+              expect=0x44, alt=0x7F)
+    case.model.write_reg(CAL_A + 4 * 14, 0x7F)
+    case.write(CAL_A + 4 * 14, 0x7F)
+    for client in range(4):
+        case.read(QUOTA + 4 * client)
+    read_counters(case, [DROP_BAD_CLIENT, DROP_NO_CREDIT, BAD_SLOT, TOTAL])
+    case.sync()
+    case.check_credits(clients=range(4))
+
+    # every client is served again once its quota is written
+    configure(case, {c: 7 for c in range(80)}, cal_a={s: s for s in range(SLOTS)})
+    case.check_credits()
+    for k in range(2 * SLOTS):
+        case.cycle(cell=(k * 7) % 80 if k < SLOTS else None,
+                   slot=((k - 3) % SLOTS, 0) if k >= 3 else None)
+    for k in range(SLOTS):
+        case.cycle(slot=(k, 0))
+    case.settle()
+    case.check_credits()
+    case.sync()
+    read_occupancy(case, [0, 7, 79])
+    case.sync()
+    return case
+
+
+def fabric_reset():
+    case = Case("fabric_reset", "fabric reset alone in mid-traffic with a register write in flight")
+    cal = {s: s % 8 for s in range(8)}
+    cal[30] = 0x2A
+    cal[31] = 0x11
+    configure(case, {c: 10 for c in range(8)}, cal_a=cal)
+
+    start = case.clk_mark()
+    case.ahb_wait_clk(start)
+
+    # a calendar write in its wait states when hresetn falls
+    case.write(CAL_A + 4 * 30, 0x55, apply=False, resp=RESP_EITHER, max_wait=100)
+    case.ahb_op(AHB_FABRIC_RESET, 4, delay=3)
+    case.read(CAL_A + 4 * 30, check=CHECK_EITHER, expect=0x2A, alt=0x55, max_wait=100)
+    case.read(CAL_A + 4 * 2, back_to_back=1)
+    case.read(QUOTA + 4 * 3)
+    case.ahb_idle(10)
+
+    # a read in flight, whose data must not reach the next read
+    case.read(INFO, check=CHECK_NONE, resp=RESP_EITHER, max_wait=100)
+    case.ahb_op(AHB_FABRIC_RESET, 2, delay=2)
+    case.read(CAL_A + 4 * 5, max_wait=100)
+    case.ahb_idle(10)
+
+    # a quota write reaching the core
+    case.write(QUOTA + 4 * 7, 10, apply=False, resp=RESP_EITHER, max_wait=100)
+    case.ahb_op(AHB_FABRIC_RESET, 3, delay=4)
+    case.read(QUOTA + 4 * 7, max_wait=100)
+
+    # a reset with the bus idle
+    case.ahb_idle(4)
+    case.ahb_op(AHB_FABRIC_RESET, 5, delay=0)
+    case.read(CAL_A + 4 * 31)
+    done = case.ahb_mark()
+
+    # traffic on eight clients throughout
+    for k in range(700):
+        case.cycle(cell=k % 8, slot=((k - 8) % 8, 0) if k >= 8 else None)
+    case.clk_wait_ahb(done)
+    for k in range(8):
+        case.cycle(slot=(k, 0))
+    case.settle()
+    case.check_credits(clients=range(8))
+    case.sync()
+
+    # the written entry has its old or new value, and it is then written again
+    case.read(CAL_A + 4 * 30, check=CHECK_EITHER, expect=0x2A, alt=0x55)
+    for slot in range(8):
+        case.read(CAL_A + 4 * slot)
+    for client in range(8):
+        case.read(QUOTA + 4 * client)
+    read_occupancy(case, range(8))
+    read_counters(case, [DROP_NO_CREDIT, DROP_BAD_CLIENT, BAD_SLOT])
+    case.sync()
+    return case
+
+
+def quotas():
+    case = Case("quotas", "quotas, drops, quotas above the credit cap and moved quota")
+    configure(case, {c: 2 for c in range(4)}, cal_a={0: 0})
+    case.check_credits(clients=range(4))
+
+    # client 0 spends its two credits, then sends one without a credit
+    case.cycle(cell=0)
+    case.cycle(cell=0)
+    case.idle(4)
+    case.cycle(cell=(0, case.next_tag()), cell_mode=CELL_NO_CREDIT)
+    case.cycle(cell=80)
+    case.cycle(cell=127)
+    case.sync()
+    read_counters(case, [DROP_NO_CREDIT, DROP_BAD_CLIENT, DROP_NO_BUFFER])
+    read_occupancy(case, [0, 1])
+
+    # a raised quota is paid out
+    case.set_quota(0, 5)
+    case.sync()
+    case.settle()
+    case.check_credits(clients=[0])
+
+    # a lowered one withholds credits until the client is back within it
+    case.set_quota(0, 1)
+    case.sync()
+    for k in range(2):
+        case.cycle(slot=(0, 0))
+    case.settle()
+    case.check_credits(clients=[0], whole=False)
+    for k in range(3):
+        case.cycle(cell=0)
+    case.settle()
+    case.check_credits(clients=[0], whole=False)
+    for k in range(3):
+        case.cycle(slot=(0, 0))
+    case.settle()
+    case.check_credits(clients=[0])
+    case.sync()
+    read_occupancy(case, [0])
+    case.write(DROP_NO_CREDIT, 0)
+    case.write(DROP_BAD_CLIENT, 0)
+    read_counters(case, [DROP_NO_CREDIT, DROP_BAD_CLIENT])
+
+    # every client at 7, 560 in all
+    configure(case, {c: 7 for c in range(80)}, cal_a={s: s for s in range(SLOTS)})
+    case.check_credits()
+    case.sync()
+    case.read(TOTAL)
+
+    # clients 0 to 15 raised to 12: 640 owed against a cap of 608
+    configure(case, {c: 12 for c in range(16)})
+    case.check_credits(clients=[], whole=False)
+    case.sync()
+    case.read(TOTAL, expect=608)
+    case.xfer(OCCUPANCY + 4 * 3, write=0, check=CHECK_OCCUPANCY)
+
+    # clients 16 to 79 send all they hold
+    for k in range(64 * 7):
+        case.cycle(cell=16 + k % 64)
+    case.sync()
+    case.read(TOTAL, expect=608)
+
+    # quota moves from clients 16 to 31 to clients 0 to 15 while their cells wait
+    for client in range(16, 32):
+        case.set_quota(client, 5)
+    case.sync()
+    for k in range(64 * 7):
+        case.cycle(slot=(16 + k % 64, 0))
+    case.settle()
+    case.check_credits()
+    case.sync()
+    case.read(TOTAL, expect=608)
+
+    # four credits move from client 40 to client 41
+    case.set_quota(40, 3)
+    case.set_quota(41, 11)
+    case.sync()
+    for k in range(4):
+        case.cycle(cell=40)
+    case.idle(4)
+    for k in range(4):
+        case.cycle(slot=(40, 0))
+    case.settle()
+    case.check_credits()
+    case.sync()
+    read_occupancy(case, [0, 15, 16, 31, 32, 40, 41, 79])
+    read_counters(case, [DROP_NO_CREDIT, DROP_BAD_CLIENT, DROP_NO_BUFFER])
+    case.sync()
+    return case
+
+
+def calendar():
+    case = Case("calendar", "calendars A and B, switching and entries rewritten in use")
+    rng = random.Random(5)
+    cal_a = {s: s % 5 for s in range(10)}
+    cal_b = {s: 5 + s % 5 for s in range(10)}
+    configure(case, {c: 16 for c in range(10)}, cal_a=cal_a, cal_b=cal_b)
+
+    # requests switch between the calendars, with unassigned slots among them
+    for k in range(600):
+        cell = rng.randrange(10) if rng.random() < 0.5 else None
+        if cell is not None and not has_credit(case, cell):
+            cell = None
+        slot = None
+        if rng.random() < 0.9:
+            slot = (rng.randrange(12) if rng.random() < 0.9 else rng.randrange(12, SLOTS),
+                    rng.randrange(2))
+        case.cycle(cell=cell, slot=slot)
+    empty_queues(case, {c: (c, 0) if c < 5 else (c - 5, 1) for c in range(10)})
+    case.settle()
+    case.check_credits(clients=range(10))
+
+    # CAL_A[3] moves from client 3 to client 7 while slot 3 is requested
+    case.sync()
+    start = case.clk_mark()
+    case.ahb_wait_clk(start)
+    case.write(CAL_A + 4 * 3, 7, apply=False)
+    done = case.ahb_mark()
+    for k in range(200):
+        busy = [c for c in (0, 1, 2, 4) if has_credit(case, c)]
+        cell = busy[k % len(busy)] if k % 2 == 0 and busy else None
+        if k % 4 == 1:
+            slot = (3, 0)
+            either = 7
+        else:
+            slot = (rng.choice([0, 1, 2, 4, 5, 6, 9]), 0)
+            either = None
+        case.cycle(cell=cell, slot=slot, either=either)
+    case.clk_wait_ahb(done)
+    case.model.write_reg(CAL_A + 4 * 3, 7)
+    for k in range(40):
+        case.cycle(cell=7 if k < 5 else None, slot=(3, 0) if k >= 6 else None)
+    case.sync()
+
+    # calendar B is rewritten while calendar A carries the traffic, then taken over
+    start = case.clk_mark()
+    case.ahb_wait_clk(start)
+    for slot in range(10):
+        case.write(CAL_B + 4 * slot, 9 - slot)
+    done = case.ahb_mark()
+    for k in range(400):
+        client = k % 5
+        case.cycle(cell=client if has_credit(case, client) else None,
+                   slot=((k - 2) % 10, 0) if k >= 2 else None)
+    case.clk_wait_ahb(done)
+    for k in range(300):
+        client = 9 - (k + 1) % 10
+        case.cycle(cell=client if has_credit(case, client) and k < 280 else None,
+                   slot=(k % 10, 1))
+    empty_queues(case, {c: (9 - c, 1) for c in range(10)})
+    case.settle()
+    case.check_credits(clients=range(10))
+    case.sync()
+    for slot in range(10):
+        case.read(CAL_A + 4 * slot)
+        case.read(CAL_B + 4 * slot)
+    case.read(BAD_SLOT)
+    case.sync()
+    return case
+
+
+def ecc():
+    case = Case("ecc", "single and double errors by injection, counters and status")
+    configure(case, {c: 8 for c in range(8)}, cal_a={s: s for s in range(8)})
+
+    # one cell of each client, each injected; first cells go to bank client mod 4
+    plan = [(0, 0, False), (1, 3, False), (2, 7, True), (3, 5, True),
+            (4, 2, False), (5, 6, True), (6, 1, False), (7, 4, True)]
+    for client, lane, double in plan:
+        value = 1 | (int(double) << 1) | (lane << 4)
+        case.write(ECC_INJECT, value)
+        case.read(ECC_INJECT)
+        case.sync()
+        case.cycle(cell=client)
+        case.sync()
+        case.read(ECC_INJECT, mask=0x1)
+
+    # a dropped cell takes the error and disarms the register
+    case.write(ECC_INJECT, 0x23)
+    case.sync()
+    case.cycle(cell=120)
+    case.idle(3)
+    case.cycle(cell=0)
+    case.sync()
+    case.read(ECC_INJECT, mask=0x1)
+
+    # clean second cells, then everything out
+    for client in range(8):
+        case.cycle(cell=client)
+    case.drain()
+    for k in range(8):
+        case.cycle(slot=(k, 0))
+    case.idle(8)
+    for k in range(16):
+        case.cycle(slot=(k % 8, 0))
+    case.settle()
+    case.check_credits(clients=range(8))
+    case.sync()
+    read_counters(case, COUNTERS)
+    case.read(STATUS)
+
+    # status bits clear by writing ones, counters by any write
+    case.write(STATUS, 0x5)
+    case.read(STATUS)
+    case.write(STATUS, 0xF0)
+    case.read(STATUS)
+    case.write(ECC_CORRECTED, 0x1234)
+    case.write(ECC_UNCORRECTABLE + 8, 0)
+    read_counters(case, COUNTERS[4:])
+    case.write(STATUS, 0xF)
+    case.read(STATUS)
+    case.write(ECC_INJECT, 0x72)
+    case.read(ECC_INJECT)
+    case.write(ECC_INJECT, 0)
+    case.sync()
+    return case
+
+
+def ahb():
+    case = Case("ahb", "AHB-Lite transfers: sizes, alignment, decoding, wait states and handshakes")
+    case.read(INFO)
+    case.read(INFO | 0xFFFFF000)
+
+    # sizes and alignment
+    for size in (0, 1, 3):
+        case.xfer(QUOTA + 4, write=1, size=size, wdata=9, resp=RESP_ERROR)
+        case.xfer(INFO, write=0, size=size, resp=RESP_ERROR)
+    for offset in (1, 2, 3):
+        case.xfer(QUOTA + 4 + offset, write=1, wdata=9, resp=RESP_ERROR)
+        case.xfer(INFO + offset, write=0, resp=RESP_ERROR)
+    case.read(QUOTA + 4)
+
+    # addresses outside the map
+    for addr in (CAL_A + 4 * 80, CAL_A + 0x1FC, CAL_B + 4 * 80, QUOTA + 4 * 80, QUOTA + 0x1FC,
+                 OCCUPANCY + 4 * 80, 0x830, 0x850, 0xA00, 0xFFC):
+        case.xfer(addr, write=1, wdata=0x7, resp=RESP_ERROR)
+        case.xfer(addr, write=0, resp=RESP_ERROR)
+
+    # read-only registers take nothing
+    for addr in (OCCUPANCY, OCCUPANCY + 4 * 79, INFO, TOTAL):
+        case.xfer(addr, write=1, wdata=0xFFFFFFFF, resp=RESP_ERROR)
+        case.read(addr)
+
+    # every register kind written and read back, bits outside the fields ignored
+    case.write(CAL_A + 4 * 79, 0xFFFFFF85)
+    case.read(CAL_A + 4 * 79)
+    case.write(CAL_B, 0x12345601)
+    case.read(CAL_B)
+    case.write(QUOTA + 4 * 79, 0xFFFFF805)
+    case.read(QUOTA + 4 * 79)
+    case.write(ECC_INJECT, 0xFFFFFF7C)
+    case.read(ECC_INJECT)
+    case.write(ECC_INJECT, 0)
+    case.read(ECC_INJECT)
+
+    # back-to-back transfers, with hwdata changed after the first data cycle
+    for k in range(6):
+        case.write(CAL_A + 4 * (40 + k), 10 + k, back_to_back=1, scramble=1)
+    for k in range(6):
+        case.read(CAL_A + 4 * (40 + k), back_to_back=1)
+
+    # a burst is a series of single transfers
+    for k in range(4):
+        case.write(CAL_B + 4 * (20 + k), 30 + k, trans=HTRANS_NONSEQ if k == 0 else HTRANS_SEQ,
+                   burst=3, back_to_back=1, prot=k, lock=k & 1)
+    for k in range(4):
+        case.read(CAL_B + 4 * (20 + k), trans=HTRANS_NONSEQ if k == 0 else HTRANS_SEQ, burst=1,
+                  back_to_back=1)
+
+    # IDLE and BUSY start nothing; an error is followed at once by a good transfer
+    case.xfer(QUOTA + 8, write=1, wdata=5, trans=HTRANS_IDLE, back_to_back=1)
+    case.xfer(QUOTA + 8, write=1, wdata=6, trans=HTRANS_BUSY, back_to_back=1)
+    case.xfer(QUOTA + 8, write=1, wdata=7, sel=0, back_to_back=1)
+    case.read(QUOTA + 8)
+    case.xfer(0xA00, write=0, resp=RESP_ERROR, back_to_back=1)
+    case.read(CAL_A + 4 * 40, back_to_back=1)
+    case.xfer(0x3, write=1, wdata=1, resp=RESP_ERROR, back_to_back=1)
+    case.xfer(INFO, write=1, wdata=1, resp=RESP_ERROR, back_to_back=1)
+    case.read(CAL_A, back_to_back=1)
+
+    # another slave holds hready low while this slave's address phase waits
+    for waits in (1, 3, 7):
+        case.xfer(0x40000000, write=1, wdata=0xDEAD, sel=0, other_wait=waits, back_to_back=1)
+        case.write(CAL_A + 4 * 50, waits, back_to_back=1)
+        case.read(CAL_A + 4 * 50, back_to_back=1)
+    case.xfer(0x40000000, write=0, sel=0, other_wait=5, back_to_back=1)
+    case.xfer(0xA04, write=0, resp=RESP_ERROR, back_to_back=1)
+
+    # counters clear on any write
+    case.read(BAD_SLOT)
+    case.write(BAD_SLOT, 0x5555)
+    case.read(BAD_SLOT)
+    case.sync()
+
+    # bad-slot requests count while the counter is read and cleared
+    start = case.clk_mark()
+    case.ahb_wait_clk(start)
+    for k in range(6):
+        case.ahb_idle(12 + 4 * k)
+        case.xfer(BAD_SLOT, write=0, check=CHECK_BAD_SLOT_RANGE)
+        case.write(BAD_SLOT, 0, apply=False, back_to_back=k % 2)
+        case.xfer(BAD_SLOT, write=0, check=CHECK_BAD_SLOT_RANGE, back_to_back=1)
+    done = case.ahb_mark()
+    for k in range(700):
+        case.cycle(slot=(80 + k % 48, k % 2) if k % 3 else None)
+    case.clk_wait_ahb(done)
+    case.sync()
+    case.xfer(BAD_SLOT, write=0, check=CHECK_BAD_SLOT_RANGE)
+    case.write(BAD_SLOT, 0)
+    case.read(BAD_SLOT)
+    case.sync()
+    return case
+
+
+def bad_ids():
+    case = Case("bad_ids", "client numbers, slot numbers and calendar entries out of range")
+    configure(case, {c: 4 for c in (0, 79)}, cal_a={0: 0, 1: 79, 2: 80, 3: 100, 4: 0x7E},
+              cal_b={79: 79})
+
+    # cells of clients at or above NUM_CLIENTS take no credit
+    for client in (80, 81, 99, 126, 127, 0, 79):
+        case.cycle(cell=client)
+    case.idle(2)
+    for slot in (0, 1, 2, 3, 4, 5, 79):
+        case.cycle(slot=(slot, 0))
+    for slot in (79, 80, 81, 100, 127, 0):
+        case.cycle(slot=(slot, 1))
+    for slot in (80, 127):
+        case.cycle(cell=127, slot=(slot, 0))
+    case.settle()
+    case.check_credits(clients=[0, 79])
+    case.sync()
+    read_counters(case, [DROP_BAD_CLIENT, DROP_NO_CREDIT, BAD_SLOT])
+    read_occupancy(case, [0, 79])
+    for addr in (QUOTA + 4 * 80, QUOTA + 4 * 127, OCCUPANCY + 4 * 80, OCCUPANCY + 4 * 127):
+        case.xfer(addr, write=0, resp=RESP_ERROR)
+        case.xfer(addr, write=1, wdata=3, resp=RESP_ERROR)
+    case.sync()
+    return case
+
+
+def collisions():
+    case = Case("collisions", "requests that meet on one client, counter or register")
+    configure(case, {c: 40 for c in range(4)},
+              cal_a={s: s for s in range(4)}, cal_b={s: 3 - s for s in range(4)})
+
+    # enqueue and dequeue of client 0 in the same cycle, on an empty queue
+    case.cycle(cell=0, slot=(0, 0))
+    case.cycle(slot=(0, 0))
+    case.drain()
+
+    # the only cell dequeued while a cell arrives in the same cycle
+    case.cycle(cell=0)
+    case.idle(3)
+    case.cycle(cell=0, slot=(0, 0))
+    case.cycle(slot=(0, 0))
+    case.cycle(slot=(0, 0))
+    case.drain()
+
+    # ... and in the next cycle
+    case.cycle(cell=0)
+    case.idle(3)
+    case.cycle(slot=(0, 0))
+    case.cycle(cell=0, slot=(0, 0))
+    case.cycle(slot=(0, 0))
+    case.cycle(slot=(0, 0))
+    case.drain()
+
+    # two cells, the second claim in stage 3 while the first writes back, and a
+    # cell written into the emptied queue in that cycle
+    case.cycle(cell=1)
+    case.cycle(cell=1)
+    case.idle(3)
+    case.cycle(slot=(1, 0))
+    case.cycle(slot=(2, 0))
+    case.cycle(cell=1, slot=(1, 0))
+    case.cycle(slot=(1, 0))
+    case.cycle(slot=(1, 0))
+    case.drain()
+
+    # a deep queue read on consecutive cycles, and refilled while it empties
+    for k in range(6):
+        case.cycle(cell=2)
+    case.idle(2)
+    for k in range(8):
+        case.cycle(cell=2 if k in (3, 5) else None, slot=(2, 0))
+    for k in range(4):
+        case.cycle(slot=(1, 1))
+    case.drain()
+
+    # seeded traffic on four clients through both calendars
+    rng = random.Random(11)
+    for k in range(1500):
+        cell = rng.randrange(4) if rng.random() < 0.7 else None
+        if cell is not None and not has_credit(case, cell):
+            cell = None
+        slot = (rng.randrange(4), rng.randrange(2)) if rng.random() < 0.75 else None
+        case.cycle(cell=cell, slot=slot)
+    empty_queues(case, {c: (c, 0) for c in range(4)})
+    case.settle()
+    case.check_credits(clients=range(4))
+
+    # a quota rewritten while cells of its client arrive
+    case.sync()
+    start = case.clk_mark()
+    case.ahb_wait_clk(start)
+    for value in (30, 20, 35, 40):
+        case.set_quota(3, value)
+    done = case.ahb_mark()
+    for k in range(400):
+        cell = 3 if k % 3 == 0 and k < 380 and case.model.upstream[3] > 8 else None
+        case.cycle(cell=cell, slot=(3, 0) if k % 3 == 1 else None)
+    case.clk_wait_ahb(done)
+    case.settle()
+    case.check_credits(clients=range(4))
+
+    # an injection meets a write of the injection register
+    case.sync()
+    for delay in range(0, 30, 2):
+        case.write(ECC_INJECT, 0x13 | 0x02, apply=False)
+        case.read(ECC_INJECT, expect=0x13, mask=0x73)
+        case.model.write_reg(ECC_INJECT, 0)
+        middle = case.ahb_mark()
+        case.write(ECC_INJECT, 0x63, apply=False)
+        written = case.ahb_mark()
+        case.clk_wait_ahb(middle)
+        case.idle(delay)
+        case.cycle(cell=0)
+        case.idle(4)
+        case.clk_wait_ahb(written)
+        case.idle(4)
+        case.cycle(cell=0)
+        case.idle(4)
+        case.cycle(slot=(0, 0), inject=("either", 1, 6))
+        case.cycle(slot=(0, 0), inject=("after", 6))
+        case.sync()
+        case.read(ECC_INJECT, mask=0x1, expect=0)
+    case.settle()
+    case.check_credits(clients=range(4))
+    case.sync()
+    for addr in COUNTERS[4:]:
+        case.write(addr, 0)
+    case.write(STATUS, 0xF)
+    read_counters(case, COUNTERS)
+    case.read(STATUS)
+    case.sync()
+    return case
+
+
+RUNS = [workload, core_reset, fabric_reset, quotas, calendar, ecc, ahb, bad_ids, collisions]
+
+
+def write_case(case, folder):
+    clk, ahb_words = case.words()
+    header = f"// generated by {COMMAND}: {case.title}\n"
+    with open(os.path.join(folder, f"{case.name}.clk.hex"), "w") as out:
+        out.write(header)
+        out.writelines(f"{word:032x}\n" for word in clk)
+    with open(os.path.join(folder, f"{case.name}.ahb.hex"), "w") as out:
+        out.write(header)
+        out.writelines(f"{word:064x}\n" for word in ahb_words)
+    return len(clk), len(ahb_words)
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, "tests", "cases")
+    os.makedirs(folder, exist_ok=True)
+    for run in RUNS:
+        case = run()
+        clk, ahb_words = write_case(case, folder)
+        print(f"{case.name}: {clk} clk words, {ahb_words} hclk words, "
+              f"{case.model.cycle} modelled cycles")
+    traces = sorted(glob.glob(os.path.join(folder, "model_*.txt")))
+    if not traces:
+        print("no queue or bridge model traces in tests/cases yet")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,48 @@
+tb_default_goal := $(.DEFAULT_GOAL)
+
+PYTHON ?= python3
+
+# directed cases, written by the reference model
+CASE_SOURCES = model/traffic_manager.py model/program.py model/cases.py
+
+cases: $(CASE_SOURCES)
+	$(PYTHON) -B model/cases.py tests/cases
+
+# testbench
+BENCH_TOP = tb_suriname_tm
+BENCH_DIR ?= build/tb
+BENCH_THREADS ?= 4
+BENCH_PERIOD_NS ?= 0.833
+BENCH_RUNS ?= workload core_reset fabric_reset quotas calendar ecc ahb bad_ids collisions
+BENCH_RTL ?= $(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))
+BENCH_MACROS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
+BENCH_SOURCES = tb/tb_suriname_tm.sv
+BENCH_BINARY = $(BENCH_DIR)/obj/$(BENCH_TOP)
+
+# the simulator's Verilator-compatible front end when the tools name one
+BENCH_VERILATOR ?= verilator
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)
+	$(BENCH_VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
+	  $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { grep -E '%Error' $(BENCH_DIR)/build.log | head -20; exit 1; }
+
+# every run from the project's root, passing when its last own line is BENCH PASS
+bench: $(BENCH_BINARY)
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s%N); \
+	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
+	  cycles=$$(sed -n 's/^FIGURE cycles //p' $(BENCH_DIR)/$$run.log); \
+	  printf '%-14s %-12s %8s cycles %6s ms\n' "$$run" "$$last" "$$cycles" "$$took"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: cases bench
+
+.DEFAULT_GOAL := $(tb_default_goal)
