@@ -120,10 +120,12 @@ def core_reset():
     case.ahb_wait_clk(pre)
     case.write(CAL_A + 4 * 10, 0x2A)
     case.read(CAL_A + 4 * 10)
-    issued = case.ahb_mark()
-    case.write(CAL_A + 4 * 11, 0x15, resp=RESP_EITHER, max_wait=200)
     for k in range(120):
         case.cycle(cell=k % 4, slot=(k % 4, 0) if k >= 4 else None)
+    ready = case.clk_mark()
+    case.ahb_wait_clk(ready)
+    issued = case.ahb_mark()
+    case.write(CAL_A + 4 * 11, 0x15, resp=RESP_ERROR, error_waits=1, max_wait=200)
     case.clk_wait_ahb(issued)
     for k in range(120, 124):
         case.cycle(cell=k % 4, slot=(k % 4, 0))
@@ -142,8 +144,9 @@ def core_reset():
     first = case.new_record()
     second = case.new_record()
     case.write(CAL_A + 4 * 13, 0x44, apply=False, resp=RESP_ERROR, record=first, back_to_back=1)
-    case.write(CAL_A + 4 * 14, 0x55, apply=False, resp=RESP_EITHER, record=second, back_to_back=1)
-    case.read(INFO, back_to_back=1)
+    case.write(CAL_A + 4 * 14, 0x55, apply=False, resp=RESP_EITHER, record=second, back_to_back=1,
+               error_waits=1, max_wait=40)
+    case.read(INFO, back_to_back=1, max_wait=40)
     case.reset_release()
 
     # the first cycle with the init outputs low is taken
@@ -495,9 +498,9 @@ def ahb():
     case.write(ECC_INJECT, 0)
     case.read(ECC_INJECT)
 
-    # back-to-back transfers, with hwdata changed after the first data cycle
+    # back-to-back transfers
     for k in range(6):
-        case.write(CAL_A + 4 * (40 + k), 10 + k, back_to_back=1, scramble=1)
+        case.write(CAL_A + 4 * (40 + k), 10 + k, back_to_back=1)
     for k in range(6):
         case.read(CAL_A + 4 * (40 + k), back_to_back=1)
 
@@ -578,7 +581,47 @@ def bad_ids():
         case.xfer(addr, write=0, resp=RESP_ERROR)
         case.xfer(addr, write=1, wdata=3, resp=RESP_ERROR)
     case.sync()
+    bridge_counterexamples(case)
     return case
+
+
+def bridge_counterexamples(case):
+    """The two counterexamples of the register bridge model."""
+    # a write in the bridge, possibly applied, cut by a core reset at several points
+    for delay in range(2, 24, 3):
+        started = case.ahb_mark()
+        case.write(CAL_A + 4 * 20, 0x3C, apply=False, resp=RESP_EITHER, error_waits=1, max_wait=60)
+        case.ahb_op(AHB_WAIT_CORE_RESET)
+        case.ahb_op(AHB_WAIT_CORE_RELEASE)
+        case.ahb_idle(4)
+        case.read(CAL_A + 4 * 20, max_wait=40)
+        case.clk_wait_ahb(started)
+        case.idle(delay)
+        case.reset_assert()
+        case.idle(12)
+        case.reset_release()
+        case.sync()
+
+    # a read in the bridge and the shortest core reset allowed, two hclk cycles
+    for delay in (1, 4):
+        case.set_quota(9, 5)
+        case.sync()
+        case.settle()
+        started = case.ahb_mark()
+        case.read(QUOTA + 4 * 9, resp=RESP_EITHER, error_waits=1, max_wait=60)
+        case.ahb_op(AHB_WAIT_CORE_RESET)
+        case.ahb_op(AHB_WAIT_CORE_RELEASE)
+        first = case.new_record()
+        case.xfer(QUOTA + 4 * 9, write=0, resp=RESP_EITHER, record=first, error_waits=1, max_wait=40)
+        case.read(QUOTA + 4 * 9, expect=0, back_to_back=1, max_wait=40)
+        case.read(INFO, back_to_back=1)
+        case.clk_wait_ahb(started)
+        case.idle(delay)
+        case.reset_assert()
+        case.idle(7)
+        case.reset_release()
+        case.sync()
+        case.check_credits(clients=[9])
 
 
 def collisions():

@@ -110,7 +110,7 @@ def ahb_word(op, **f):
         w |= f.get("back_to_back", 0) << 67
         w |= f.get("other_wait", 0) << 59
         w |= f.get("max_wait", 0) << 51
-        w |= f.get("scramble", 0) << 42
+        w |= f.get("error_waits", 0) << 42
     elif op == AHB_FABRIC_RESET:
         w |= f.get("delay", 0) << 32
         w |= f["value"]

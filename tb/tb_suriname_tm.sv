@@ -728,6 +728,11 @@ module tb_suriname_tm;
   int clear_from = -1000000;
   int clear_to = -1000000;
 
+  // a carried transfer has 6 or 7 wait states unless the case allows more
+  function automatic int wait_limit(input logic [255:0] w);
+    return w[58:51] == 0 ? 7 : int'(w[58:51]);
+  endfunction
+
   task automatic complete_transfer(input logic error);
     logic [255:0] w;
     logic [31:0] addr;
@@ -747,8 +752,11 @@ module tb_suriname_tm;
     what = $sformatf("%s %h", w[219] ? "write" : "read", addr);
     if (w[172:171] == RESP_OKAY && error) fail($sformatf("%s: ERROR, expected OKAY", what));
     if (w[172:171] == RESP_ERROR && !error) fail($sformatf("%s: OKAY, expected ERROR", what));
-    if (w[172:171] == RESP_ERROR && error && data_phase.cycles != 2) begin
+    if (w[172:171] == RESP_ERROR && error && !w[42] && data_phase.cycles != 2) begin
       fail($sformatf("%s: ERROR after %0d cycles, expected 2", what, data_phase.cycles));
+    end
+    if (!error && w[58:51] == 0 && data_phase.cycles - 1 < 6) begin
+      fail($sformatf("%s: OKAY after %0d wait states, expected 6 or 7", what, data_phase.cycles - 1));
     end
     if (w[71:68] != 0 && w[170:168] != CHECK_RECORDED) recorded[w[71:68]] = error ? RESP_ERROR : RESP_OKAY;
     if (error) return;
@@ -820,8 +828,8 @@ module tb_suriname_tm;
       2'b00: begin
         if (data_phase.error_first) fail("ERROR response without its second cycle");
         if (hrdata !== '0) fail($sformatf("hrdata %h in a wait state", hrdata));
-        if (data_phase.cycles == (data_phase.word[58:51] == 0 ? 40 : int'(data_phase.word[58:51]))) begin
-          fail($sformatf("transfer to %h has %0d wait states", data_phase.word[251:220], data_phase.cycles));
+        if (data_phase.cycles == wait_limit(data_phase.word) + 1) begin
+          fail($sformatf("transfer to %h has more than %0d wait states", data_phase.word[251:220], wait_limit(data_phase.word)));
         end
       end
       2'b10: begin
@@ -993,7 +1001,6 @@ module tb_suriname_tm;
       end
     end else begin
       pending = (address_word[255:252] == AHB_XFER && address_word[215]);
-      if (owner == OWNER_THIS && data_phase.word[42] && data_phase.cycles == 1) hwdata_next = ~data_phase.word[204:173];
     end
   endtask
 
