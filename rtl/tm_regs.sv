@@ -141,7 +141,7 @@ module tm_regs #(
     end
   end
 
-  // event counters, saturating, cleared by a write; an event in the clearing cycle still counts
+  // saturating event counters, where an event in the clearing cycle still counts
   assign events = {ev_ecc_uncorrectable, ev_ecc_corrected, ev_bad_slot, ev_drop_no_buffer, ev_drop_no_credit, ev_drop_bad_client};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
@@ -156,7 +156,7 @@ module tm_regs #(
     end
   end
 
-  // sticky uncorrectable flags, write 1 to clear; a flag set in the clearing cycle stays set
+  // sticky flags, cleared by writing 1 unless set again in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status <= '0;
@@ -167,7 +167,7 @@ module tm_regs #(
     end
   end
 
-  // error injection: a write in the cycle in which the armed error is taken wins
+  // a write of the injection register wins over an error taken in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inj_armed <= 1'b0;
