@@ -220,32 +220,32 @@ Registers are 32 bits wide at word addresses. The slave decodes
      - 10:0 stored cells, 26:16 held credits
    * - 0x800
      - ``DROP_BAD_CLIENT``
-     - RO, WC
+     - WC
      - 0
      - 15:0 cells dropped for a client number at or above ``NUM_CLIENTS``
    * - 0x804
      - ``DROP_NO_CREDIT``
-     - RO, WC
+     - WC
      - 0
      - 15:0 cells dropped because their client held no credit
    * - 0x808
      - ``DROP_NO_BUFFER``
-     - RO, WC
+     - WC
      - 0
      - 15:0 accepted cells dropped for want of a fresh cell
    * - 0x80C
      - ``BAD_SLOT``
-     - RO, WC
+     - WC
      - 0
      - 15:0 slot requests with a slot number of 80 or more
    * - 0x810 + 4b
      - ``ECC_CORRECTED[b]``, b < 4
-     - RO, WC
+     - WC
      - 0
      - 15:0 cells of bank b read with a corrected error
    * - 0x820 + 4b
      - ``ECC_UNCORRECTABLE[b]``, b < 4
-     - RO, WC
+     - WC
      - 0
      - 15:0 cells of bank b read with an uncorrectable error
    * - 0x840
@@ -269,7 +269,8 @@ Registers are 32 bits wide at word addresses. The slave decodes
      - 0
      - 10:0 stored cells plus held credits over all clients
 
-Counters are 16 bits, saturate at 0xFFFF, and are cleared by any write.
+WC counters are read normally, 16 bits wide, saturate at 0xFFFF, and are
+cleared by a write of any value.
 The held credits in ``OCCUPANCY`` and ``TOTAL`` count the credits that have
 been issued and not yet used by a cell. Stored cells are those that no slot
 request has claimed yet.
