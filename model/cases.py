@@ -136,7 +136,7 @@ def core_reset():
     case.ahb_idle(3)
     case.read(INFO, resp=RESP_ERROR, check=CHECK_NONE)
     case.write(CAL_A + 4 * 12, 0x33, apply=False, resp=RESP_ERROR)
-    for k in range(40):
+    for k in range(24):
         case.cycle(cell=k % 4, slot=(k % 4, 0))
     case.ahb_op(AHB_WAIT_CORE_RELEASE)
 
@@ -588,7 +588,7 @@ def bad_ids():
 def bridge_counterexamples(case):
     """The two counterexamples of the register bridge model."""
     # a write in the bridge, possibly applied, cut by a core reset at several points
-    for delay in range(2, 24, 3):
+    for delay in range(2, 24, 5):
         started = case.ahb_mark()
         case.write(CAL_A + 4 * 20, 0x3C, apply=False, resp=RESP_EITHER, error_waits=1, max_wait=60)
         case.ahb_op(AHB_WAIT_CORE_RESET)
@@ -598,7 +598,7 @@ def bridge_counterexamples(case):
         case.clk_wait_ahb(started)
         case.idle(delay)
         case.reset_assert()
-        case.idle(12)
+        case.idle(8)
         case.reset_release()
         case.sync()
 

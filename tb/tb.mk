@@ -26,6 +26,7 @@ BENCH_VERILATOR ?= verilator
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_VERILATOR) --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
 	  $(BENCH_RTL) $(BENCH_MACROS) -v $(BENCH_KIT_CELLS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -E '%Error' $(BENCH_DIR)/build.log | head -20; exit 1; }
