@@ -233,3 +233,4 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 file mkdir $::env(FLOW_OUT)
 write_db $::env(FLOW_OUT)/floorplan.odb
+write_def $::env(FLOW_OUT)/floorplan.def
