@@ -69,3 +69,8 @@ reason = "the fabric decodes haddr[31:12] into hsel, so the slave reads the addr
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave takes SEQ like NONSEQ, so only htrans[1] tells an active transfer"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register has a field above bit 10, so writes ignore hwdata[31:11]"
