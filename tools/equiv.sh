@@ -39,8 +39,8 @@ else
     cp "$netlist" "$folder/in/net.v"
 fi
 
-# x in the reference is noted, since golden_x stays free
-grep -E '^(x|undriven|full_case|parallel_case|z) ' "$folder/in/ref.findings" || true
+# x in the reference is listed; golden_x stays free, so the netlist must agree for every value it holds
+grep -E '^(x|undriven|full_case|parallel_case|z) ' "$folder/in/ref.findings" | sed 's/^/reference finding: /' || true
 
 hints=""
 if [ -d "$STAGES" ]; then
