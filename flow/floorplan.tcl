@@ -140,7 +140,7 @@ foreach inst $macros {
 
 # rows and taps; the halo keeps every cell 1 um clear of the macros
 set halo 1.08
-tapcell -distance 40 -tapcell_master $tap_master -endcap_master $tap_master \
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo -halo_width_y $halo
 
 # pins

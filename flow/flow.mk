@@ -48,9 +48,13 @@ $(FLOW_OUT)/placed.png: flow/picture.tcl $(FLOW_OUT)/placed.odb
 
 picture: $(FLOW_OUT)/placed.png
 
+$(FLOW_OUT)/cts.odb: flow/cts.tcl $(FLOW_OUT)/placed.odb
+	$(PNR_RUN) $< > $(FLOW_OUT)/cts.log 2>&1 || (tail -20 $(FLOW_OUT)/cts.log; false)
+
 floorplan: $(FLOW_OUT)/floorplan.odb
 scan: $(FLOW_OUT)/scan.odb
 place_global: $(FLOW_OUT)/place_global.odb
 place: $(FLOW_OUT)/placed.odb
+cts: $(FLOW_OUT)/cts.odb
 
-.PHONY: floorplan scan place_global place check-floorplan check-floorplan-case picture
+.PHONY: floorplan scan place_global place cts check-floorplan check-floorplan-case picture

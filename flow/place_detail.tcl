@@ -1,4 +1,5 @@
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/report_timing.tcl
 
 load_stage $::env(FLOW_OUT)/place_global.odb {SS}
 set reports $::env(FLOW_OUT)/reports
@@ -15,7 +16,6 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-source [file dirname [info script]]/report_timing.tcl
 report_placed_timing $reports/placed
 
 write_db $::env(FLOW_OUT)/placed.odb

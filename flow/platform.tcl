@@ -51,9 +51,11 @@ proc set_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
+# repairs keep to plain cells: no scan flops or clock gates, and the weak xp sizes only as hold delays
 proc load_stage {db corners} {
   read_timing $corners
   read_db $db
   read_sdc $::env(FLOW_SDC)
   set_parasitics
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 }

@@ -32,3 +32,62 @@ proc report_placed_timing {prefix} {
     puts "timing: $name slack $slack ps"
   }
 }
+
+# rising-edge arrival of clk at a pin, midway between early and late, for each corner
+proc clock_arrival {pin} {
+  set found {}
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    set head "(clk ^) r "
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      dict set found $corner [expr {($early + $late) / 2}]
+    }
+  }
+  return $found
+}
+
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc register_mean_latency {corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [register_clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {[dict exists $arrival $corner]} {
+      set sum [expr {$sum + [dict get $arrival $corner]}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
+
+# macro clock pins against the mean of the registers, by corner; a negative lead is a late macro
+proc report_clock_latencies {file_name} {
+  set file [open $file_name w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set mean [register_mean_latency $corner]
+    puts $file [format "%-6s mean register latency %.1f ps" $corner $mean]
+    set leads {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"] {
+      set arrival [dict get [clock_arrival $pin] $corner]
+      lappend leads [expr {$mean - $arrival}]
+      puts $file [format "%-6s %-40s latency %.1f ps, lead %.1f ps" $corner [get_full_name $pin] $arrival [expr {$mean - $arrival}]]
+    }
+    set summary [format "clock: %s macro lead over the register mean %.1f to %.1f ps" $corner \
+      [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+    puts $file $summary
+    puts $summary
+  }
+  close $file
+}
