@@ -28,39 +28,52 @@ if {[llength $macros] != 40} {
 }
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
-# the core starts on both the row pitch and the M4 track pitch, so that the field's macro pins land on tracks;
-# of the row counts near the target, the one closest to the utilization wins
+# the spine must hold the 42 um link macros with a row or more of rails beneath them, so that the supply
+# rails run the full width; where the target core is too flat for that, the west and east margins grow,
+# which makes the core narrower and taller at the same area, and the die stays twice as wide as tall
 set row_height 0.27
 set site_width 0.054
-set margin 2.16
+set margin_y 0.54
+set halo_y 0.54
+set spine_needed [expr {42.0 + 2 * $halo_y + 4 * $row_height}]
 set guess [expr {int(sqrt($core_target / 2.0) / $row_height)}]
-set best_miss 1.0
-for {set rows [expr {$guess - 3}]} {$rows <= $guess + 3} {incr rows} {
-  set height [expr {$rows * $row_height}]
-  set width [expr {round((2 * ($height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
-  set miss [expr {abs(($cell_area + $macro_area) / ($width * $height) - $utilization)}]
-  if {$miss < $best_miss} {
-    set best_miss $miss
-    set core_height $height
-    set core_width $width
+for {set step 0} {$step < 100} {incr step} {
+  set margin_x [expr {$margin_y + $step * 0.432}]
+  set best_miss 1.0
+  for {set rows [expr {$guess - 10}]} {$rows <= $guess + 30} {incr rows} {
+    set height [expr {$rows * $row_height}]
+    set width [expr {round((2 * ($height + 2 * $margin_y) - 2 * $margin_x) / $site_width) * $site_width}]
+    set miss [expr {abs(($cell_area + $macro_area) / ($width * $height) - $utilization)}]
+    if {$miss < $best_miss} {
+      set best_miss $miss
+      set core_height $height
+      set core_width $width
+    }
+  }
+  set spine [expr {$core_height - (ceil($margin_y / 0.048 - 1e-6) * 0.048 - $margin_y) - 3 * 42.0}]
+  if {$spine >= $spine_needed} {
+    break
   }
 }
-set die_height [expr {$core_height + 2 * $margin}]
+if {$spine < $spine_needed} {
+  error [format "floorplan: the spine is %.2f um high and cannot hold the 42 um link macros" $spine]
+}
+set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {2 * $die_height}]
 set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
-  $cell_area $macro_area $die_width $die_height $core_width $core_height [expr {100 * $start_utilization}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, margin %.2f um, spine %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $die_width $die_height $core_width $core_height $margin_x $spine [expr {100 * $start_utilization}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # macro field
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
 set strip_width 35.0
 set channel_width 12.0
 set data_width 16.72
@@ -112,7 +125,7 @@ for {set column 0} {$column < 12} {incr column} {
   set bank [expr {$column / 3}]
   for {set row 0} {$row < 3} {incr row} {
     set lane [expr {3 * $row + $column % 3}]
-    set y [expr {$core_bottom + $row * $data_height}]
+    set y [expr {[snap_up $core_bottom 0.048] + $row * $data_height}]
     place_macro -macro_name [$data($bank,$lane) getName] -location [list $x $y] -orientation $orientation -exact
   }
 }
@@ -138,10 +151,10 @@ foreach inst $macros {
   $inst setPlacementStatus FIRM
 }
 
-# rows and taps; the halo keeps every cell 1 um clear of the macros
-set halo 1.08
+# rows and taps; the halos keep every cell 1 um clear of the macros' sides and half that of their ends
+set halo_x 1.08
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $halo_x -halo_width_y $halo_y
 
 # pins
 proc place_edge {pins layer edge from to} {
@@ -215,7 +228,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0
+# a strap of each supply every 7.2 um, so that every channel of 10 um between macros holds one of each
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 
 # one cut column a stack keeps its landings on M3 to M7 within a track or two

@@ -10,7 +10,7 @@ OPENROAD ?= openroad -exit -no_init -no_splash -threads $(THREADS)
 
 export FLOW_NETLIST FLOW_SDC FLOW_OUT
 
-FLOW_SCRIPTS = flow/platform.tcl flow/report_timing.tcl
+FLOW_SCRIPTS = flow/platform.tcl
 
 $(FLOW_OUT)/floorplan.odb: flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_NETLIST) $(FLOW_SDC)
 	@mkdir -p $(FLOW_OUT)
@@ -22,7 +22,7 @@ $(FLOW_OUT)/scan.odb: flow/scan.tcl $(FLOW_OUT)/floorplan.odb
 $(FLOW_OUT)/place_global.odb: flow/place_global.tcl $(FLOW_OUT)/scan.odb
 	$(PNR_RUN) $< > $(FLOW_OUT)/place_global.log 2>&1 || (tail -20 $(FLOW_OUT)/place_global.log; false)
 
-$(FLOW_OUT)/placed.odb: flow/place_detail.tcl $(FLOW_OUT)/place_global.odb
+$(FLOW_OUT)/placed.odb: flow/place_detail.tcl flow/report_timing.tcl $(FLOW_OUT)/place_global.odb
 	$(PNR_RUN) $< > $(FLOW_OUT)/place_detail.log 2>&1 || (tail -20 $(FLOW_OUT)/place_detail.log; false)
 
 # floorplan and scan targets, and the bad layout that the check must refuse
@@ -48,7 +48,7 @@ $(FLOW_OUT)/placed.png: flow/picture.tcl $(FLOW_OUT)/placed.odb
 
 picture: $(FLOW_OUT)/placed.png
 
-$(FLOW_OUT)/cts.odb: flow/cts.tcl $(FLOW_OUT)/placed.odb
+$(FLOW_OUT)/cts.odb: flow/cts.tcl flow/report_timing.tcl $(FLOW_OUT)/placed.odb
 	$(PNR_RUN) $< > $(FLOW_OUT)/cts.log 2>&1 || (tail -20 $(FLOW_OUT)/cts.log; false)
 
 floorplan: $(FLOW_OUT)/floorplan.odb

@@ -1,9 +1,12 @@
-# worst paths, then the three one-cycle paths that the floorplan is built around
+# worst paths, then the three one-cycle paths that the floorplan is built around: the successor loop
+# from the link macros to the address and enable pins of all 40 macros, the successor's select flag read
+# into its stage-5 register, and the stage-3 descriptor read into the head register
 proc report_placed_timing {prefix} {
   set link_macros [get_cells -filter "ref_name == fakeram7_256x32" *]
-  set data_macros [get_cells -filter "ref_name =~ fakeram*" *]
-  set macro_inputs [get_pins -of_objects $data_macros -filter "name =~ addr_in* || name == ce_in"]
-  set flops [all_registers -edge_triggered -cells]
+  set macros [get_cells -filter "ref_name =~ fakeram*" *]
+  set macro_inputs [get_pins -of_objects $macros -filter "name =~ addr_in* || name == ce_in"]
+  set flag_registers [get_cells u_dequeue.s5_sel*]
+  set head_registers [get_cells u_dequeue.s4_head*]
 
   with_output_to_variable summary {
     report_worst_slack -max -digits 1
@@ -14,14 +17,13 @@ proc report_placed_timing {prefix} {
   puts $file $summary
   close $file
 
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
-    > $prefix.worst.rpt
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $prefix.worst.rpt
   report_checks -path_delay max -from $link_macros -to $macro_inputs -fields {slew cap fanout} -digits 1 \
     > $prefix.successor_loop.rpt
-  report_checks -path_delay max -from $link_macros -to $flops -fields {slew cap fanout} -digits 1 \
+  report_checks -path_delay max -from $link_macros -to $flag_registers -fields {slew cap fanout} -digits 1 \
     > $prefix.successor_flag.rpt
-  report_checks -path_delay max -through [get_cells -filter "ref_name !~ fakeram*" *u_descriptors*] -to $flops \
-    -fields {slew cap fanout} -digits 1 > $prefix.descriptor_read.rpt
+  report_checks -path_delay max -to $head_registers -fields {slew cap fanout} -digits 1 > $prefix.descriptor_read.rpt
   foreach name {successor_loop successor_flag descriptor_read} {
     set file [open $prefix.$name.rpt]
     set text [read $file]

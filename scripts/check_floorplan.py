@@ -8,7 +8,8 @@ import sys
 
 UTILIZATION = 0.63
 UTILIZATION_WINDOW = 0.01
-HALO_UM = 1.0
+HALO_X_UM = 1.0
+HALO_Y_UM = 0.5
 CHAINS = 16
 TOP_SIGNAL_LAYER = 7
 LANDING_UM = 2.0
@@ -179,13 +180,14 @@ def check_keepouts(report, layout):
             continue
         x0, y0, x1, y1 = layout.box(name)
         for bx0, by0, bx1, by1 in blocks:
-            if x0 < bx1 + HALO_UM and x1 > bx0 - HALO_UM and y0 < by1 + HALO_UM and y1 > by0 - HALO_UM:
+            if x0 < bx1 + HALO_X_UM and x1 > bx0 - HALO_X_UM and y0 < by1 + HALO_Y_UM and y1 > by0 - HALO_Y_UM:
                 intruders.append(name)
                 break
     unplaced = [name for name, (_, location) in layout.components.items() if location is None]
     report.check("keep-outs", not intruders and len(blocks) == 40 and not unplaced,
-                 "%d macros, %d cells within %.1f um of a macro%s, %d unplaced" %
-                 (len(blocks), len(intruders), HALO_UM, " (first %s)" % intruders[0] if intruders else "", len(unplaced)))
+                 "%d macros, %d cells within %.1f um of a macro's side or %.1f um of its end%s, %d unplaced" %
+                 (len(blocks), len(intruders), HALO_X_UM, HALO_Y_UM,
+                  " (first %s)" % intruders[0] if intruders else "", len(unplaced)))
 
 
 def check_macros(report, layout):
@@ -209,7 +211,7 @@ def check_macros(report, layout):
                 problems.append("%s is %s, not %s" % (name, orientation, wanted))
             if not bank or int(bank.group(1)) != position // 3:
                 problems.append("%s stands in column %d" % (name, position))
-            if min(layout.box(other)[1] for other in columns[x]) > core[1] + 0.01:
+            if min(layout.box(other)[1] for other in columns[x]) > core[1] + 0.3:
                 problems.append("column %d is not on the south edge" % position)
                 break
     spine = core[3] - 45.0
