@@ -63,10 +63,12 @@ def read_occupancy(case, clients):
 
 
 def workload():
-    case = Case("workload", "sustained traffic, one client on every slot and then all 80 clients")
+    case = Case("workload", "sustained traffic, one client on every slot and then all 80 clients",
+                credit_delay=2)
     rng = random.Random(1)
     perm = list(range(80))
     rng.shuffle(perm)
+    slot_b = {client: slot for slot, client in enumerate(perm)}
 
     quotas = {c: 7 for c in range(80)}
     quotas[5] = 16
@@ -99,14 +101,27 @@ def workload():
     for k in range(phase2):
         case.cycle(cell=perm[(k + 1) % SLOTS], slot=(k % SLOTS, 1))
     case.window(False)
-
     for k in range(2 * SLOTS):
         case.cycle(slot=(k % SLOTS, 1))
+
+    # each client alone on consecutive requests, which needs its credits back at full rate
+    burst = 24
+    order = perm[1:] + perm[:1]
+    case.cycle(cell=order[0])
+    for index, client in enumerate(order):
+        following = order[(index + 1) % len(order)]
+        for k in range(burst):
+            last = index == len(order) - 1 and k == burst - 1
+            case.cycle(cell=None if last else (client if k < burst - 1 else following),
+                       slot=(slot_b[client], 1))
     case.settle()
     case.check_credits()
     case.sync()
     read_counters(case, [DROP_BAD_CLIENT, DROP_NO_CREDIT, DROP_NO_BUFFER, BAD_SLOT])
     case.read(TOTAL)
+    for slot in range(SLOTS):
+        case.read(CAL_A + 4 * slot)
+        case.read(CAL_B + 4 * slot)
     case.sync()
     return case
 
@@ -291,6 +306,35 @@ def quotas():
     case.check_credits()
     case.sync()
     case.read(TOTAL)
+
+    # every client sends all it holds, and the 560 cells are read back out
+    for k in range(560):
+        case.cycle(cell=k % 80)
+    case.sync()
+    read_occupancy(case, range(80))
+    for client in range(80):
+        case.read(QUOTA + 4 * client)
+    case.sync()
+    for k in range(560):
+        case.cycle(slot=(k % 80, 0))
+    case.settle()
+    case.check_credits()
+
+    # every quota lowered below what its client holds, then five cells each sent and returned
+    for client in range(80):
+        case.set_quota(client, 4)
+    case.sync()
+    for k in range(400):
+        case.cycle(cell=k % 80)
+    for k in range(400):
+        case.cycle(slot=((k * 3) % 80, 0))
+    case.settle()
+    case.check_credits()
+    for client in range(80):
+        case.set_quota(client, 7)
+    case.sync()
+    case.settle()
+    case.check_credits()
 
     # clients 0 to 15 raised to 12: 640 owed against a cap of 608
     configure(case, {c: 12 for c in range(16)})
@@ -624,66 +668,71 @@ def bridge_counterexamples(case):
         case.check_credits(clients=[9])
 
 
-def collisions():
-    case = Case("collisions", "requests that meet on one client, counter or register")
-    configure(case, {c: 40 for c in range(4)},
-              cal_a={s: s for s in range(4)}, cal_b={s: 3 - s for s in range(4)})
-
-    # enqueue and dequeue of client 0 in the same cycle, on an empty queue
-    case.cycle(cell=0, slot=(0, 0))
-    case.cycle(slot=(0, 0))
+def collide(case, client, slot, offset):
+    """The interface's same-cycle cases on one client; offset moves the later
+    requests so that every client sees a different spacing."""
+    # enqueue and dequeue in the same cycle on an empty queue, then a later request
+    case.cycle(cell=client, slot=slot)
+    case.idle(1 + offset)
+    case.cycle(slot=slot)
     case.drain()
 
-    # the only cell dequeued while a cell arrives in the same cycle
-    case.cycle(cell=0)
-    case.idle(3)
-    case.cycle(cell=0, slot=(0, 0))
-    case.cycle(slot=(0, 0))
-    case.cycle(slot=(0, 0))
-    case.drain()
+    # the only cell dequeued while a cell arrives in the same cycle, and in the next
+    for late in (0, 1):
+        case.cycle(cell=client)
+        case.idle(3)
+        case.cycle(cell=client if late == 0 else None, slot=slot)
+        case.cycle(cell=client if late == 1 else None, slot=slot)
+        case.idle(offset)
+        case.cycle(slot=slot)
+        case.cycle(slot=slot)
+        case.drain()
 
-    # ... and in the next cycle
-    case.cycle(cell=0)
-    case.idle(3)
-    case.cycle(slot=(0, 0))
-    case.cycle(cell=0, slot=(0, 0))
-    case.cycle(slot=(0, 0))
-    case.cycle(slot=(0, 0))
-    case.drain()
-
-    # two cells, the second claim in stage 3 while the first writes back, and a
+    # two cells; the second claim meets the first one's head write-back and a
     # cell written into the emptied queue in that cycle
-    case.cycle(cell=1)
-    case.cycle(cell=1)
+    case.cycle(cell=client)
+    case.cycle(cell=client)
     case.idle(3)
-    case.cycle(slot=(1, 0))
-    case.cycle(slot=(2, 0))
-    case.cycle(cell=1, slot=(1, 0))
-    case.cycle(slot=(1, 0))
-    case.cycle(slot=(1, 0))
+    case.cycle(slot=slot)
+    case.idle(1)
+    case.cycle(cell=client, slot=slot)
+    case.cycle(slot=slot)
+    case.cycle(slot=slot)
     case.drain()
 
-    # a deep queue read on consecutive cycles, and refilled while it empties
-    for k in range(6):
-        case.cycle(cell=2)
-    case.idle(2)
-    for k in range(8):
-        case.cycle(cell=2 if k in (3, 5) else None, slot=(2, 0))
+    # a deep queue read on consecutive cycles and refilled while it empties
     for k in range(4):
-        case.cycle(slot=(1, 1))
-    case.drain()
+        case.cycle(cell=client)
+    case.idle(2)
+    for k in range(7):
+        case.cycle(cell=client if k in (2, 3 + offset) else None, slot=slot)
+    empty_queues(case, {client: slot})
 
-    # seeded traffic on four clients through both calendars
+
+def collisions():
+    case = Case("collisions", "requests that meet on one client, counter or register", credit_delay=2)
+    configure(case, {c: 6 for c in range(80)},
+              cal_a={s: s for s in range(SLOTS)}, cal_b={s: 79 - s for s in range(SLOTS)})
+
+    for client in range(80):
+        collide(case, client, (client, 0) if client % 2 else (79 - client, 1), client % 4)
+    case.settle()
+    case.check_credits()
+
+    # seeded traffic on eight clients through both calendars
     rng = random.Random(11)
     for k in range(1500):
-        cell = rng.randrange(4) if rng.random() < 0.7 else None
+        cell = rng.randrange(8) if rng.random() < 0.7 else None
         if cell is not None and not has_credit(case, cell):
             cell = None
-        slot = (rng.randrange(4), rng.randrange(2)) if rng.random() < 0.75 else None
+        slot = None
+        if rng.random() < 0.75:
+            client = rng.randrange(8)
+            slot = (client, 0) if rng.random() < 0.5 else (79 - client, 1)
         case.cycle(cell=cell, slot=slot)
-    empty_queues(case, {c: (c, 0) for c in range(4)})
+    empty_queues(case, {c: (c, 0) for c in range(8)})
     case.settle()
-    case.check_credits(clients=range(4))
+    case.check_credits()
 
     # a quota rewritten while cells of its client arrive
     case.sync()
@@ -697,7 +746,7 @@ def collisions():
         case.cycle(cell=cell, slot=(3, 0) if k % 3 == 1 else None)
     case.clk_wait_ahb(done)
     case.settle()
-    case.check_credits(clients=range(4))
+    case.check_credits()
 
     # an injection meets a write of the injection register
     case.sync()
@@ -721,7 +770,7 @@ def collisions():
         case.sync()
         case.read(ECC_INJECT, mask=0x1, expect=0)
     case.settle()
-    case.check_credits(clients=range(4))
+    case.check_credits()
     case.sync()
     for addr in COUNTERS[4:]:
         case.write(addr, 0)

@@ -135,7 +135,7 @@ class Case:
         self.record = 0
         self.tag = 0x100
         self.requests = {}
-        self.notes = []
+        self.clk_pending = False
 
     # clk side
 
@@ -167,6 +167,7 @@ class Case:
                 raise ValueError(f"{self.name}: client {client} holds credit at model cycle {m.cycle}")
             fields.update(cell_valid=1, cell_mode=cell_mode, cell_client=client, cell_tag=tag)
             model_cell = (client, tag)
+        self.clk_pending = True
         entry = None
         if slot is not None:
             slot_id, calendar = slot
@@ -211,6 +212,7 @@ class Case:
     def idle(self, count):
         if count <= 0:
             return
+        self.clk_pending = True
         self.clk.append({"op": CLK_IDLE, "value": count})
         for _ in range(count):
             response, _ = self.model.step()
@@ -218,6 +220,7 @@ class Case:
                 self._expect(self.model.cycle - 1 - LATENCY, response)
 
     def clk_op(self, op, value=0, **extra):
+        self.clk_pending = True
         self.clk.append({"op": op, "value": value, **extra})
 
     def drain(self, count=12):
@@ -282,6 +285,7 @@ class Case:
         self.ahb.append({"op": AHB_MARK, "value": marker})
         self.clk_op(CLK_WAIT_AHB, marker)
         self.ahb.append({"op": AHB_WAIT_CLK, "value": marker})
+        self.clk_pending = False
 
     def clk_mark(self):
         """The hclk program may wait for the clk program to reach this point."""
@@ -291,8 +295,19 @@ class Case:
 
     def ahb_wait_clk(self, marker):
         self.ahb.append({"op": AHB_WAIT_CLK, "value": marker})
+        self.clk_pending = False
+
+    def _after_clk(self):
+        """An access written after clk activity waits for the clk program to
+        reach that point, so that both programs keep the script's order."""
+        if self.clk_pending:
+            marker = self.new_marker()
+            self.clk.append({"op": CLK_MARK, "value": marker})
+            self.ahb.append({"op": AHB_WAIT_CLK, "value": marker})
+            self.clk_pending = False
 
     def ahb_mark(self):
+        self._after_clk()
         marker = self.new_marker()
         self.ahb.append({"op": AHB_MARK, "value": marker})
         return marker
@@ -301,6 +316,7 @@ class Case:
         self.clk_op(CLK_WAIT_AHB, marker)
 
     def xfer(self, addr, **f):
+        self._after_clk()
         f["addr"] = addr
         self.ahb.append({"op": AHB_XFER, **f})
 
@@ -324,9 +340,11 @@ class Case:
         return self.record
 
     def ahb_idle(self, count):
+        self._after_clk()
         self.ahb.append({"op": AHB_IDLE, "value": count})
 
     def ahb_op(self, op, value=0, **f):
+        self._after_clk()
         self.ahb.append({"op": op, "value": value, **f})
 
     def set_quota(self, client, value):
