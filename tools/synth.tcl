@@ -8,7 +8,7 @@ set_thread_count $env(SYNTH_THREADS)
 # slow corner of LVT, RVT and SLVT, then the two macros
 read_liberty $env(SYNTH_LIBS)
 
-# DFFHQx4 has no scan twin, and the small xp cells are barred in layout too
+# DFFHQx4 has no scan twin, scan flops come with the scan swap in layout, and the small xp cells are barred there too
 set_dont_use [list DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*]
 
 # registers keep their names and polarity, so the rtl check can pair them
