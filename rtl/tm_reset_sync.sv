@@ -19,7 +19,22 @@ module tm_reset_sync (
     end
   end
 
-  // the reset pin drives the tree directly in scan so that the tester controls it
-  assign rst_n_out = scan_mode ? rst_n_in : stage2_q;
+  logic func_mode;
+
+  // the reset pin drives the tree directly in scan so that the tester controls it.
+  // the bypass is built of kit cells because synthesis maps a plain mux with a
+  // consensus term that lets the raw reset reach the tree in functional mode.
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A(scan_mode),
+    .Y(func_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(scan_mode),
+    .A2(rst_n_in),
+    .B1(func_mode),
+    .B2(stage2_q),
+    .Y(rst_n_out)
+  );
 
 endmodule

@@ -16,7 +16,7 @@ BENCH_PERIOD_NS ?= 0.833
 BENCH_RUNS ?= workload core_reset fabric_reset quotas calendar ecc ahb bad_ids collisions
 BENCH_RTL ?= $(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))
 BENCH_MACROS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
-BENCH_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_KIT_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 BENCH_SOURCES = tb/tb_suriname_tm.sv
 BENCH_BINARY = $(BENCH_DIR)/obj/$(BENCH_TOP)
 
@@ -28,7 +28,7 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES)
 	$(BENCH_VERILATOR) --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
-	  $(BENCH_RTL) $(BENCH_MACROS) -v $(BENCH_KIT_CELLS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  $(BENCH_RTL) $(BENCH_MACROS) $(addprefix -v ,$(BENCH_KIT_CELLS)) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -E '%Error' $(BENCH_DIR)/build.log | head -20; exit 1; }
 
 # every run from the project's root, passing when its last own line is BENCH PASS
