@@ -343,6 +343,20 @@ def quotas():
     case.read(TOTAL, expect=608)
     case.xfer(OCCUPANCY + 4 * 3, write=0, check=CHECK_OCCUPANCY)
 
+    # while the cap holds every credit back, every quota takes both bit patterns
+    for pattern in (0x555, 0x2AA):
+        for client in range(80):
+            case.set_quota(client, pattern if client % 2 == 0 else pattern ^ 0x7FF)
+        for client in range(80):
+            case.read(QUOTA + 4 * client)
+    for client in range(80):
+        case.set_quota(client, 12 if client < 16 else 7)
+    case.sync()
+    case.settle()
+    case.check_credits(clients=[], whole=False)
+    case.sync()
+    case.read(TOTAL, expect=608)
+
     # clients 16 to 79 send all they hold
     for k in range(64 * 7):
         case.cycle(cell=16 + k % 64)
