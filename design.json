@@ -24,17 +24,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tb_suriname_tm",
+    "files": [
+      "tb/tb_suriname_tm.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=quotas",
+      "+test=calendar",
+      "+test=ecc",
+      "+test=ahb",
+      "+test=bad_ids",
+      "+test=collisions"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
-  "model": null,
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "model": "model/traffic_manager.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
