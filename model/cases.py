@@ -20,6 +20,7 @@ from traffic_manager import (BAD_SLOT, CAL_A, CAL_B, DROP_BAD_CLIENT, DROP_NO_BU
                              INFO, OCCUPANCY, QUOTA, SLOTS, STATUS, TOTAL)
 
 COMMAND = "make cases (python3 model/cases.py)"
+TRACES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 COUNTERS = [DROP_BAD_CLIENT, DROP_NO_CREDIT, DROP_NO_BUFFER, BAD_SLOT] + \
     [ECC_CORRECTED + 4 * b for b in range(4)] + [ECC_UNCORRECTABLE + 4 * b for b in range(4)]
 
@@ -640,7 +641,66 @@ def bad_ids():
         case.xfer(addr, write=1, wdata=3, resp=RESP_ERROR)
     case.sync()
     bridge_counterexamples(case)
+    for path in sorted(glob.glob(os.path.join(TRACES, "model_*.txt"))):
+        if not os.path.basename(path).startswith("model_bridge_"):
+            queue_counterexample(case, path)
     return case
+
+
+def read_trace(path):
+    """Rows of (cycle, west client, east client) of a queue model trace, and
+    whether the trace has east requests at all."""
+    rows = []
+    columns = []
+    for line in open(path):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        if words[0] == "cycle":
+            columns = words
+            continue
+        values = [None if word == "-" else int(word) for word in words]
+        row = dict(zip(columns, values))
+        rows.append((row["cycle"], row.get("west"), row.get("east")))
+    return rows, "east" in columns
+
+
+def queue_counterexample(case, path):
+    """Plays a counterexample of the queue pipeline model cycle by cycle."""
+    rows, requests = read_trace(path)
+    if not requests:
+        # credits paid while cells are in their write cycle, from a core reset
+        case.reset_assert()
+        case.idle(8)
+        case.reset_release()
+        case.ahb_idle(4)
+        case.set_quota(0, 3)
+        case.set_quota(1, 3)
+        for _, west, _ in rows:
+            case.cycle(cell=west, wait_credit=True)
+        for client in (0, 1, 1):
+            case.cycle(cell=client, wait_credit=True)
+        case.sync()
+        case.settle()
+        case.check_credits(clients=[0, 1])
+        case.sync()
+        read_occupancy(case, [0, 1])
+        configure(case, cal_a={0: 0, 1: 1})
+        empty_queues(case, {0: (0, 0), 1: (1, 0)})
+        case.settle()
+        case.check_credits(clients=[0, 1])
+        return
+    configure(case, {0: 3, 1: 2}, cal_a={0: 0, 1: 1})
+    first = rows[0][0]
+    cycle = first
+    for row_cycle, west, east in rows:
+        case.idle(row_cycle - cycle)
+        case.cycle(cell=west, slot=(east, 0) if east is not None else None)
+        cycle = row_cycle + 1
+    empty_queues(case, {0: (0, 0), 1: (1, 0)})
+    case.settle()
+    case.check_credits(clients=[0, 1])
 
 
 def bridge_counterexamples(case):
@@ -819,9 +879,8 @@ def main():
         clk, ahb_words = write_case(case, folder)
         print(f"{case.name}: {clk} clk words, {ahb_words} hclk words, "
               f"{case.model.cycle} modelled cycles")
-    traces = sorted(glob.glob(os.path.join(folder, "model_*.txt")))
-    if not traces:
-        print("no queue or bridge model traces in tests/cases yet")
+    for path in sorted(glob.glob(os.path.join(TRACES, "model_*.txt"))):
+        print(f"played in bad_ids: {os.path.basename(path)}")
 
 
 if __name__ == "__main__":

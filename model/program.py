@@ -81,6 +81,7 @@ def clk_word(op, **f):
         w |= f.get("lane", 0) << 36
         w |= f.get("flip", 0) << 35
         w |= f.get("alt_lane", 0) << 32
+        w |= f.get("wait_credit", 0) << 31
     elif op == CLK_CHECK_HELD:
         w |= f["client"] << 114
         w |= f["value"]
@@ -143,7 +144,8 @@ class Case:
         self.tag += 1
         return self.tag
 
-    def cycle(self, cell=None, slot=None, cell_mode=None, either=None, inject=None):
+    def cycle(self, cell=None, slot=None, cell_mode=None, either=None, inject=None,
+              wait_credit=False):
         """cell is a client number (a fresh tag is taken) or (client, tag).
         slot is (slot_id, calendar). either gives the other client that a
         request may see while its calendar entry is rewritten. inject is
@@ -161,6 +163,14 @@ class Case:
                     cell_mode = CELL_BAD_CLIENT
                 else:
                     cell_mode = CELL_ACCEPT
+            if wait_credit:
+                guard = 0
+                while m.upstream[client] < 1:
+                    self._step_quiet()
+                    guard += 1
+                    if guard > 1000:
+                        raise ValueError(f"{self.name}: client {client} is never paid")
+                fields["wait_credit"] = 1
             if cell_mode == CELL_ACCEPT and m.upstream[client] < 1:
                 raise ValueError(f"{self.name}: client {client} has no credit at model cycle {m.cycle}")
             if cell_mode == CELL_NO_CREDIT and (m.upstream[client] != 0 or m.held[client] != 0):
@@ -208,6 +218,12 @@ class Case:
                 f.update(kind=EXP_CELL_INJECT_EITHER, error=1, lane=inject[1], alt_lane=inject[2], flip=1)
             else:
                 f.update(kind=EXP_CELL_INJECT_AFTER, lane=inject[1], alt_lane=inject[1])
+
+    def _step_quiet(self):
+        """A model cycle that the bench spends waiting, with nothing on the pins."""
+        response, _ = self.model.step()
+        if response is not None:
+            self._expect(self.model.cycle - 1 - LATENCY, response)
 
     def idle(self, count):
         if count <= 0:

@@ -543,6 +543,8 @@ module tb_suriname_tm;
           return;
         end
         CLK_CYCLE: begin
+          // the upstream sends this cell as soon as it holds a credit of its client
+          if (w[31] && w[123] && held[w[120:114]] < 1) return;
           drive_cycle(w);
           clk_pc++;
           return;
