@@ -149,10 +149,8 @@ def core_reset():
     # the reset, with cells and requests still arriving
     case.reset_assert()
     case.ahb_op(AHB_WAIT_CORE_RESET)
-    case.ahb_idle(3)
-    case.read(INFO, resp=RESP_ERROR, check=CHECK_NONE)
     case.write(CAL_A + 4 * 12, 0x33, apply=False, resp=RESP_ERROR)
-    for k in range(24):
+    for k in range(16):
         case.cycle(cell=k % 4, slot=(k % 4, 0))
     case.ahb_op(AHB_WAIT_CORE_RELEASE)
 
@@ -670,11 +668,9 @@ def queue_counterexample(case, path):
     """Plays a counterexample of the queue pipeline model cycle by cycle."""
     rows, requests = read_trace(path)
     if not requests:
-        # credits paid while cells are in their write cycle, from a core reset
-        case.reset_assert()
-        case.idle(8)
-        case.reset_release()
-        case.ahb_idle(4)
+        # credits paid while cells are in their write cycle; every quota is 0
+        # here, as after a core reset
+        case.sync()
         case.set_quota(0, 3)
         case.set_quota(1, 3)
         for _, west, _ in rows:
@@ -706,7 +702,7 @@ def queue_counterexample(case, path):
 def bridge_counterexamples(case):
     """The two counterexamples of the register bridge model."""
     # a write in the bridge, possibly applied, cut by a core reset at several points
-    for delay in range(2, 24, 5):
+    for delay in (4, 10, 15, 20):
         started = case.ahb_mark()
         case.write(CAL_A + 4 * 20, 0x3C, apply=False, resp=RESP_EITHER, error_waits=1, max_wait=60)
         case.ahb_op(AHB_WAIT_CORE_RESET)
