@@ -51,10 +51,18 @@ picture: $(FLOW_OUT)/placed.png
 $(FLOW_OUT)/cts.odb: flow/cts.tcl flow/report_timing.tcl $(FLOW_OUT)/placed.odb
 	$(PNR_RUN) $< > $(FLOW_OUT)/cts.log 2>&1 || (tail -20 $(FLOW_OUT)/cts.log; false)
 
+$(FLOW_OUT)/route_global.odb: flow/route_global.tcl flow/report_timing.tcl $(FLOW_OUT)/cts.odb
+	$(PNR_RUN) $< > $(FLOW_OUT)/route_global.log 2>&1 || (tail -20 $(FLOW_OUT)/route_global.log; false)
+
+$(FLOW_OUT)/routed.odb: flow/route_detail.tcl flow/report_timing.tcl $(FLOW_OUT)/route_global.odb
+	$(PNR_RUN) $< > $(FLOW_OUT)/route_detail.log 2>&1 || (tail -20 $(FLOW_OUT)/route_detail.log; false)
+
 floorplan: $(FLOW_OUT)/floorplan.odb
 scan: $(FLOW_OUT)/scan.odb
 place_global: $(FLOW_OUT)/place_global.odb
 place: $(FLOW_OUT)/placed.odb
 cts: $(FLOW_OUT)/cts.odb
+route_global: $(FLOW_OUT)/route_global.odb
+route: $(FLOW_OUT)/routed.odb
 
-.PHONY: floorplan scan place_global place cts check-floorplan check-floorplan-case picture
+.PHONY: floorplan scan place_global place cts route_global route check-floorplan check-floorplan-case picture

@@ -1,0 +1,26 @@
+source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/report_timing.tcl
+
+load_stage $::env(FLOW_OUT)/cts.odb {SS FF}
+set reports $::env(FLOW_OUT)/reports
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $reports/congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup
+unset_dont_use {HB*}
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $reports/congestion_after_repair.rpt
+
+estimate_parasitics -global_routing
+report_placed_timing $reports/route_global
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/route_global.hold.rpt
+report_worst_slack -min -digits 1
+
+write_db $::env(FLOW_OUT)/route_global.odb
