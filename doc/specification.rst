@@ -125,13 +125,15 @@ other cell is free. The 2 x ``NUM_CLIENTS`` reserved cells are never free.
 Free-cell rule and credit cap
 -----------------------------
 
-The block keeps one total over all clients: the cells that are written and
+The block keeps one total over all clients: the cells that are accepted and
 not yet returned to the free map, plus the credits that the upstream holds.
-A credit is issued only while this total is below the credit cap,
-1024 - 2 x ``NUM_CLIENTS`` - 256 (608 at 80 clients). The total therefore
-never exceeds the cap, at least 256 cells are always free, and a fresh cell
-always exists. No cell is dropped for want of a buffer, whatever the quotas
-add up to.
+A cell counts from the cycle in which it takes its credit, so the total does
+not dip while the cell waits for its write. A credit is issued only while
+this total, with the credit issued in the previous cycle, is below the credit
+cap, 1024 - 2 x ``NUM_CLIENTS`` - 256 (608 at 80 clients). The total
+therefore never exceeds the cap, at least 256 cells are always free, and a
+fresh cell always exists. No cell is dropped for want of a buffer, whatever
+the quotas add up to.
 
 While the quotas add up to at most the cap, the cap never binds, and every
 client is paid its full quota. Above it, owed credits wait until cells leave
@@ -152,13 +154,22 @@ Credits
 
 For every client the block keeps the number of credits that the upstream
 holds (held credits, up to 1,024). A client is owed credits while its stored
-cells plus its held credits are below its quota. Stored cells are the cells of
-its queue that no slot request has claimed yet. Owed credits leave on the
-credit port, at most one per cycle, with the owed clients served round-robin.
-In steady state this returns one credit for every cell that leaves. A raised
-quota is paid out in credits, and a lowered one withholds credits until the
-client is back within it. A quota write applies to credits issued from the
-third cycle after the cycle in which the register file writes it.
+cells, its cell in the write cycle of the enqueue and its held credits add up
+to less than its quota. Stored cells are the cells of its queue that no slot
+request has claimed yet. Owed credits leave on the credit port, at most one
+per cycle, with the owed clients served round-robin. In steady state this
+returns one credit for every cell that leaves. A raised quota is paid out in
+credits, and a lowered one withholds credits until the client is back within
+it. A quota write applies to credits issued from the third cycle after the
+cycle in which the register file writes it.
+
+The credit decision is pipelined. A credit granted in cycle t is on the
+credit port in cycle t + 1 and joins the held credits and the total at the
+end of that cycle. The owed test of cycle t uses owed flags registered at the
+end of cycle t - 1, so a client granted in cycle t - 1 is granted again in
+cycle t only if it was owed at least two credits. The cap test of cycle t
+counts the credit on the credit port. A claim makes its client owed from the
+second cycle after the claim.
 
 A cell is accepted when its client number is below ``NUM_CLIENTS`` and its
 client holds at least one credit. Accepting takes one held credit. A cell with
@@ -300,6 +311,79 @@ for a slot number of 80 or more.
 Throughput follows from the pipeline. One cell is written and one read in
 every cycle, and one client can own consecutive slots with a queue of any
 depth, including one cell deep while its cells keep arriving.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The queue pipeline is checked in Murphi by ``make model-queue``, one rule
+firing per ``clk`` cycle. The model holds every table of the pipeline: the
+descriptors with head, tail, stored count and reserved pair, the select
+flags, the free map of every bank, the link word of every written cell, the
+held credits, the total, the owed flags and the credit on the credit port. It
+has the stalls and bypasses of this specification and no others. Each cycle
+a cell of any client can enter cycle 1 of the enqueue and a slot request of
+any client can enter stage 3 of the dequeue. Each accepted cell carries its
+client and a sequence number of that client in place of its data.
+
+The model has 2 clients, 4 banks of 3 rows and a credit cap of
+12 - 4 - 3 = 5 cells. Client 0 has a quota of 3, the least at which a claim
+that takes its address from the link macro can itself write back, so that
+every head source above and the write-back suppression occur one after the
+other. Client 1 has a quota of 1. Its cells put reads into the other banks,
+stand between two claims of client 0 and compete for fresh cells. Claimed
+cells count against the cap until they are freed, so the cap binds. With a
+quota of 2 for client 1 the run had 15 million states explored and 1.6
+million still queued after three minutes, so that size was cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Result
+   * - every cell is free, reserved, stored in one queue or in flight in the
+       dequeue, and exactly one of these
+     - holds
+   * - every claim reads the cell at the head of its client's queue, and the
+       cells of a client leave in the order in which they were accepted, none
+       lost and none twice
+     - holds
+   * - no bank is read and written in one cycle
+     - holds
+   * - a select flag used in stage 5 was written before its read in stage 4,
+       and a flag is written once per stored cell
+     - holds
+   * - no accepted cell is dropped for want of a fresh cell, and at least one
+       bank of cells is free
+     - holds
+   * - stored cells, the cell in its write cycle and held credits, with the
+       credit on the credit port, never exceed the quota
+     - holds
+   * - the total with the credit on the credit port never exceeds the cap
+     - holds
+   * - from every state, slot requests alone drain every queue (liveness)
+     - holds, at a quota of 2 for client 0
+   * - size at 4 threads
+     - 18,597,098 states in 260 s, and 909,512 states in 32 s for the
+       liveness run
+
+The liveness pass of the verifier did not finish at the full model size
+within the five minutes, so it runs on a copy with a quota of 2 for client 0.
+The model leaves out the pin registers and the calendar lookup, which delay
+cells and requests by the same two cycles, requests that claim nothing and
+cells of a bad client, which change no state, the data bits and the ECC,
+quota writes and resets.
+
+One counterexample changed this specification. The owed test counted stored
+cells and held credits only, so a cell that had taken its credit in cycle 1
+of the enqueue was in neither while it waited for its write, and its client
+was paid one credit over its quota. The owed test and the total now count
+that cell. The check also confirmed that stage 4 needs no bypass of the
+enqueue's flag write. A copy of the model without the write-back
+suppression, one in which the write-back wins over the enqueue's head write,
+and one whose empty test ignores the claim of the same cycle each fail
+within 13 cycles. These traces and the counterexample are kept as test
+cases.
 
 Register interface and clock crossing
 -------------------------------------
