@@ -1,0 +1,171 @@
+module tm_credits #(
+  parameter int NUM_CLIENTS = 80
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        quota_wr_en,
+  input  logic [6:0]  quota_wr_client,
+  input  logic [10:0] quota_wr_value,
+  input  logic [6:0]  rd_client,
+  output logic [10:0] quota_rd_value,
+  output logic [10:0] held_rd_value,
+  output logic [10:0] total_value,
+
+  input  logic [6:0]  take_client,
+  output logic        has_credit,
+  input  logic        take_en,
+
+  input  logic        claim_en,
+  input  logic [6:0]  claim_client,
+  input  logic        nobuf_en,
+  input  logic [6:0]  nobuf_client,
+  input  logic        free_en,
+
+  output logic        credit_valid,
+  output logic [6:0]  credit_client
+);
+
+  localparam int CREDIT_CAP = 1024 - 2 * NUM_CLIENTS - 256;
+
+  logic [10:0]            quota [NUM_CLIENTS];
+  logic [10:0]            held  [NUM_CLIENTS];
+  logic signed [11:0]     slack [NUM_CLIENTS];
+  logic [NUM_CLIENTS-1:0] owed_one;
+  logic [NUM_CLIENTS-1:0] owed_two;
+  logic [10:0]            total;
+  logic [6:0]             last_client;
+
+  logic [NUM_CLIENTS-1:0] held_nonzero;
+  logic [NUM_CLIENTS-1:0] in_flight;
+  logic                   cap_open;
+  logic [NUM_CLIENTS-1:0] eligible;
+  logic [NUM_CLIENTS-1:0] after_last;
+  logic [NUM_CLIENTS-1:0] upper;
+  logic [NUM_CLIENTS-1:0] grant;
+  logic                   grant_any;
+  logic [6:0]             grant_client;
+
+  logic [10:0]            quota_old;
+  logic signed [11:0]     slack_old;
+  logic signed [11:0]     quota_delta;
+  logic signed [2:0]      delta_written;
+  logic signed [11:0]     slack_written;
+
+  // register reads
+  always_comb begin
+    quota_rd_value = '0;
+    held_rd_value = '0;
+    has_credit = 1'b0;
+    quota_old = '0;
+    slack_old = '0;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      quota_rd_value = quota_rd_value | (quota[c] & {11{rd_client == 7'(c)}});
+      held_rd_value = held_rd_value | (held[c] & {11{rd_client == 7'(c)}});
+      has_credit = has_credit | (held_nonzero[c] && take_client == 7'(c));
+      quota_old = quota_old | (quota[c] & {11{quota_wr_client == 7'(c)}});
+      slack_old = slack_old | (slack[c] & {12{quota_wr_client == 7'(c)}});
+    end
+  end
+
+  assign total_value = total;
+
+  // arbiter: owed flags are a cycle old, so the client granted last cycle needs two owed credits
+  always_comb begin
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      held_nonzero[c] = held[c] != 11'd0;
+      in_flight[c] = credit_valid && credit_client == 7'(c);
+      after_last[c] = 7'(c) > last_client;
+    end
+  end
+
+  assign cap_open = credit_valid ? total < 11'(CREDIT_CAP - 1) : total < 11'(CREDIT_CAP);
+  assign eligible = (in_flight & owed_two | ~in_flight & owed_one) & {NUM_CLIENTS{cap_open}};
+  assign upper = eligible & after_last;
+
+  // round robin: lowest eligible client above the last grant, else the lowest overall
+  always_comb begin
+    if (|upper) begin
+      grant = upper & (~upper + 1'b1);
+    end else begin
+      grant = eligible & (~eligible + 1'b1);
+    end
+    grant_any = |eligible;
+    grant_client = '0;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      grant_client = grant_client | (7'(c) & {7{grant[c]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_valid <= 1'b0;
+      credit_client <= '0;
+      last_client <= 7'(NUM_CLIENTS - 1);
+      total <= '0;
+      owed_one <= '0;
+      owed_two <= '0;
+    end else begin
+      credit_valid <= grant_any;
+      credit_client <= grant_client;
+      if (grant_any) begin
+        last_client <= grant_client;
+      end
+      total <= total + 11'(credit_valid) - 11'(free_en) - 11'(nobuf_en);
+      for (int c = 0; c < NUM_CLIENTS; c++) begin
+        owed_one[c] <= slack[c] > 12'sd0;
+        owed_two[c] <= slack[c] > 12'sd1;
+      end
+    end
+  end
+
+  // slack is quota less stored cells, cells in their write cycle and held credits
+  assign quota_delta = $signed({1'b0, quota_wr_value}) - $signed({1'b0, quota_old});
+  assign delta_written = 3'(claim_en && claim_client == quota_wr_client) + 3'(nobuf_en && nobuf_client == quota_wr_client) - 3'(grant[quota_wr_client]);
+  assign slack_written = slack_old + quota_delta + 12'(delta_written);
+
+  for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_client
+    logic              quota_hit;
+    logic              quota_clk;
+    logic              take_hit;
+    logic signed [2:0] returned;
+    logic [10:0]       quota_q;
+
+    assign quota_hit = quota_wr_en && quota_wr_client == 7'(c);
+    assign take_hit = take_en && take_client == 7'(c);
+    assign returned = 3'(claim_en && claim_client == 7'(c)) + 3'(nobuf_en && nobuf_client == 7'(c)) - 3'(grant[c]);
+
+    tm_clock_gate u_gate_quota (
+      .clk       (clk),
+      .enable    (quota_hit || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (quota_clk)
+    );
+
+    always_ff @(posedge quota_clk) begin
+      if (!rst_n) begin
+        quota_q <= '0;
+      end else begin
+        quota_q <= quota_wr_value;
+      end
+    end
+
+    assign quota[c] = quota_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held[c] <= '0;
+        slack[c] <= '0;
+      end else begin
+        held[c] <= held[c] + 11'(in_flight[c]) - 11'(take_hit);
+        if (quota_hit) begin
+          slack[c] <= slack_written;
+        end else begin
+          slack[c] <= slack[c] + 12'(returned);
+        end
+      end
+    end
+  end
+
+endmodule
