@@ -10,7 +10,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/congestion.rpt
 
+# routed wires are longer than the placement's estimate: slew and load first, then setup and hold
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin 5
