@@ -7,8 +7,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $reports/congestion.rpt
+# M2 and M3 keep room for pin access, so the long buses climb to M4 and above
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -critical_nets_percentage 10 -congestion_report_file $reports/congestion.rpt
 
 # routed wires are longer than the placement's estimate: slew and load first, then setup and hold
 estimate_parasitics -global_routing
