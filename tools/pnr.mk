@@ -1,1 +1,0 @@
-PNR ?= laypnr -exit -no_splash -threads 8
