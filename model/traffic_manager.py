@@ -1,10 +1,5 @@
-"""Transaction-level reference model of Suriname-TM.
-
-The model is stepped once per clk cycle with the west and east inputs of that
-cycle, and register accesses are applied between steps as if they reached the
-register file at that point. It keeps the queues, credits, calendars, counters
-and the bank of every cell, but not rows, links or select flags.
-"""
+"""Transaction-level reference model of Suriname-TM. Register accesses take
+effect between two clk steps, and cells are tracked by bank but not by row."""
 
 from collections import deque
 
