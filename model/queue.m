@@ -26,6 +26,7 @@ type
   Client  : 0 .. CLIENTS - 1;
   Cell    : 0 .. CELLS - 1;
   Bank    : 0 .. BANKS - 1;
+  Counts  : array [Bank] of 0 .. ROWS;
   Count   : 0 .. CELLS;
   Seq     : 0 .. SEQS - 1;
   Held    : 0 .. CELLS;
@@ -98,7 +99,6 @@ var
   stage5     : Claim5;
   grant      : Grant;
   owed       : array [Client] of Owed;
-  last       : Client;
   alive      : array [Client] of Seq;
   ghost      : array [Client] of Ghost;
 
@@ -132,19 +132,16 @@ begin
   return n;
 end;
 
--- most free cells outside the kept bank, lowest bank on a tie, lowest free row
-function fresh_bank(kept : Bank) : Offer;
-var best : 0 .. BANKS; most : Count; n : Count;
+-- most free cells outside the kept bank, lowest bank on a tie
+function fresh_bank(kept : Bank; counts : Counts) : Offer;
+var best : 0 .. BANKS; most : Count;
 begin
   best := BANKS;
   most := 0;
   for b : Bank do
-    if b != kept then
-      n := free_in(b);
-      if n > most then
-        best := b;
-        most := n;
-      endif;
+    if b != kept & counts[b] > most then
+      best := b;
+      most := counts[b];
     endif;
   end;
   return best;
@@ -191,10 +188,19 @@ begin
   return owed[c].one;
 end;
 
--- a cell without a credit and a request of an empty queue change nothing
-ruleset cell : Offer; request : Offer do
+function both_eligible() : boolean;
+var cap_open : boolean;
+begin
+  cap_open := total() + (grant.valid ? 1 : 0) < CAP;
+  return eligible(0, cap_open) & eligible(1, cap_open);
+end;
+
+-- a cell without a credit and a request of an empty queue change nothing; with
+-- both clients eligible the grant goes to either, which covers the round robin
+ruleset cell : Offer; request : Offer; first : Client do
 rule "cycle"
   (cell = CLIENTS | held[cell] > 0) & (request = CLIENTS | descriptor[request].count > 0)
+  & (first = 0 | both_eligible())
 ==>
 var
   word5      : Word;
@@ -216,17 +222,22 @@ var
   x          : Cell;
   credit     : Offer;
   cap_open   : boolean;
+  counts     : Counts;
+  banks_free : 0 .. BANKS;
   slack_now  : array [Client] of 0 .. 2 * CELLS;
   owed_next  : array [Client] of Owed;
 begin
   for c : Client do slack_now[c] := slack(c); end;
 
-  -- credits: round robin over eligible clients, decided before this cycle's updates
-  credit := CLIENTS;
+  -- credits: the grant of this cycle, decided before its updates
   cap_open := total() + (grant.valid ? 1 : 0) < CAP;
-  for c : Client do
-    if eligible(c, cap_open) & (credit = CLIENTS | credit = last) then credit := c; endif;
-  end;
+  if eligible(first, cap_open) then
+    credit := first;
+  elsif eligible(1 - first, cap_open) then
+    credit := 1 - first;
+  else
+    credit := CLIENTS;
+  endif;
 
   -- stage 5: macro access, successor, data and order
   writeback5 := false;
@@ -311,8 +322,14 @@ begin
         kept := d.b;
       endif;
       assert bank_of(chosen) != read_bank "bank read and written in one cycle";
-      bank := fresh_bank(bank_of(kept));
-      assert bank != BANKS "accepted cell dropped for want of a fresh cell";
+      -- the drop does not wait for the candidate choice, so every bank must leave a fresh cell
+      banks_free := 0;
+      for b : Bank do
+        counts[b] := free_in(b);
+        if counts[b] > 0 then banks_free := banks_free + 1; endif;
+      end;
+      assert banks_free >= 2 "accepted cell dropped for want of a fresh cell";
+      bank := fresh_bank(bank_of(kept), counts);
       fresh := fresh_row(bank);
       free[fresh] := false;
       word[chosen].a := kept;
@@ -359,16 +376,22 @@ begin
     endif;
   endif;
 
-  -- end of stage 5: renumber the client's cells and free the read one
+  -- end of stage 5: renumber the client's other cells and free the read one
   if stage5.valid then
-    for y : Cell do
-      if !isundefined(word[y].client) & y != stage5.address then
-        if word[y].client = stage5.client then
-          assert word[y].seq > 0 "cell returned twice";
-          word[y].seq := word[y].seq - 1;
+    alias g : ghost[stage5.client] do
+      for i : 0 .. DEPTH - 1 do
+        if i < g.length then
+          assert word[g.cells[i]].seq > 0 "cell returned twice";
+          word[g.cells[i]].seq := word[g.cells[i]].seq - 1;
         endif;
-      endif;
+      end;
     end;
+    if next4.valid & next4.client = stage5.client then
+      word[next4.expect].seq := word[next4.expect].seq - 1;
+    endif;
+    if next5.valid & next5.client = stage5.client then
+      word[next5.address].seq := word[next5.address].seq - 1;
+    endif;
     if next_write.valid & next_write.client = stage5.client then
       next_write.seq := next_write.seq - 1;
     endif;
@@ -388,7 +411,6 @@ begin
   if credit != CLIENTS then
     grant.valid := true;
     grant.client := credit;
-    last := credit;
   endif;
 
   -- owed flags from the slack before this cycle's updates
@@ -441,7 +463,6 @@ begin
     owed[c].one := false;
     owed[c].two := false;
   end;
-  last := CLIENTS - 1;
 end;
 
 -- every cell is free, reserved, stored or in flight, exactly once
