@@ -144,10 +144,13 @@ safe at any time. The occupancy registers show held credits beside stored
 cells, and the total register shows the sum, so software can see when
 withheld credits have drained.
 
-A cell that is accepted but finds no fresh cell is still dropped and counted
-in the no-buffer counter, and its client is owed one credit, which is
-returned. With the credit cap in force this cannot happen, and the guard
-exists only to keep the lists intact if it ever did.
+An accepted cell is still dropped when some bank could not be the kept one,
+because every free cell lies in that bank. The cell is counted in the
+no-buffer counter, and its client is owed one credit, which is returned. The
+test does not depend on the candidate choice, so it is settled before the
+bank read of the cycle is known. With the credit cap in force this cannot
+happen, because at least 256 cells are free and every bank holds reserved
+cells, and the guard exists only to keep the lists intact if it ever did.
 
 Credits
 -------
@@ -323,7 +326,9 @@ held credits, the total, the owed flags and the credit on the credit port. It
 has the stalls and bypasses of this specification and no others. Each cycle
 a cell of any client can enter cycle 1 of the enqueue and a slot request of
 any client can enter stage 3 of the dequeue. Each accepted cell carries its
-client and a sequence number of that client in place of its data.
+client and a sequence number of that client in place of its data. When both
+clients are owed a credit, the grant can go to either, which covers the
+round robin.
 
 The model has 2 clients, 4 banks of 3 rows and a credit cap of
 12 - 4 - 3 = 5 cells. Client 0 has a quota of 3, the least at which a claim
@@ -332,8 +337,9 @@ every head source above and the write-back suppression occur one after the
 other. Client 1 has a quota of 1. Its cells put reads into the other banks,
 stand between two claims of client 0 and compete for fresh cells. Claimed
 cells count against the cap until they are freed, so the cap binds. With a
-quota of 2 for client 1 the run had 15 million states explored and 1.6
-million still queued after three minutes, so that size was cut.
+quota of 2 for client 1 an earlier form of the model with the same tables
+had explored 15 million states, with 1.6 million still queued, after three
+minutes, so that size was cut.
 
 .. list-table::
    :header-rows: 1
@@ -353,8 +359,8 @@ million still queued after three minutes, so that size was cut.
    * - a select flag used in stage 5 was written before its read in stage 4,
        and a flag is written once per stored cell
      - holds
-   * - no accepted cell is dropped for want of a fresh cell, and at least one
-       bank of cells is free
+   * - whenever a cell is written, every bank could be the kept one, and at
+       least one bank of cells is free
      - holds
    * - stored cells, the cell in its write cycle and held credits, with the
        credit on the credit port, never exceed the quota
@@ -364,7 +370,7 @@ million still queued after three minutes, so that size was cut.
    * - from every state, slot requests alone drain every queue (liveness)
      - holds, at a quota of 2 for client 0
    * - size at 4 threads
-     - 18,597,098 states in 260 s, and 909,512 states in 32 s for the
+     - 14,232,200 states in 196 s, and 672,585 states in 19 s for the
        liveness run
 
 The liveness pass of the verifier did not finish at the full model size
