@@ -3,6 +3,7 @@
 Usage: python3 model/cases.py [OUTPUT_FOLDER]
 """
 
+import copy
 import glob
 import os
 import random
@@ -770,6 +771,33 @@ def collide(case, client, slot, offset):
     case.cycle(slot=slot)
     case.drain()
 
+    # a claim that leaves one cell meets an enqueue whose write takes candidate B,
+    # so that the tail's select flag is 1; a few cells through the queue first
+    # move the reserved pair until the model finds that conflict
+    fillers, per, depth = 0, 1, 3
+    for depth, per, fillers in [(d, p, f) for d in (3, 4) for p in (1, 2) for f in range(6)]:
+        late = select_flag_pattern(copy.deepcopy(case.model), client, slot, fillers, per, depth)
+        if late and late[0].candidate == "B":
+            break
+    for _ in range(fillers):
+        for _ in range(per):
+            case.cycle(cell=client)
+        case.idle(3)
+        for _ in range(per):
+            case.cycle(slot=slot)
+        case.idle(8)
+    for _ in range(depth):
+        case.cycle(cell=client)
+    case.idle(3)
+    for _ in range(depth - 2):
+        case.cycle(slot=slot)
+    case.cycle(cell=client, slot=slot)
+    case.idle(3)
+    for _ in range(3):
+        case.cycle(slot=slot)
+        case.idle(3)
+    case.drain()
+
     # a deep queue read on consecutive cycles and refilled while it empties
     for k in range(4):
         case.cycle(cell=client)
@@ -777,6 +805,26 @@ def collide(case, client, slot, offset):
     for k in range(7):
         case.cycle(cell=client if k in (2, 3 + offset) else None, slot=slot)
     empty_queues(case, {client: slot})
+
+
+def select_flag_pattern(model, client, slot, fillers, per, depth):
+    """Steps a model through the pattern below; returns the cell written in
+    the cycle of a claim that leaves one cell behind."""
+    steps = []
+    for _ in range(fillers):
+        steps += [("cell", None)] * per + [(None, None)] * 3 + [(None, slot)] * per + [(None, None)] * 8
+    steps += [("cell", None)] * depth + [(None, None)] * 3 + [(None, slot)] * (depth - 2) + [("late", slot)]
+    late = None
+    for cell, request in steps:
+        pins = None
+        if cell is not None:
+            pins = (client, 0xFFFF00 + len(model.cells_on_pins))
+        model.step(pins, request)
+        if cell == "late":
+            late = pins[1]
+    for _ in range(4):
+        model.step()
+    return [c for c in model.queue[client] if c.tag == late]
 
 
 def collisions():

@@ -106,6 +106,7 @@ class Cell:
         self.accepted = accepted
         self.written = None
         self.bank = None
+        self.candidate = None
 
 
 class Response:
@@ -336,6 +337,7 @@ class TrafficManager:
         self.free[fresh_bank] -= 1
         self.pair[client] = (kept, (fresh_bank, None))
         cell.bank = taken[0]
+        cell.candidate = "B" if taken is second else "A"
         cell.written = t
         self.queue[client].append(cell)
 
