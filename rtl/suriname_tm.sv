@@ -65,9 +65,8 @@ module suriname_tm #(
   logic [575:0]         wr_word;
 
   logic                 has_credit;
-  logic                 take_en;
+  logic                 take_request;
   logic [6:0]           e2_client;
-  logic [10:0]          enq_count;
   logic [9:0]           enq_tail;
   logic [9:0]           enq_a;
   logic [9:0]           enq_b;
@@ -96,9 +95,10 @@ module suriname_tm #(
   logic                 lk_bad;
   logic                 lk_bad_slot;
   logic [6:0]           deq_client;
+  logic                 deq_request;
   logic [10:0]          deq_count;
   logic [9:0]           deq_head;
-  logic                 claim_en;
+  logic [NUM_CLIENTS-1:0] claim_hits;
   logic                 wb_en;
   logic [6:0]           wb_client;
   logic [9:0]           wb_head;
@@ -210,10 +210,9 @@ module suriname_tm #(
     .held_rd_value   (held_rd_value),
     .total_value     (total_value),
     .take_client     (in_client),
+    .take_request    (take_request),
     .has_credit      (has_credit),
-    .take_en         (take_en),
-    .claim_en        (claim_en),
-    .claim_client    (deq_client),
+    .claim_hits      (claim_hits),
     .nobuf_en        (no_buffer),
     .nobuf_client    (e2_client),
     .free_en         (free_en),
@@ -231,10 +230,9 @@ module suriname_tm #(
     .in_sop             (in_sop),
     .in_eop             (in_eop),
     .in_empty           (in_empty),
+    .take_request       (take_request),
     .has_credit         (has_credit),
-    .take_en            (take_en),
     .e2_client          (e2_client),
-    .enq_count          (enq_count),
     .enq_tail           (enq_tail),
     .enq_a              (enq_a),
     .enq_b              (enq_b),
@@ -243,8 +241,6 @@ module suriname_tm #(
     .enq_cell           (enq_cell),
     .enq_kept           (enq_kept),
     .enq_fresh          (enq_fresh),
-    .claim_en           (claim_en),
-    .deq_client         (deq_client),
     .read_hit           (read_hit),
     .fresh_cell         (fresh_cell),
     .fresh_ok           (fresh_ok),
@@ -270,11 +266,11 @@ module suriname_tm #(
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .deq_client     (deq_client),
+    .deq_request    (deq_request),
     .deq_count      (deq_count),
     .deq_head       (deq_head),
-    .claim_en       (claim_en),
+    .claim_hits     (claim_hits),
     .enq_client     (e2_client),
-    .enq_count      (enq_count),
     .enq_tail       (enq_tail),
     .enq_a          (enq_a),
     .enq_b          (enq_b),
@@ -317,9 +313,9 @@ module suriname_tm #(
     .lk_client     (lk_client),
     .lk_bad        (lk_bad),
     .deq_client    (deq_client),
+    .deq_request   (deq_request),
     .deq_count     (deq_count),
     .deq_head      (deq_head),
-    .claim_en      (claim_en),
     .wb_en         (wb_en),
     .wb_client     (wb_client),
     .wb_head       (wb_head),

@@ -14,11 +14,10 @@ module tm_credits #(
   output logic [10:0] total_value,
 
   input  logic [6:0]  take_client,
+  input  logic        take_request,
   output logic        has_credit,
-  input  logic        take_en,
 
-  input  logic        claim_en,
-  input  logic [6:0]  claim_client,
+  input  logic [NUM_CLIENTS-1:0] claim_hits,
   input  logic        nobuf_en,
   input  logic [6:0]  nobuf_client,
   input  logic        free_en,
@@ -31,9 +30,12 @@ module tm_credits #(
 
   logic [10:0]            quota [NUM_CLIENTS];
   logic [10:0]            held  [NUM_CLIENTS];
+  // slack: quota less stored cells, cells in their write cycle and held credits
   logic signed [11:0]     slack [NUM_CLIENTS];
   logic [NUM_CLIENTS-1:0] owed_one;
   logic [NUM_CLIENTS-1:0] owed_two;
+  logic [NUM_CLIENTS-1:0] owed_one_next;
+  logic [NUM_CLIENTS-1:0] owed_two_next;
   logic [10:0]            total;
   logic [6:0]             last_client;
 
@@ -48,10 +50,15 @@ module tm_credits #(
   logic [6:0]             grant_client;
 
   logic [10:0]            quota_old;
+  logic                   pending_valid;
+  logic [6:0]             pending_client;
+  logic [NUM_CLIENTS-1:0] pending_hit;
+  logic signed [11:0]     pending_slack;
   logic signed [11:0]     slack_old;
-  logic signed [11:0]     quota_delta;
-  logic signed [2:0]      delta_written;
-  logic signed [11:0]     slack_written;
+  logic signed [11:0]     slack_before;
+  logic signed [1:0]      early_old;
+  logic                   claim_old;
+  logic signed [1:0]      early [NUM_CLIENTS];
 
   // register reads
   always_comb begin
@@ -59,13 +66,11 @@ module tm_credits #(
     held_rd_value = '0;
     has_credit = 1'b0;
     quota_old = '0;
-    slack_old = '0;
     for (int c = 0; c < NUM_CLIENTS; c++) begin
       quota_rd_value = quota_rd_value | (quota[c] & {11{rd_client == 7'(c)}});
       held_rd_value = held_rd_value | (held[c] & {11{rd_client == 7'(c)}});
       has_credit = has_credit | (held_nonzero[c] && take_client == 7'(c));
       quota_old = quota_old | (quota[c] & {11{quota_wr_client == 7'(c)}});
-      slack_old = slack_old | (slack[c] & {12{quota_wr_client == 7'(c)}});
     end
   end
 
@@ -113,28 +118,66 @@ module tm_credits #(
         last_client <= grant_client;
       end
       total <= total + 11'(credit_valid) - 11'(free_en) - 11'(nobuf_en);
-      for (int c = 0; c < NUM_CLIENTS; c++) begin
-        owed_one[c] <= slack[c] > 12'sd0;
-        owed_two[c] <= slack[c] > 12'sd1;
-      end
+      owed_one <= owed_one_next;
+      owed_two <= owed_two_next;
     end
   end
 
-  // slack is quota less stored cells, cells in their write cycle and held credits
-  assign quota_delta = $signed({1'b0, quota_wr_value}) - $signed({1'b0, quota_old});
-  assign delta_written = 3'(claim_en && claim_client == quota_wr_client) + 3'(nobuf_en && nobuf_client == quota_wr_client) - 3'(grant[quota_wr_client]);
-  assign slack_written = slack_old + quota_delta + 12'(delta_written);
+  // a quota write reaches the slack a cycle later, through a pending slack that
+  // already holds the new quota and the updates of the write cycle
+  always_comb begin
+    slack_old = '0;
+    early_old = '0;
+    claim_old = 1'b0;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      slack_old = slack_old | (slack[c] & {12{quota_wr_client == 7'(c)}});
+      early_old = early_old | (early[c] & {2{quota_wr_client == 7'(c)}});
+      claim_old = claim_old | (claim_hits[c] && quota_wr_client == 7'(c));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= quota_wr_en;
+    end
+  end
+
+  // a write right behind another to the same client starts from the pending slack
+  assign slack_before = pending_valid && pending_client == quota_wr_client ? pending_slack : slack_old;
+
+  always_ff @(posedge clk) begin
+    pending_client <= quota_wr_client;
+    pending_slack <= slack_before + $signed({1'b0, quota_wr_value}) - $signed({1'b0, quota_old}) + 12'(early_old) + 12'(claim_old);
+  end
+
+  // owed flags from the slack of this cycle, less the credit on the credit port
+  always_comb begin
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      logic signed [11:0] current;
+      pending_hit[c] = pending_valid && pending_client == 7'(c);
+      current = pending_hit[c] ? pending_slack : slack[c];
+      owed_one_next[c] = in_flight[c] ? current > 12'sd1 : current > 12'sd0;
+      owed_two_next[c] = in_flight[c] ? current > 12'sd2 : current > 12'sd1;
+    end
+  end
 
   for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_client
     logic              quota_hit;
     logic              quota_clk;
     logic              take_hit;
-    logic signed [2:0] returned;
     logic [10:0]       quota_q;
 
     assign quota_hit = quota_wr_en && quota_wr_client == 7'(c);
-    assign take_hit = take_en && take_client == 7'(c);
-    assign returned = 3'(claim_en && claim_client == 7'(c)) + 3'(nobuf_en && nobuf_client == 7'(c)) - 3'(grant[c]);
+    assign take_hit = take_request && take_client == 7'(c) && held_nonzero[c];
+    logic signed [11:0] base;
+    logic signed [11:0] base_claimed;
+
+    // the claim comes late, so both sums are ready before it
+    assign early[c] = 2'(nobuf_en && nobuf_client == 7'(c)) - 2'(in_flight[c]);
+    assign base = (pending_hit[c] ? pending_slack : slack[c]) + 12'(early[c]);
+    assign base_claimed = base + 12'sd1;
 
     tm_clock_gate u_gate_quota (
       .clk       (clk),
@@ -159,11 +202,7 @@ module tm_credits #(
         slack[c] <= '0;
       end else begin
         held[c] <= held[c] + 11'(in_flight[c]) - 11'(take_hit);
-        if (quota_hit) begin
-          slack[c] <= slack_written;
-        end else begin
-          slack[c] <= slack[c] + 12'(returned);
-        end
+        slack[c] <= claim_hits[c] ? base_claimed : base;
       end
     end
   end

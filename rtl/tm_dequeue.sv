@@ -14,9 +14,9 @@ module tm_dequeue (
   input  logic             lk_bad,
 
   output logic [6:0]       deq_client,
+  output logic             deq_request,
   input  logic [10:0]      deq_count,
   input  logic [9:0]       deq_head,
-  output logic             claim_en,
 
   output logic             wb_en,
   output logic [6:0]       wb_client,
@@ -41,6 +41,7 @@ module tm_dequeue (
 
   logic [1023:0] sel;
 
+  logic          claim_en;
   logic          writeback3;
   logic          same4;
   logic          same5;
@@ -81,7 +82,8 @@ module tm_dequeue (
 
   // stage 3: claim, and the head from the first source that applies
   assign deq_client = lk_client;
-  assign claim_en = lk_valid && !lk_bad && deq_count != 11'd0;
+  assign deq_request = lk_valid && !lk_bad;
+  assign claim_en = deq_request && deq_count != 11'd0;
   assign writeback3 = deq_count > 11'd1;
   assign same4 = s4_claim && s4_client == lk_client;
   assign same5 = s5_claim && s5_client == lk_client;

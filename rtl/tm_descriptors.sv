@@ -6,17 +6,17 @@ module tm_descriptors #(
   input  logic        scan_en,
 
   input  logic [6:0]  deq_client,
+  input  logic        deq_request,
   output logic [10:0] deq_count,
   output logic [9:0]  deq_head,
-  input  logic        claim_en,
+  output logic [NUM_CLIENTS-1:0] claim_hits,
 
   input  logic [6:0]  enq_client,
-  output logic [10:0] enq_count,
   output logic [9:0]  enq_tail,
   output logic [9:0]  enq_a,
   output logic [9:0]  enq_b,
   input  logic        enq_en,
-  input  logic        enq_empty,
+  output logic        enq_empty,
   input  logic [9:0]  enq_cell,
   input  logic [9:0]  enq_kept,
   input  logic [9:0]  enq_fresh,
@@ -35,6 +35,8 @@ module tm_descriptors #(
   logic [9:0]  pair_a [NUM_CLIENTS];
   logic [9:0]  pair_b [NUM_CLIENTS];
 
+  logic [NUM_CLIENTS-1:0] empty_after_claim;
+  logic [10:0] enq_count;
   logic        same_client;
   logic [10:0] enq_count_next;
   logic [10:0] deq_count_next;
@@ -48,6 +50,7 @@ module tm_descriptors #(
     enq_a = '0;
     enq_b = '0;
     count_rd_value = '0;
+    enq_empty = 1'b0;
     for (int c = 0; c < NUM_CLIENTS; c++) begin
       deq_count = deq_count | (count[c] & {11{deq_client == 7'(c)}});
       deq_head = deq_head | (head[c] & {10{deq_client == 7'(c)}});
@@ -56,11 +59,12 @@ module tm_descriptors #(
       enq_a = enq_a | (pair_a[c] & {10{enq_client == 7'(c)}});
       enq_b = enq_b | (pair_b[c] & {10{enq_client == 7'(c)}});
       count_rd_value = count_rd_value | (count[c] & {11{rd_client == 7'(c)}});
+      enq_empty = enq_empty | (empty_after_claim[c] && enq_client == 7'(c));
     end
   end
 
   // new counts: the enqueue's own count less a claim of the same cycle
-  assign same_client = claim_en && deq_client == enq_client;
+  assign same_client = |claim_hits && deq_client == enq_client;
   assign enq_count_next = enq_count + 11'd1 - 11'(same_client);
   assign deq_count_next = deq_count - 11'd1;
 
@@ -71,14 +75,21 @@ module tm_descriptors #(
     logic count_clk;
     logic head_clk;
     logic link_clk;
+    logic count_zero;
+    logic count_one;
     logic [10:0] count_q;
     logic [9:0]  head_q;
     logic [9:0]  tail_q;
     logic [9:0]  pair_a_q;
     logic [9:0]  pair_b_q;
 
+    // claims and the empty test from the client's own count, off the 80-way read
+    assign count_zero = count_q == 11'd0;
+    assign count_one = count_q == 11'd1;
+    assign claim_hit = deq_request && deq_client == 7'(c) && !count_zero;
+    assign claim_hits[c] = claim_hit;
+    assign empty_after_claim[c] = count_zero || (count_one && claim_hit);
     assign enq_hit = enq_en && enq_client == 7'(c);
-    assign claim_hit = claim_en && deq_client == 7'(c);
     assign wb_hit = wb_en && wb_client == 7'(c);
 
     tm_clock_gate u_gate_count (
@@ -90,7 +101,7 @@ module tm_descriptors #(
 
     tm_clock_gate u_gate_head (
       .clk       (clk),
-      .enable    ((enq_hit && enq_empty) || wb_hit),
+      .enable    ((enq_hit && empty_after_claim[c]) || wb_hit),
       .scan_en   (scan_en),
       .gated_clk (head_clk)
     );
@@ -114,7 +125,7 @@ module tm_descriptors #(
 
     // the enqueue's head write wins over a write-back of the same cycle
     always_ff @(posedge head_clk) begin
-      if (enq_hit && enq_empty) begin
+      if (enq_hit && empty_after_claim[c]) begin
         head_q <= enq_cell;
       end else begin
         head_q <= wb_head;

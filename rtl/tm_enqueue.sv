@@ -10,22 +10,19 @@ module tm_enqueue #(
   input  logic            in_eop,
   input  logic [5:0]      in_empty,
 
+  output logic            take_request,
   input  logic            has_credit,
-  output logic            take_en,
 
   output logic [6:0]      e2_client,
-  input  logic [10:0]     enq_count,
   input  logic [9:0]      enq_tail,
   input  logic [9:0]      enq_a,
   input  logic [9:0]      enq_b,
   output logic            enq_en,
-  output logic            enq_empty,
+  input  logic            enq_empty,
   output logic [9:0]      enq_cell,
   output logic [9:0]      enq_kept,
   output logic [9:0]      enq_fresh,
 
-  input  logic            claim_en,
-  input  logic [6:0]      deq_client,
   input  logic [3:0]      read_hit,
 
   input  logic [3:0][9:0] fresh_cell,
@@ -48,6 +45,7 @@ module tm_enqueue #(
 );
 
   logic        client_ok;
+  logic        take_en;
   logic        e2_valid;
   logic        e2_sop;
   logic        e2_eop;
@@ -57,16 +55,15 @@ module tm_enqueue #(
   logic [1:0]  bank_b;
   logic [9:0]  fresh_keep_a;
   logic [9:0]  fresh_keep_b;
-  logic        ok_keep_a;
-  logic        ok_keep_b;
+  logic        fresh_everywhere;
   logic [31:0] link_into_a;
   logic [31:0] link_into_b;
   logic        a_blocked;
-  logic        write_ok;
 
   // cycle 1: client check and credit take
   assign client_ok = in_client < 7'(NUM_CLIENTS);
-  assign take_en = in_valid && client_ok && has_credit;
+  assign take_request = in_valid && client_ok;
+  assign take_en = take_request && has_credit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,8 +91,11 @@ module tm_enqueue #(
   assign bank_b = enq_b[9:8];
   assign fresh_keep_a = fresh_cell[bank_a];
   assign fresh_keep_b = fresh_cell[bank_b];
-  assign ok_keep_a = fresh_ok[bank_a];
-  assign ok_keep_b = fresh_ok[bank_b];
+
+  // a cell is dropped unless every bank could be the kept one, so the drop is known early
+  assign fresh_everywhere = &fresh_ok;
+  assign enq_en = e2_valid && fresh_everywhere;
+  assign no_buffer = e2_valid && !fresh_everywhere;
 
   // written into A, the successor pair is (B, fresh outside B), and the other way round
   assign link_into_a = {4'b0000, e2_empty, e2_eop, e2_sop, fresh_keep_b, enq_b};
@@ -115,13 +115,10 @@ module tm_enqueue #(
 
   // cycle 2, late: the bank read by stage 4 decides
   assign a_blocked = read_hit[bank_a];
-  assign write_ok = a_blocked ? ok_keep_a : ok_keep_b;
-  assign enq_en = e2_valid && write_ok;
-  assign no_buffer = e2_valid && !write_ok;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      wr_hit[b] = e2_valid && ((bank_a == 2'(b) && !read_hit[b] && ok_keep_b) || (bank_b == 2'(b) && a_blocked && ok_keep_a));
+      wr_hit[b] = enq_en && ((bank_a == 2'(b) && !read_hit[b]) || (bank_b == 2'(b) && a_blocked));
     end
   end
 
@@ -130,9 +127,6 @@ module tm_enqueue #(
   assign enq_fresh = a_blocked ? fresh_keep_a : fresh_keep_b;
   assign alloc_en = enq_en;
   assign alloc_bank = enq_fresh[9:8];
-
-  // empty for the enqueue: no stored cell left after the claim of this cycle
-  assign enq_empty = enq_count == 11'd0 || (enq_count == 11'd1 && claim_en && deq_client == e2_client);
 
   // the tail's flag records the candidate taken
   assign sel_wr_en = enq_en && !enq_empty;

@@ -66,10 +66,7 @@ module tm_free_map #(
   logic [3:0]        ready_valid;
   logic [3:0][8:0]   free_count;
 
-  logic [3:0][15:0]  group_any;
-  logic [3:0][3:0]   first_group;
-  logic [3:0][15:0]  group_bits;
-  logic [3:0][3:0]   first_bit;
+  logic [3:0][255:0] lowest;
   logic [3:0]        map_any;
   logic [3:0][7:0]   map_first;
 
@@ -82,27 +79,15 @@ module tm_free_map #(
   logic [3:0][3:0]   beats;
   logic [3:0][1:0]   fresh_bank;
 
-  // lowest free row of each map, sixteen groups of sixteen
+  // lowest free row of each map, as a one-hot word and as a row number
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      for (int g = 0; g < 16; g++) begin
-        group_any[b][g] = |map[b][16*g +: 16];
+      lowest[b] = map[b] & (~map[b] + 256'd1);
+      map_any[b] = |map[b];
+      map_first[b] = '0;
+      for (int r = 0; r < 256; r++) begin
+        map_first[b] = map_first[b] | (8'(r) & {8{lowest[b][r]}});
       end
-      first_group[b] = '0;
-      for (int g = 15; g >= 0; g--) begin
-        if (group_any[b][g]) begin
-          first_group[b] = 4'(g);
-        end
-      end
-      group_bits[b] = map[b][16*first_group[b] +: 16];
-      first_bit[b] = '0;
-      for (int i = 15; i >= 0; i--) begin
-        if (group_bits[b][i]) begin
-          first_bit[b] = 4'(i);
-        end
-      end
-      map_any[b] = |group_any[b];
-      map_first[b] = {first_group[b], first_bit[b]};
     end
   end
 
@@ -112,8 +97,8 @@ module tm_free_map #(
       take[b] = alloc_en && alloc_bank == 2'(b);
       put[b] = free_en && free_cell[9:8] == 2'(b);
       load[b] = take[b] || !ready_valid[b];
+      map_clear[b] = lowest[b] & {256{load[b]}};
       for (int r = 0; r < 256; r++) begin
-        map_clear[b][r] = load[b] && map_any[b] && map_first[b] == 8'(r);
         map_set[b][r] = put[b] && (map_any[b] || !load[b]) && free_cell[7:0] == 8'(r);
       end
     end
