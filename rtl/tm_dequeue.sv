@@ -56,6 +56,9 @@ module tm_dequeue (
   logic [9:0]    s4_head;
   logic [9:0]    address4;
   logic          sel4;
+  logic          sel_a;
+  logic          sel_b;
+  logic          sel_head;
 
   logic          s5_valid;
   logic          s5_claim;
@@ -117,7 +120,7 @@ module tm_dequeue (
     end
   end
 
-  // select flags; a flag is always written at least a cycle before a claim can use it
+  // select flags, a flag is always written at least a cycle before a claim can use it
   always_ff @(posedge clk) begin
     for (int x = 0; x < 1024; x++) begin
       if (sel_wr_en && sel_wr_cell == 10'(x)) begin
@@ -126,7 +129,12 @@ module tm_dequeue (
     end
   end
 
-  assign sel4 = sel[address4];
+  // the flag is read at both candidates and at the registered head, so that the
+  // late choices come after the 1,024-way reads
+  assign sel_a = sel[link5[9:0]];
+  assign sel_b = sel[link5[19:10]];
+  assign sel_head = sel[s4_head];
+  assign sel4 = s4_forward ? (s5_sel ? sel_b : sel_a) : sel_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
