@@ -56,6 +56,8 @@ module suriname_tm #(
 
   logic                 core_rst_n;
   logic                 bridge_rst_n;
+  logic                 west_rst_n;
+  logic                 east_rst_n;
 
   logic                 in_valid;
   logic [6:0]           in_client;
@@ -169,8 +171,24 @@ module suriname_tm #(
     .rst_n_out (bridge_rst_n)
   );
 
-  assign credit_init = !core_rst_n;
-  assign resp_init = !core_rst_n;
+  // the init outputs take their own copies of the core reset, placed at the west and east
+  // edges, because the core copy's tree reaches every register and is too slow for the port budgets
+  tm_reset_sync u_west_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (west_rst_n)
+  );
+
+  tm_reset_sync u_east_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (east_rst_n)
+  );
+
+  assign credit_init = !west_rst_n;
+  assign resp_init = !east_rst_n;
   assign scan_out = '0;
 
   // west: cells in, credits out
