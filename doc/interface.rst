@@ -5,8 +5,8 @@ This description covers everything that is seen at the ports and registers of
 ``suriname_tm``. Cycles are ``clk`` cycles unless ``hclk`` is named. All
 ports are synchronous to the clock given in the tables. Every input is
 registered at the pin and every output comes from a register, except
-``credit_init`` and ``resp_init``, which come from the core reset
-synchronizer, and the scan outputs.
+``credit_init`` and ``resp_init``, which come from reset synchronizers at
+the west and east edges, and the scan outputs.
 
 Ports
 -----

@@ -491,8 +491,11 @@ be a scan flop.
 
 A core reset (``rst_n`` low) returns the whole core domain to its reset
 state, configuration and credit counts included. ``rst_n`` is synchronized
-into ``clk`` and, separately, into ``hclk``. Both synchronizers assert
-asynchronously and release on the second rising edge of their clock.
+into ``clk`` and, separately, into ``hclk``. Two more ``clk`` synchronizers
+at the west and east edges drive ``credit_init`` and ``resp_init``, so that
+these outputs do not hang off the tree that resets every register. All of
+them assert asynchronously and release on the second rising edge of their
+clock, so the ``clk`` copies release together.
 ``rst_n`` must be held low for at least two ``hclk`` cycles (5 ns) with both
 clocks running, so that both halves of the bridge have been reset before
 either copy releases. While the ``clk`` copy is asserted, the west and east
