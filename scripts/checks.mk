@@ -1,0 +1,52 @@
+checks_default_goal := $(.DEFAULT_GOAL)
+
+ifndef SIM
+include tools/tools.mk
+endif
+
+PYTHON ?= python3
+FLOW_OUT ?= build/flow
+SYNTH_DIR ?= build/synth
+CHECK_DIR ?= build/checks
+CHECK_THREADS ?= 4
+OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+export CHECK_THREADS
+
+# inputs default to the final layout, and a missing one stops the check rather than falling back to an earlier stage;
+# the netlist of another stage is written from its DEF
+CHECK_DEF ?= $(FLOW_OUT)/final.def
+ifeq ($(CHECK_DEF),$(FLOW_OUT)/final.def)
+CHECK_NETLIST ?= $(FLOW_OUT)/final.v
+else
+CHECK_NETLIST ?= $(CHECK_DIR)/$(basename $(notdir $(CHECK_DEF))).v
+endif
+CHECK_NAME = $(basename $(notdir $(CHECK_NETLIST)))
+FLOORPLAN_DEF ?= $(FLOW_OUT)/floorplan.def
+SIGNOFF_REPORT ?= build/signoff/suriname_tm/report.json
+
+$(CHECK_DIR)/$(basename $(notdir $(CHECK_DEF))).v: $(CHECK_DEF) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	CHECK_DEF=$< CHECK_NETLIST=$@ $(OPENROAD_CHECK) scripts/write_netlist.tcl > $(@:.v=.netlist.log) 2>&1 \
+	  || { tail -5 $(@:.v=.netlist.log); rm -f $@; exit 1; }
+
+# scan shift through every chain
+check-scan: $(CHECK_NETLIST)
+	bash scripts/scan_shift.sh $< $(CHECK_DIR)/scan_$(CHECK_NAME)
+
+# a flop of chain 3 that captures D while shifting fails the simulation, and two chains crossed fail the trace
+check-scan-case: $(CHECK_NETLIST)
+	$(PYTHON) scripts/netlist_fault.py scan-enable $< $(CHECK_DIR)/fault_scan_enable.v
+	@if bash scripts/scan_shift.sh $(CHECK_DIR)/fault_scan_enable.v $(CHECK_DIR)/scan_fault_scan_enable \
+	  > $(CHECK_DIR)/scan_fault_scan_enable.log 2>&1; then echo "the scan check passed a cut chain"; exit 1; fi
+	@grep -E '^chain  3 .* [1-9][0-9]* wrong' $(CHECK_DIR)/scan_fault_scan_enable.log \
+	  || { echo "the scan check missed the cut in chain 3"; exit 1; }
+	$(PYTHON) scripts/netlist_fault.py chain-swap $< $(CHECK_DIR)/fault_chain_swap.v
+	@if bash scripts/scan_shift.sh $(CHECK_DIR)/fault_chain_swap.v $(CHECK_DIR)/scan_fault_chain_swap \
+	  > $(CHECK_DIR)/scan_fault_chain_swap.log 2>&1; then echo "the scan check passed crossed chains"; exit 1; fi
+	@grep -E '^FAIL chain (2|5) ends on scan_out' $(CHECK_DIR)/scan_fault_chain_swap.log \
+	  || { echo "the scan check missed the crossed chains"; exit 1; }
+	@echo "the scan check refused both bad netlists"
+
+.PHONY: check-scan check-scan-case
+
+.DEFAULT_GOAL := $(checks_default_goal)
