@@ -3,6 +3,9 @@ checks_default_goal := $(.DEFAULT_GOAL)
 ifndef SIM
 include tools/tools.mk
 endif
+ifndef four_state_sim
+include tools/checks.mk
+endif
 
 PYTHON ?= python3
 FLOW_OUT ?= build/flow
@@ -47,6 +50,21 @@ check-scan-case: $(CHECK_NETLIST)
 	  || { echo "the scan check missed the crossed chains"; exit 1; }
 	@echo "the scan check refused both bad netlists"
 
-.PHONY: check-scan check-scan-case
+# four-state reset from X
+check-reset-x: $(CHECK_NETLIST)
+	bash scripts/reset_xcheck.sh $< $(CHECK_DIR)/xcheck_$(CHECK_NAME) \
+	  '$(call four_state_sim,$(CHECK_DIR)/xcheck_$(CHECK_NAME)/files.f,reset_xcheck_tb)'
+
+# the resp_valid register holding its value must show as X
+check-reset-x-case: $(CHECK_NETLIST)
+	$(PYTHON) scripts/netlist_fault.py held-output $< $(CHECK_DIR)/fault_held_output.v
+	@if bash scripts/reset_xcheck.sh $(CHECK_DIR)/fault_held_output.v $(CHECK_DIR)/xcheck_fault_held_output \
+	  '$(call four_state_sim,$(CHECK_DIR)/xcheck_fault_held_output/files.f,reset_xcheck_tb)' \
+	  > $(CHECK_DIR)/xcheck_fault_held_output.log 2>&1; then echo "the reset check passed an unreset output"; exit 1; fi
+	@grep -m1 'resp_valid is x' $(CHECK_DIR)/xcheck_fault_held_output.log \
+	  || { echo "the reset check missed the unreset resp_valid"; exit 1; }
+	@echo "the reset check refused the bad netlist"
+
+.PHONY: check-scan check-scan-case check-reset-x check-reset-x-case
 
 .DEFAULT_GOAL := $(checks_default_goal)
