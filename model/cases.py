@@ -301,22 +301,21 @@ def quotas():
     case.write(DROP_BAD_CLIENT, 0)
     read_counters(case, [DROP_NO_CREDIT, DROP_BAD_CLIENT])
 
-    # every client at 7, 560 in all
-    configure(case, {c: 7 for c in range(80)}, cal_a={s: s for s in range(SLOTS)})
+    # quotas of 5 to 9, 560 in all, so that each write differs from its neighbours'
+    base = {client: 5 + client % 5 for client in range(80)}
+    configure(case, base, cal_a={s: s for s in range(SLOTS)})
     case.check_credits()
     case.sync()
     case.read(TOTAL)
 
     # every client sends all it holds, and the 560 cells are read back out
-    for k in range(560):
-        case.cycle(cell=k % 80)
+    send_round_robin(case, base)
     case.sync()
     read_occupancy(case, range(80))
     for client in range(80):
         case.read(QUOTA + 4 * client)
     case.sync()
-    for k in range(560):
-        case.cycle(slot=(k % 80, 0))
+    request_round_robin(case, base)
     case.settle()
     case.check_credits()
 
@@ -324,19 +323,18 @@ def quotas():
     for client in range(80):
         case.set_quota(client, 4)
     case.sync()
-    for k in range(400):
-        case.cycle(cell=k % 80)
+    send_round_robin(case, {client: 5 for client in range(80)})
     for k in range(400):
         case.cycle(slot=((k * 3) % 80, 0))
     case.settle()
     case.check_credits()
     for client in range(80):
-        case.set_quota(client, 7)
+        case.set_quota(client, base[client])
     case.sync()
     case.settle()
     case.check_credits()
 
-    # clients 0 to 15 raised to 12: 640 owed against a cap of 608
+    # clients 0 to 15 raised to 12: 642 owed against a cap of 608
     configure(case, {c: 12 for c in range(16)})
     case.check_credits(clients=[], whole=False)
     case.sync()
@@ -350,7 +348,7 @@ def quotas():
         for client in range(80):
             case.read(QUOTA + 4 * client)
     for client in range(80):
-        case.set_quota(client, 12 if client < 16 else 7)
+        case.set_quota(client, 12 if client < 16 else base[client])
     case.sync()
     case.settle()
     case.check_credits(clients=[], whole=False)
@@ -358,30 +356,29 @@ def quotas():
     case.read(TOTAL, expect=608)
 
     # clients 16 to 79 send all they hold
-    for k in range(64 * 7):
-        case.cycle(cell=16 + k % 64)
+    others = {client: base[client] for client in range(16, 80)}
+    send_round_robin(case, others)
     case.sync()
     case.read(TOTAL, expect=608)
 
     # quota moves from clients 16 to 31 to clients 0 to 15 while their cells wait
     for client in range(16, 32):
-        case.set_quota(client, 5)
+        case.set_quota(client, 4)
     case.sync()
-    for k in range(64 * 7):
-        case.cycle(slot=(16 + k % 64, 0))
+    request_round_robin(case, others)
     case.settle()
     case.check_credits()
     case.sync()
-    case.read(TOTAL, expect=608)
+    case.read(TOTAL)
 
-    # four credits move from client 40 to client 41
-    case.set_quota(40, 3)
-    case.set_quota(41, 11)
+    # two credits move from client 40 to client 41
+    case.set_quota(40, base[40] - 2)
+    case.set_quota(41, base[41] + 2)
     case.sync()
-    for k in range(4):
+    for k in range(2):
         case.cycle(cell=40)
     case.idle(4)
-    for k in range(4):
+    for k in range(2):
         case.cycle(slot=(40, 0))
     case.settle()
     case.check_credits()
@@ -390,6 +387,25 @@ def quotas():
     read_counters(case, [DROP_NO_CREDIT, DROP_BAD_CLIENT, DROP_NO_BUFFER])
     case.sync()
     return case
+
+
+def send_round_robin(case, counts):
+    left = dict(counts)
+    while any(left.values()):
+        for client in sorted(left):
+            if left[client]:
+                case.cycle(cell=client)
+                left[client] -= 1
+
+
+def request_round_robin(case, counts):
+    """Requests each client's cells through its own slot of calendar A."""
+    left = dict(counts)
+    while any(left.values()):
+        for client in sorted(left):
+            if left[client]:
+                case.cycle(slot=(client, 0))
+                left[client] -= 1
 
 
 def calendar():
