@@ -315,7 +315,13 @@ def quotas():
     for client in range(80):
         case.read(QUOTA + 4 * client)
     case.sync()
-    request_round_robin(case, base)
+
+    # with the buffer full, one cell in and one out in every cycle, so that the
+    # cells move through most rows of every bank and writes meet reads
+    for k in range(1600):
+        case.cycle(cell=(k - 40) % 80 if k >= 40 else None, slot=(k % 80, 0))
+    case.drain()
+    request_round_robin(case, {client: len(case.model.queue[client]) for client in range(80)})
     case.settle()
     case.check_credits()
 
