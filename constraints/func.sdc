@@ -84,15 +84,6 @@ set_max_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.rdata_hold*] -
 # hold has no meaning for words that are stable while they are read
 set_false_path -hold -from [get_cells u_ahb_bridge.rdata_hold*] -to [get_clocks hclk]
 
-# scan ports, chain 15 on hclk
-# they carry nothing in func mode, and a budget of 0 keeps the chain ends timed without an exception
-set core_scan_inputs {}
-set core_scan_outputs {}
-for {set chain 0} {$chain < 15} {incr chain} {
-    lappend core_scan_inputs "scan_in\[$chain\]"
-    lappend core_scan_outputs "scan_out\[$chain\]"
-}
-set_input_delay {*}$core 0 [get_ports $core_scan_inputs]
-set_output_delay {*}$core 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$fabric 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$fabric 0 [get_ports {scan_out[15]}]
+# scan ports
+# the layout gates both ends of every chain with scan_mode, which is 0 here, so the scan
+# ports are constant in this mode and are timed in shift mode only

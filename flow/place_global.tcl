@@ -111,6 +111,22 @@ proc tie_source {net} {
   return ""
 }
 
+# the ends of every chain pass through an AND with scan_mode, so that the scan ports are constant
+# in functional mode and need no timing budget there; the gates sit beside the chain's end flops
+set mode_net [[$block findBTerm scan_mode] getNet]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+
+proc scan_gate {name net near} {
+  set gated [odb::dbNet_create $::block ${name}_y]
+  set gate [odb::dbInst_create $::block $::gate_master $name]
+  [$gate findITerm A] connect $::mode_net
+  [$gate findITerm B] connect $net
+  [$gate findITerm Y] connect $gated
+  $gate setLocation {*}[$near getLocation]
+  $gate setPlacementStatus PLACED
+  return $gated
+}
+
 set port_index 0
 foreach order $chains {
   if {[crosses [lindex $order end]]} {
@@ -126,6 +142,7 @@ foreach order $chains {
     set net [odb::dbNet_create $block scan_in_$port_index]
     $scan_in connect $net
   }
+  set net [scan_gate scan_in_gate_$port_index $net [lindex $order 0]]
   foreach inst $order {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
@@ -134,6 +151,8 @@ foreach order $chains {
       [$inst findITerm QN] connect $net
     }
   }
+
+  set net [scan_gate scan_out_gate_$port_index $net [lindex $order end]]
 
   # the RTL ties scan_out low until now: cut the tie at the port or at the port's buffer
   set scan_out [$block findBTerm scan_out\[$port_index\]]

@@ -348,7 +348,8 @@ def check_chains(report, layout):
 
 
 def next_stops(layout, net, scan_flops, scan_out, net_of, depth):
-    """The scan inputs and the scan output that a chain net reaches, also through buffers and inverters."""
+    """The scan inputs and the scan output that a chain net reaches, also through buffers, inverters
+    and the AND gates that scan_mode opens at the chain ends."""
     pins = layout.nets.get(net, [])
     if ("PIN", scan_out) in pins:
         return ["end"]
@@ -356,7 +357,9 @@ def next_stops(layout, net, scan_flops, scan_out, net_of, depth):
     if depth == 0:
         return stops
     for instance, pin in pins:
-        if instance == "PIN" or not re.match(r"(BUF|HB|INV)", layout.components[instance][0]):
+        if instance == "PIN" or not re.match(r"(BUF|HB|INV|AND2)", layout.components[instance][0]):
+            continue
+        if layout.components[instance][0].startswith("AND2") and not (re.match(r"scan_(in|out)_gate_\d+$", instance) and pin == "B"):
             continue
         if layout.lef.directions.get((layout.components[instance][0], pin)) == "INPUT":
             stops += next_stops(layout, net_of.get((instance, "Y")), scan_flops, scan_out, net_of, depth - 1)

@@ -8,6 +8,8 @@ CHAINS = 16
 SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
+# the layout gates both ends of every chain with scan_mode, which the shift holds at 1
+SCAN_GATE = re.compile(r"AND2x\d+_ASAP7_75t_(R|L|SL)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 
@@ -35,11 +37,13 @@ def index_loads(instances):
             loads.setdefault(pins["SI"], []).append(("flop", name))
         elif (BUFFER.match(master) or INVERTER.match(master)) and "A" in pins:
             loads.setdefault(pins["A"], []).append(("gate", name))
+        elif SCAN_GATE.match(master) and re.match(r"scan_(in|out)_gate_\d+$", name) and "B" in pins:
+            loads.setdefault(pins["B"], []).append(("gate", name))
     return loads
 
 
 def next_stops(net, instances, loads, inverted, depth=16):
-    """Scan flops and the scan output that a net reaches directly or through buffers and inverters."""
+    """Scan flops and the scan output that a net reaches directly or through buffers, inverters and scan gates."""
     stops = []
     if net is not None and net.startswith("scan_out["):
         stops.append(("end", net, inverted))
