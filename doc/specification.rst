@@ -538,7 +538,8 @@ also sets its bank's sticky status flag. The injection register arms an error
 for the next cell on the west pins: data bit 0 of the selected lane, and also
 data bit 1 for a double error, is inverted in the stored code word. The
 register disarms itself when a cell takes the error, whether or not that cell
-is later dropped.
+is later dropped. Only the armed bit clears, and the double-error bit and the
+lane keep their values.
 
 Clocking and test
 -----------------
@@ -621,10 +622,24 @@ stand in columns of three.
 * West pins follow the lane order of ``cell_data`` and east pins the lane
   order of ``resp_data``, so that no bus crosses itself. AHB, clocks, resets
   and scan are on the north edge.
-* Signals route on M1 to M7. Rails are on M1 and M2 and the mesh on M8
-  (horizontal) and M9 (vertical), with stacked vias to the rails and to the
-  macros' M4 supply pins. M3 to M7 carry no straps. Each rail is fed by the
-  chip's bumps on a 50 um pitch, at the M9 straps under each bump.
+* Signals route on M1 to M7, and M8 and M9 carry only the supplies. Rails
+  are on M1 and M2. M9 straps 1.6 um wide run north to south over the whole
+  core, one of each supply every 7.2 um. A stacked via joins every rail to
+  every M9 strap of its supply, and every second M4 supply stripe of a macro
+  to each M9 strap that crosses it. M3 to M7 carry no straps.
+* The horizontal half of the mesh is a set of M8 lines 0.2 um wide, one
+  level with each rail across the whole core, each over a rail of its own
+  supply. A wide M8 strap over the rows would cover rails of the other
+  supply and cut their stacks to M9, which would leave those rails
+  unconnected. The lines are narrower than the gap between two rails, so
+  each merges with the stacks of its own rail only and ties the M9 straps
+  together row by row. Over the macros a line stops short of every stack of
+  the other supply.
+* Each supply is fed by the chip's bumps on a 50 um pitch, the two grids
+  offset by half a pitch, at the M9 straps under each bump (taken as a
+  16 um pad). The macros keep stacks on every second M4 stripe only,
+  because a stack on every stripe took a sixth of the M6 tracks that the
+  buses need over the field.
 
 Power and IR drop
 -----------------
