@@ -36,6 +36,9 @@ set site_width 0.054
 set margin_y 0.54
 set halo_y 0.54
 set spine_needed [expr {42.0 + 2 * $halo_y + 4 * $row_height}]
+# macros stacked in a column keep one M4 pitch apart, so that a wire into a pin at the foot of the upper
+# one keeps the wide-metal spacing (0.072 um) from the lower one's obstruction
+set row_gap 0.048
 set guess [expr {int(sqrt($core_target / 2.0) / $row_height)}]
 for {set step 0} {$step < 100} {incr step} {
   set margin_x [expr {$margin_y + $step * 0.432}]
@@ -50,7 +53,7 @@ for {set step 0} {$step < 100} {incr step} {
       set core_width $width
     }
   }
-  set spine [expr {$core_height - (ceil($margin_y / 0.048 - 1e-6) * 0.048 - $margin_y) - 3 * 42.0}]
+  set spine [expr {$core_height - (ceil($margin_y / 0.048 - 1e-6) * 0.048 - $margin_y) - 3 * 42.0 - 2 * $row_gap}]
   if {$spine >= $spine_needed} {
     break
   }
@@ -80,6 +83,8 @@ set data_width 16.72
 set data_height 42.0
 set link_width 8.36
 set link_channel 20.0
+# back-to-back macros keep the M4 spacing of wide metal (0.072 um) between their obstructions
+set macro_gap 0.096
 
 proc snap {value grid} {
   expr {round($value / $grid) * $grid}
@@ -103,7 +108,7 @@ foreach inst $macros {
 }
 
 # strips take what the columns and channels leave
-set field_width [expr {12 * $data_width + 6 * $channel_width}]
+set field_width [expr {12 * $data_width + 6 * $channel_width + 5 * $macro_gap}]
 set strip_width [expr {($core_width - $field_width) / 2.0}]
 if {$strip_width < 25.0} {
   error "west and east strips are only $strip_width um wide"
@@ -117,7 +122,7 @@ for {set column 0} {$column < 12} {incr column} {
     set x [snap_up [expr {$x + $data_width + $channel_width}] 0.048]
     set orientation R0
   } elseif {$column > 0} {
-    set x [snap_up [expr {$x + $data_width}] 0.048]
+    set x [snap_up [expr {$x + $data_width + $macro_gap}] 0.048]
     set orientation MY
   } else {
     set orientation MY
@@ -125,13 +130,13 @@ for {set column 0} {$column < 12} {incr column} {
   set bank [expr {$column / 3}]
   for {set row 0} {$row < 3} {incr row} {
     set lane [expr {3 * $row + $column % 3}]
-    set y [expr {[snap_up $core_bottom 0.048] + $row * $data_height}]
+    set y [expr {[snap_up $core_bottom 0.048] + $row * ($data_height + $row_gap)}]
     place_macro -macro_name [$data($bank,$lane) getName] -location [list $x $y] -orientation $orientation -exact
   }
 }
 
 # link macros in the middle of the spine, flush with the north edge, in two face-to-face pairs
-set link_group [expr {4 * $link_width + 2 * $link_channel}]
+set link_group [expr {4 * $link_width + 2 * $link_channel + $macro_gap}]
 set x [snap [expr {$core_left + ($core_width - $link_group) / 2.0}] 0.048]
 set y [expr {floor(($core_top - $data_height) / 0.048) * 0.048}]
 foreach bank {0 1 2 3} {
@@ -142,7 +147,7 @@ foreach bank {0 1 2 3} {
   }
   place_macro -macro_name [$link($bank) getName] -location [list $x $y] -orientation $orientation -exact
   if {$bank % 2} {
-    set x [snap_up [expr {$x + $link_width}] 0.048]
+    set x [snap_up [expr {$x + $link_width + $macro_gap}] 0.048]
   } else {
     set x [snap_up [expr {$x + $link_width + $link_channel}] 0.048]
   }
@@ -187,7 +192,7 @@ proc bits {name} {
   lmap entry [lsort -integer -index 0 $indexed] { lindex $entry 1 }
 }
 
-set field_top [expr {$core_bottom + 3 * $data_height}]
+set field_top [expr {$core_bottom + 3 * $data_height + 2 * $row_gap}]
 place_edge [bits cell_data*] M4 west [expr {$core_bottom + 1.0}] [expr {$field_top - 1.0}]
 place_edge [concat [bits cell_empty*] [bits cell_eop] [bits cell_sop] [bits cell_client*] [bits cell_valid] \
   [bits credit_init] [bits credit_client*] [bits credit_valid]] M4 west [expr {$field_top + 1.0}] [expr {$core_top - 1.0}]
@@ -218,9 +223,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   place_edge [concat [bits scan_in[$chain]] [bits scan_out[$chain]]] M5 north [expr {$x - 1.0}] [expr {$x + 1.0}]
 }
 
-# power grid: rails on M1 and M2, M9 straps over the whole core, stacked vias from the rails to M9.
-# M8 straps run over the macros only, because a horizontal M8 strap over the rows would sit on the rails
-# of the other supply and cut their stacks to M9.
+# power grid: rails on M1 and M2, M9 straps over the whole core with a stack from each rail to every M9
+# strap of its supply, and M8 lines level with the rails across the whole core, the macros included.
+# A wide horizontal M8 strap over the rows would sit on rails of the other supply and cut their stacks,
+# leaving them unconnected. The M8 lines stay narrower than the gap between two rails, so each covers a
+# rail of its own supply only and merges with that rail's stacks. They tie the M9 straps together row
+# by row, so that straps without a bump above them are fed over M8 rather than over the thin rails.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -235,11 +243,178 @@ add_pdn_connect -grid core -layers {M1 M2}
 # one cut column a stack keeps its landings on M3 to M7 within a track or two
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
+# the macros' M4 supply stripes reach the M9 straps by stacks where the straps cross them
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 pdngen -failed_via_report $::env(FLOW_OUT)/floorplan_vias.rpt
+
+# a stack on every M4 stripe of a macro leaves too few M6 tracks for the buses over the field, so the
+# stacks of every second stripe of each supply are taken out again; the others carry the macro's current
+set block [ord::get_db_block]
+set macro_boxes [lmap inst $macros { set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+set removed 0
+foreach supply {VDD VSS} {
+  set stacks {}
+  set patches {}
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        lassign [$sbox getViaXY] x y
+        dict lappend stacks "$x $y" $sbox
+      } elseif {[[$sbox getTechLayer] getName] in {M5 M6 M7 M8}} {
+        # landing patches that pdngen adds to a stack for the minimum area
+        dict lappend patches "[expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]" $sbox
+      }
+    }
+  }
+  set stripes {}
+  dict for {place vias} $stacks {
+    lassign $place x y
+    set on_m4 0
+    foreach sbox $vias {
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M4"} {
+        set on_m4 1
+      }
+    }
+    if {!$on_m4} {
+      continue
+    }
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        dict lappend stripes "$box" $y
+        break
+      }
+    }
+  }
+  dict for {box ys} $stripes {
+    set keep {}
+    set index 0
+    foreach y [lsort -integer -unique $ys] {
+      dict set keep $y [expr {$index % 2 == 0}]
+      incr index
+    }
+    lassign $box x0 y0 x1 y1
+    dict for {place vias} $stacks {
+      lassign $place x y
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && [dict exists $keep $y] && ![dict get $keep $y]} {
+        if {[dict exists $patches $place]} {
+          lappend vias {*}[dict get $patches $place]
+        }
+        foreach sbox $vias {
+          odb::dbSBox_destroy $sbox
+          incr removed
+        }
+      }
+    }
+  }
+}
+puts "power grid: $removed shapes of macro stacks taken out"
+
+# M8 lines: pdngen takes only two followpin layers, so they are drawn here. Each line runs level with
+# a rail from the core's west edge to its east edge and leaves a gap around the M8 landing of every
+# stack of the other supply, which over the macros fall where their M4 stripes lie.
+set m8 [[ord::get_db_tech] findLayer M8]
+set line_width [ord::microns_to_dbu 0.2]
+set clearance [ord::microns_to_dbu 0.05]
+set shortest [ord::microns_to_dbu 1.0]
+set core [$block getCoreArea]
+
+# M8 shapes of a supply before the lines: the landings of its vias and the patches that pdngen adds
+proc m8_landings {net} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        if {[$sbox getTechLayer] ne "NULL" && [[$sbox getTechLayer] getName] eq "M8"} {
+          lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      lassign [$sbox getViaXY] x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M8"} {
+          lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+set rails {}
+set landings {}
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  dict set landings $supply [m8_landings $net]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getTechLayer] ne "NULL" && [[$sbox getTechLayer] getName] eq "M2" && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+        dict set rails [expr {([$sbox yMin] + [$sbox yMax]) / 2}] $supply
+      }
+    }
+  }
+}
+
+foreach supply {VDD VSS} other {VSS VDD} {
+  set swire [odb::dbSWire_create [$block findNet $supply] ROUTED]
+  set count 0
+  dict for {y net} $rails {
+    if {$net ne $supply} {
+      continue
+    }
+    set low [expr {$y - $line_width / 2}]
+    set high [expr {$y + $line_width / 2}]
+    # a line merges only with landings that lie wholly within it, and keeps clear of all others,
+    # those of its own supply too, whose edges would leave steps shorter than M8 allows
+    set gaps {}
+    set joints {}
+    foreach box [concat [dict get $landings $other] [dict get $landings $supply]] owner [concat \
+        [lrepeat [llength [dict get $landings $other]] $other] [lrepeat [llength [dict get $landings $supply]] $supply]] {
+      lassign $box x0 y0 x1 y1
+      if {$y0 >= $high + $clearance || $y1 <= $low - $clearance} {
+        continue
+      }
+      if {$owner eq $supply && $y0 >= $low && $y1 <= $high} {
+        lappend joints [list $x0 $x1]
+      } else {
+        lappend gaps [list [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]]
+      }
+    }
+    set pieces {}
+    set start [$core xMin]
+    foreach gap [lsort -integer -index 0 $gaps] {
+      lassign $gap gap_start gap_end
+      lappend pieces [list $start $gap_start]
+      set start [expr {max($start, $gap_end)}]
+    }
+    lappend pieces [list $start [$core xMax]]
+
+    # a piece that meets no stack of its own supply would float, so it is left out
+    foreach piece $pieces {
+      lassign $piece x0 x1
+      if {$x1 - $x0 < $shortest} {
+        continue
+      }
+      foreach joint $joints {
+        if {[lindex $joint 0] < $x1 && [lindex $joint 1] > $x0} {
+          odb::dbSBox_create $swire $m8 $x0 $low $x1 $high STRIPE
+          incr count
+          break
+        }
+      }
+    }
+  }
+  puts "power grid: $count M8 lines on $supply"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -74,3 +74,9 @@ reason = "the slave takes SEQ like NONSEQ, so only htrans[1] tells an active tra
 what = "unread_input"
 names = ["hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no register has a field above bit 10, so writes ignore hwdata[31:11]"
+
+# bumps of each supply on a 50 um pitch, at the M9 straps under each 16 um pad,
+# as written by flow/bumps.py from the floorplan's straps
+[power]
+sources.VDD = [["M9", 17.660, 25.000], ["M9", 17.660, 75.000], ["M9", 17.660, 125.000], ["M9", 24.860, 25.000], ["M9", 24.860, 75.000], ["M9", 24.860, 125.000], ["M9", 32.060, 25.000], ["M9", 32.060, 75.000], ["M9", 32.060, 125.000], ["M9", 68.060, 25.000], ["M9", 68.060, 75.000], ["M9", 68.060, 125.000], ["M9", 75.260, 25.000], ["M9", 75.260, 75.000], ["M9", 75.260, 125.000], ["M9", 82.460, 25.000], ["M9", 82.460, 75.000], ["M9", 82.460, 125.000], ["M9", 118.460, 25.000], ["M9", 118.460, 75.000], ["M9", 118.460, 125.000], ["M9", 125.660, 25.000], ["M9", 125.660, 75.000], ["M9", 125.660, 125.000], ["M9", 132.860, 25.000], ["M9", 132.860, 75.000], ["M9", 132.860, 125.000], ["M9", 168.860, 25.000], ["M9", 168.860, 75.000], ["M9", 168.860, 125.000], ["M9", 176.060, 25.000], ["M9", 176.060, 75.000], ["M9", 176.060, 125.000], ["M9", 219.260, 25.000], ["M9", 219.260, 75.000], ["M9", 219.260, 125.000], ["M9", 226.460, 25.000], ["M9", 226.460, 75.000], ["M9", 226.460, 125.000], ["M9", 269.660, 25.000], ["M9", 269.660, 75.000], ["M9", 269.660, 125.000], ["M9", 276.860, 25.000], ["M9", 276.860, 75.000], ["M9", 276.860, 125.000], ["M9", 320.060, 25.000], ["M9", 320.060, 75.000], ["M9", 320.060, 125.000], ["M9", 327.260, 25.000], ["M9", 327.260, 75.000], ["M9", 327.260, 125.000]]
+sources.VSS = [["M9", 42.860, 50.000], ["M9", 42.860, 100.000], ["M9", 42.860, 150.000], ["M9", 50.060, 50.000], ["M9", 50.060, 100.000], ["M9", 50.060, 150.000], ["M9", 57.260, 50.000], ["M9", 57.260, 100.000], ["M9", 57.260, 150.000], ["M9", 93.260, 50.000], ["M9", 93.260, 100.000], ["M9", 93.260, 150.000], ["M9", 100.460, 50.000], ["M9", 100.460, 100.000], ["M9", 100.460, 150.000], ["M9", 107.660, 50.000], ["M9", 107.660, 100.000], ["M9", 107.660, 150.000], ["M9", 143.660, 50.000], ["M9", 143.660, 100.000], ["M9", 143.660, 150.000], ["M9", 150.860, 50.000], ["M9", 150.860, 100.000], ["M9", 150.860, 150.000], ["M9", 194.060, 50.000], ["M9", 194.060, 100.000], ["M9", 194.060, 150.000], ["M9", 201.260, 50.000], ["M9", 201.260, 100.000], ["M9", 201.260, 150.000], ["M9", 244.460, 50.000], ["M9", 244.460, 100.000], ["M9", 244.460, 150.000], ["M9", 251.660, 50.000], ["M9", 251.660, 100.000], ["M9", 251.660, 150.000], ["M9", 294.860, 50.000], ["M9", 294.860, 100.000], ["M9", 294.860, 150.000], ["M9", 302.060, 50.000], ["M9", 302.060, 100.000], ["M9", 302.060, 150.000]]

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""usage: bumps.py LAYOUT.def
+
+Prints the [power] sources of the sign-off configuration: the points on the M9 straps under each bump."""
+
+import re
+import sys
+
+# bumps of each supply on a 50 um grid, the two grids offset by half a pitch, pads 16 um wide
+PITCH_UM = 50.0
+PAD_UM = 16.0
+FIRST = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+
+
+def straps(text, units):
+    """M9 straps of each supply as (x, y0, y1) in um."""
+    section = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+    found = {}
+    net = None
+    for line in section.split("\n"):
+        start = re.match(r"\s*- (\S+)", line)
+        if start:
+            net = start.group(1)
+        match = re.search(r"M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", line)
+        if match and net:
+            x = int(match.group(2)) / units
+            y0 = int(match.group(3)) / units
+            y1 = y0 if match.group(5) == "*" else int(match.group(5)) / units
+            found.setdefault(net, []).append((x, min(y0, y1), max(y0, y1)))
+    return found
+
+
+def main(arguments):
+    if len(arguments) != 1:
+        print(__doc__.strip())
+        return 2
+    with open(arguments[0]) as file:
+        text = file.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    found = straps(text, units)
+    print("[power]")
+    for net in ("VDD", "VSS"):
+        if net not in found:
+            print("bumps: no M9 straps on %s" % net, file=sys.stderr)
+            return 1
+        points = []
+        y = FIRST[net][1]
+        while y < die[3]:
+            x = FIRST[net][0]
+            while x < die[2]:
+                for strap_x, y0, y1 in found[net]:
+                    if abs(strap_x - x) <= PAD_UM / 2 and y0 <= y <= y1:
+                        points.append((strap_x, y))
+                x += PITCH_UM
+            y += PITCH_UM
+        if not points:
+            print("bumps: no strap of %s lies under a bump" % net, file=sys.stderr)
+            return 1
+        entries = ", ".join('["M9", %.3f, %.3f]' % point for point in sorted(points))
+        print("sources.%s = [%s]" % (net, entries))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
