@@ -4,10 +4,11 @@ source [file dirname [info script]]/report_timing.tcl
 load_stage $::env(FLOW_OUT)/placed.odb {SS FF}
 set reports $::env(FLOW_OUT)/reports
 
-# the macros stay on the register tree, which balances their clock pins with the registers'
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
-  -max_skew 30 -no_gate_clones
+# the macros stay on the register tree, which balances their clock pins with the registers'.
+# LVT buffers halve the insertion delay of RVT ones, and with it the part of the tree that OCV derates.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 20 -no_gate_clones
 
 # port budgets follow the tree, so the constraints are read again with the tree in place
 set ::clock_tree_built 1

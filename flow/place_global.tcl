@@ -5,10 +5,169 @@ load_stage $::env(FLOW_OUT)/scan.odb {SS}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# placement regions guide the global placement only. The placer closes every region to all other
+# cells, so the boxes are kept to what their members need, and they are removed again before repair,
+# whose buffers join no region.
+proc box_of {inst} {
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }
+}
+
+proc region {name box insts} {
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst $insts {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  lassign $box x0 y0 x1 y1
+  puts [format "region %s: %d cells, %.0f um2 in %.1f x %.1f um at (%.1f, %.1f)" \
+    $name [llength $insts] $area [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
+  lappend ::regions $region
+}
+
+proc members {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} {
+    error "placement: nothing matches $pattern"
+  }
+  return $found
+}
+
+proc sequential {inst} {
+  expr {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"}
+}
+
+# registers with the logic that only they read from, back to the registers that feed it
+proc with_fanin {registers} {
+  set taken {}
+  foreach inst $registers {
+    dict set taken [$inst getName] $inst
+  }
+  set inputs {}
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $inputs]} {
+    set net [lindex $inputs end]
+    set inputs [lrange $inputs 0 end-1]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $taken [$inst getName]] || [sequential $inst]} {
+      continue
+    }
+    dict set taken [$inst getName] $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+  }
+  dict values $taken
+}
+
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }]
+set data_macros {}
+set link_macros {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 { lappend data_macros $inst }
+    fakeram7_256x32 { lappend link_macros $inst }
+  }
+}
+set field_west [tcl::mathfunc::min {*}[lmap inst $data_macros { lindex [box_of $inst] 0 }]]
+set field_east [tcl::mathfunc::max {*}[lmap inst $data_macros { lindex [box_of $inst] 2 }]]
+set field_top [tcl::mathfunc::max {*}[lmap inst $data_macros { lindex [box_of $inst] 3 }]]
+set halo 1.08
+set regions {}
+
+# the input registers and encoders feed the write bus from the west strip, and the decoders and
+# response registers sit in the east strip beside the response pins. Left free, the placer pulls both
+# halfway into the macro field. The gather and its registers stay free: the field carries the gather
+# east on M6 alone, beside the write bus, so the banks must merge on the way, where the placer puts them.
+region west_strip [list [lindex $core_box 0] [lindex $core_box 1] [expr {$field_west - $halo}] $field_top] \
+  [with_fanin [members u_ingress.*]]
+set egress {}
+foreach inst [members u_egress.*] {
+  if {![string match u_egress.s6_word* [$inst getName]]} {
+    lappend egress $inst
+  }
+}
+region east_strip [list [expr {$field_east + $halo}] [lindex $core_box 1] [lindex $core_box 2] $field_top] \
+  [with_fanin $egress]
+
+# read registers in a narrow box along the pins of their own macro, which leaves the middle of the
+# channel to the tree and the hold cells of the macro inputs
+set read_width 3.0
+set read_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_bank([0-3])\.word_q\\?\[([0-9]+)\\?\]} [$inst getName] -> bank bit]} {
+    dict lappend read_registers $bank,[expr {$bit / 64}] $inst
+  }
+}
+foreach macro $data_macros {
+  regexp {^u_bank([0-3])[./]u_(lane([0-7])|check)[./]u_macro$} [$macro getName] -> bank kind lane
+  if {$kind eq "check"} {
+    set lane 8
+  }
+  lassign [box_of $macro] x0 y0 x1 y1
+  if {[$macro getOrient] eq "MY"} {
+    set box [list [expr {$x1 + $halo}] $y0 [expr {$x1 + $halo + $read_width}] $y1]
+  } else {
+    set box [list [expr {$x0 - $halo - $read_width}] $y0 [expr {$x0 - $halo}] $y1]
+  }
+  if {![dict exists $read_registers $bank,$lane]} {
+    error "placement: no read registers for [$macro getName]"
+  }
+  region read_${bank}_$lane $box [dict get $read_registers $bank,$lane]
+}
+
+# the bank select of the gather drives a gate in every bit of all four banks: its register goes to the
+# channel nearest the middle of the field, so that its tree reaches every bank early and the gather gates
+# are placed by their data, not pulled towards the far end of a late select
+set field_middle [expr {($field_west + $field_east) / 2.0}]
+set channels {}
+foreach macro $data_macros {
+  lassign [box_of $macro] x0 y0 x1 y1
+  if {[$macro getOrient] eq "MY"} {
+    lappend channels [expr {$x1 + $halo}]
+  }
+}
+set channel [lindex [lsort -real -command {apply {{a b} {
+  expr {abs($a - $::field_middle) < abs($b - $::field_middle) ? -1 : 1}
+}}} [lsort -unique -real $channels]] 0]
+set select_west [expr {$channel + $read_width + 0.4}]
+region bank_select [list $select_west [expr {$field_top / 3.0}] [expr {$select_west + 3.0}] [expr {2.0 * $field_top / 3.0}]] \
+  [members u_dequeue.d5_bank*]
+
 # the scan enable gets its own tree after stitching, so the placer's repair must leave it alone
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density 0.70
 unset_dont_touch [get_nets scan_en]
+
+foreach region $regions {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # scan chains by location: chain 15 holds the hclk flops, chains 0 to 14 share the clk flops in slices
 # from west to east, each walked down and up in narrow columns so that it starts and ends at the north pins
@@ -193,52 +352,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# scan enable tree: groups of at most 24 loads by halving along the longer side, a buffer at each group's centre
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
-set buffer_count 0
-
-proc split_loads {loads} {
-  if {[llength $loads] <= 24} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_loads [lrange $sorted 0 $half-1]] [split_loads [lrange $sorted $half end]]
-}
-
-proc build_tree {root loads} {
-  global block buffer_master buffer_count
-  while {[llength $loads] > 24} {
-    set drivers {}
-    foreach group [split_loads $loads] {
-      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
-      set buffer [odb::dbInst_create $block $buffer_master scan_enable_buffer_$buffer_count]
-      set net [odb::dbNet_create $block scan_enable_$buffer_count]
-      incr buffer_count
-      [$buffer findITerm Y] connect $net
-      foreach load $group {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-      $buffer setPlacementStatus PLACED
-      lappend drivers [list [$buffer findITerm A] $x $y]
-    }
-    set loads $drivers
-  }
-  foreach load $loads {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $root
-  }
-}
-
 # loads behind buffers or inverter pairs count as the scan enable's own
 set scan_enable [[$block findBTerm scan_en] getNet]
 set loads {}
@@ -269,8 +382,8 @@ foreach inst $repeaters {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
-build_tree $scan_enable $loads
-puts "scan enable: [llength $loads] loads, [llength $repeaters] repeaters removed, $buffer_count buffers placed"
+build_tree $scan_enable $loads BUFx4_ASAP7_75t_R scan_enable
+puts "scan enable: [llength $loads] loads, [llength $repeaters] repeaters removed, [dict get $tree_buffers scan_enable] buffers placed"
 
 global_connect
 write_db $::env(FLOW_OUT)/place_global.odb

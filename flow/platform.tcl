@@ -4,6 +4,13 @@ set flavors {R L SL}
 set macro_masters {fakeram_256x64 fakeram7_256x32}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
+# fill of each flavour, since a gap takes the implant of its neighbours
+set fill_masters {}
+foreach flavor $flavors {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${fill}_ASAP7_75t_$flavor
+  }
+}
 
 set_thread_count 8
 
@@ -51,11 +58,71 @@ proc set_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
-# repairs keep to plain cells: no scan flops or clock gates, and the weak xp sizes only as hold delays
+# repairs keep to plain cells: no scan flops or clock gates, and the weak xp sizes only as hold delays.
+# Settings that only the place-and-route tool in use knows come from its own folder (FLOW_HOOKS).
 proc load_stage {db corners} {
   read_timing $corners
   read_db $db
   read_sdc $::env(FLOW_SDC)
   set_parasitics
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+  flow_hook settings
+}
+
+proc flow_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+  }
+}
+
+# buffer trees built by place: groups of at most 24 loads by halving along the longer side, a buffer at
+# each group's centre, level by level up to the root. A load is {iterm x y}.
+set tree_buffers {}
+
+proc split_loads {loads} {
+  if {[llength $loads] <= 24} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_loads [lrange $sorted 0 $half-1]] [split_loads [lrange $sorted $half end]]
+}
+
+proc build_tree {root loads master prefix} {
+  global tree_buffers
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $master]
+  if {![dict exists $tree_buffers $prefix]} {
+    dict set tree_buffers $prefix 0
+  }
+  while {[llength $loads] > 24} {
+    set drivers {}
+    foreach group [split_loads $loads] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+      set count [dict get $tree_buffers $prefix]
+      set buffer [odb::dbInst_create $block $buffer_master ${prefix}_buffer_$count]
+      set net [odb::dbNet_create $block ${prefix}_$count]
+      dict set tree_buffers $prefix [expr {$count + 1}]
+      [$buffer findITerm Y] connect $net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $buffer setPlacementStatus PLACED
+      lappend drivers [list [$buffer findITerm A] $x $y]
+    }
+    set loads $drivers
+  }
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $root
+  }
 }

@@ -93,3 +93,30 @@ proc report_clock_latencies {file_name} {
   }
   close $file
 }
+
+# figures that the flow check reads: setup at SS, hold at FF, router violations, unrouted nets
+proc report_route_summary {file_name drc_report} {
+  set violations unknown
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  set file [open $file_name w]
+  puts $file [format "setup_slack_ps %.1f" [sta::worst_slack_cmd max]]
+  puts $file [format "setup_tns_ps %.1f" [sta::total_negative_slack_cmd max]]
+  puts $file [format "hold_slack_ps %.1f" [sta::worst_slack_cmd min]]
+  puts $file "router_violations $violations"
+  puts $file "unrouted_nets $unrouted"
+  close $file
+  puts "route: setup [format %.1f [sta::worst_slack_cmd max]] ps, hold [format %.1f [sta::worst_slack_cmd min]] ps, $violations router violations, $unrouted unrouted nets"
+}
