@@ -8,4 +8,15 @@ foreach macro {fakeram_256x64 fakeram7_256x32} {
 }
 
 read_def $::env(CHECK_DEF)
+
+# an instance that shares its name with a net is renamed, because Verilog keeps both in one name space
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+    puts "renamed instance $name to ${name}_cell"
+  }
+}
+
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(CHECK_NETLIST)

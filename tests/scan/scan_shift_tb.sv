@@ -103,7 +103,7 @@ module scan_shift_tb;
     endcase
   endfunction
 
-  // sample scan_out before driving scan_in; the bit driven at step n leaves at step n + length
+  // sample scan_out before driving scan_in, so that the bit driven at step n leaves at step n + length
   function automatic void shift(int chain);
     int at = step[chain];
     if (at >= length[chain]) begin

@@ -1,5 +1,5 @@
 // the kit's flops are UDP tables that update in the active region, so in a zero-delay netlist a flop behind a
-// shallower clock buffer changes before a deeper one samples it; these models update with nonblocking assignments
+// shallower clock buffer changes before a deeper one samples it. These models update with nonblocking assignments.
 
 `define SCAN_FLOP(name) \
   module name (output reg QN, input D, input SE, input SI, input CLK); \

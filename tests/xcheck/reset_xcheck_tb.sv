@@ -5,7 +5,7 @@ module reset_xcheck_tb;
   localparam real CLK_PERIOD_NS = 0.833;
   localparam real HCLK_PERIOD_NS = 2.5;
 
-  // the specification's shortest core reset is two hclk cycles; outputs are judged from then on
+  // outputs are judged from the end of the shortest core reset allowed, two hclk cycles
   localparam real SETTLE_NS = 2.0 * HCLK_PERIOD_NS;
   localparam int RESET_CYCLES = 24;
   localparam int IDLE_CYCLES = 48;
@@ -117,7 +117,7 @@ module reset_xcheck_tb;
     end
   end
 
-  // fabric outputs; no read is made, so hrdata stays 0
+  // fabric outputs, where hrdata stays 0 because no read is made
   always @(negedge hclk) begin
     if (judging) begin
       fabric_samples++;
