@@ -15,8 +15,8 @@ CHECK_THREADS ?= 4
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 export CHECK_THREADS
 
-# inputs default to the final layout, and a missing one stops the check rather than falling back to an earlier stage;
-# the netlist of another stage is written from its DEF
+# inputs default to the final layout, and a missing one stops the check rather than falling back to an earlier stage.
+# The netlist of another stage is written from its DEF.
 CHECK_DEF ?= $(FLOW_OUT)/final.def
 ifeq ($(CHECK_DEF),$(FLOW_OUT)/final.def)
 CHECK_NETLIST ?= $(FLOW_OUT)/final.v
@@ -65,6 +65,25 @@ check-reset-x-case: $(CHECK_NETLIST)
 	  || { echo "the reset check missed the unreset resp_valid"; exit 1; }
 	@echo "the reset check refused the bad netlist"
 
-.PHONY: check-scan check-scan-case check-reset-x check-reset-x-case
+# targets that the sign-off command does not measure
+check-targets: $(CHECK_DEF)
+	$(PYTHON) scripts/check_targets.py $(CHECK_DEF) $(FLOORPLAN_DEF) $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.rpt \
+	  $(SIGNOFF_REPORT) $(CHECK_DIR)/targets_$(basename $(notdir $(CHECK_DEF)))
+
+# one layout, synthesis result and sign-off report that miss every target
+TARGET_CHECKS = utilization "SLVT share in synthesis" "SLVT share in layout" "macro clock" \
+                "pin sides and lane order" "macro placement and orientation" "IR note"
+
+check-targets-case: $(CHECK_DEF)
+	$(PYTHON) scripts/targets_fault.py $(CHECK_DEF) $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.rpt $(CHECK_DIR)/targets_case
+	@if $(PYTHON) scripts/check_targets.py $(CHECK_DIR)/targets_case/bad.def $(FLOORPLAN_DEF) \
+	  $(CHECK_DIR)/targets_case/bad_synth.v $(CHECK_DIR)/targets_case/bad_cells.rpt $(CHECK_DIR)/targets_case/bad_report.json \
+	  $(CHECK_DIR)/targets_case > $(CHECK_DIR)/targets_case.log 2>&1; then echo "the target check passed a bad layout"; exit 1; fi
+	@cat $(CHECK_DIR)/targets_case.log
+	@for check in $(TARGET_CHECKS); do grep -q "^FAIL $$check:" $(CHECK_DIR)/targets_case.log \
+	  || { echo "the target check missed the bad $$check"; exit 1; }; done
+	@echo "the target check refused the bad layout on every target"
+
+.PHONY: check-scan check-scan-case check-reset-x check-reset-x-case check-targets check-targets-case
 
 .DEFAULT_GOAL := $(checks_default_goal)
