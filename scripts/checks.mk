@@ -38,12 +38,12 @@ check-scan: $(CHECK_NETLIST)
 
 # a flop of chain 3 that captures D while shifting fails the simulation, and two chains crossed fail the trace
 check-scan-case: $(CHECK_NETLIST)
-	$(PYTHON) scripts/netlist_fault.py scan-enable $< $(CHECK_DIR)/fault_scan_enable.v
+	$(PYTHON) -B scripts/netlist_fault.py scan-enable $< $(CHECK_DIR)/fault_scan_enable.v
 	@if bash scripts/scan_shift.sh $(CHECK_DIR)/fault_scan_enable.v $(CHECK_DIR)/scan_fault_scan_enable \
 	  > $(CHECK_DIR)/scan_fault_scan_enable.log 2>&1; then echo "the scan check passed a cut chain"; exit 1; fi
 	@grep -E '^chain  3 .* [1-9][0-9]* wrong' $(CHECK_DIR)/scan_fault_scan_enable.log \
 	  || { echo "the scan check missed the cut in chain 3"; exit 1; }
-	$(PYTHON) scripts/netlist_fault.py chain-swap $< $(CHECK_DIR)/fault_chain_swap.v
+	$(PYTHON) -B scripts/netlist_fault.py chain-swap $< $(CHECK_DIR)/fault_chain_swap.v
 	@if bash scripts/scan_shift.sh $(CHECK_DIR)/fault_chain_swap.v $(CHECK_DIR)/scan_fault_chain_swap \
 	  > $(CHECK_DIR)/scan_fault_chain_swap.log 2>&1; then echo "the scan check passed crossed chains"; exit 1; fi
 	@grep -E '^FAIL chain (2|5) ends on scan_out' $(CHECK_DIR)/scan_fault_chain_swap.log \
@@ -57,7 +57,7 @@ check-reset-x: $(CHECK_NETLIST)
 
 # the resp_valid register holding its value must show as X
 check-reset-x-case: $(CHECK_NETLIST)
-	$(PYTHON) scripts/netlist_fault.py held-output $< $(CHECK_DIR)/fault_held_output.v
+	$(PYTHON) -B scripts/netlist_fault.py held-output $< $(CHECK_DIR)/fault_held_output.v
 	@if bash scripts/reset_xcheck.sh $(CHECK_DIR)/fault_held_output.v $(CHECK_DIR)/xcheck_fault_held_output \
 	  '$(call four_state_sim,$(CHECK_DIR)/xcheck_fault_held_output/files.f,reset_xcheck_tb)' \
 	  > $(CHECK_DIR)/xcheck_fault_held_output.log 2>&1; then echo "the reset check passed an unreset output"; exit 1; fi
@@ -67,7 +67,7 @@ check-reset-x-case: $(CHECK_NETLIST)
 
 # targets that the sign-off command does not measure
 check-targets: $(CHECK_DEF)
-	$(PYTHON) scripts/check_targets.py $(CHECK_DEF) $(FLOORPLAN_DEF) $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.rpt \
+	$(PYTHON) -B scripts/check_targets.py $(CHECK_DEF) $(FLOORPLAN_DEF) $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.rpt \
 	  $(SIGNOFF_REPORT) $(CHECK_DIR)/targets_$(basename $(notdir $(CHECK_DEF)))
 
 # one layout, synthesis result and sign-off report that miss every target
@@ -75,8 +75,8 @@ TARGET_CHECKS = utilization "SLVT share in synthesis" "SLVT share in layout" "ma
                 "pin sides and lane order" "macro placement and orientation" "IR note"
 
 check-targets-case: $(CHECK_DEF)
-	$(PYTHON) scripts/targets_fault.py $(CHECK_DEF) $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.rpt $(CHECK_DIR)/targets_case
-	@if $(PYTHON) scripts/check_targets.py $(CHECK_DIR)/targets_case/bad.def $(FLOORPLAN_DEF) \
+	$(PYTHON) -B scripts/targets_fault.py $(CHECK_DEF) $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.rpt $(CHECK_DIR)/targets_case
+	@if $(PYTHON) -B scripts/check_targets.py $(CHECK_DIR)/targets_case/bad.def $(FLOORPLAN_DEF) \
 	  $(CHECK_DIR)/targets_case/bad_synth.v $(CHECK_DIR)/targets_case/bad_cells.rpt $(CHECK_DIR)/targets_case/bad_report.json \
 	  $(CHECK_DIR)/targets_case > $(CHECK_DIR)/targets_case.log 2>&1; then echo "the target check passed a bad layout"; exit 1; fi
 	@cat $(CHECK_DIR)/targets_case.log
