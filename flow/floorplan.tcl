@@ -36,9 +36,9 @@ set site_width 0.054
 set margin_y 0.54
 set halo_y 0.54
 set spine_needed [expr {42.0 + 2 * $halo_y + 4 * $row_height}]
-# macros stacked in a column keep one M4 pitch apart, so that a wire into a pin at the foot of the upper
-# one keeps the wide-metal spacing (0.072 um) from the lower one's obstruction
-set row_gap 0.048
+# macros stacked in a column keep two M4 pitches apart: their obstructions need the wide-metal spacing
+# (0.072 um), and so does a wire into a pin at the foot of the upper one
+set row_gap 0.096
 set guess [expr {int(sqrt($core_target / 2.0) / $row_height)}]
 for {set step 0} {$step < 100} {incr step} {
   set margin_x [expr {$margin_y + $step * 0.432}]

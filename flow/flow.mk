@@ -4,31 +4,98 @@ endif
 
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_OUT ?= build/flow
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 OPENROAD ?= openroad -exit -no_init -no_splash -threads $(THREADS)
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+PYTHON ?= python3
 
-export FLOW_NETLIST FLOW_SDC FLOW_OUT
+# settings and steps that only the place-and-route tool in use knows
+FLOW_HOOKS ?= tools/hooks
 
-FLOW_SCRIPTS = flow/platform.tcl
+export FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_OUT FLOW_HOOKS
+
+FLOW_SCRIPTS = flow/platform.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+TIMING_SCRIPTS = flow/report_timing.tcl
+
+# stages
+define stage
+	$(PNR_RUN) $< > $(FLOW_OUT)/$(1).log 2>&1 || (tail -20 $(FLOW_OUT)/$(1).log; false)
+endef
 
 $(FLOW_OUT)/floorplan.odb: flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_NETLIST) $(FLOW_SDC)
 	@mkdir -p $(FLOW_OUT)
-	$(PNR_RUN) $< > $(FLOW_OUT)/floorplan.log 2>&1 || (tail -20 $(FLOW_OUT)/floorplan.log; false)
+	$(call stage,floorplan)
 
-$(FLOW_OUT)/scan.odb: flow/scan.tcl $(FLOW_OUT)/floorplan.odb
-	$(PNR_RUN) $< > $(FLOW_OUT)/scan.log 2>&1 || (tail -20 $(FLOW_OUT)/scan.log; false)
+$(FLOW_OUT)/scan.odb: flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/floorplan.odb
+	$(call stage,scan)
 
-$(FLOW_OUT)/place_global.odb: flow/place_global.tcl $(FLOW_OUT)/scan.odb
-	$(PNR_RUN) $< > $(FLOW_OUT)/place_global.log 2>&1 || (tail -20 $(FLOW_OUT)/place_global.log; false)
+$(FLOW_OUT)/place_global.odb: flow/place_global.tcl $(FLOW_SCRIPTS) $(FLOW_OUT)/scan.odb
+	$(call stage,place_global)
 
-$(FLOW_OUT)/placed.odb: flow/place_detail.tcl flow/report_timing.tcl $(FLOW_OUT)/place_global.odb
-	$(PNR_RUN) $< > $(FLOW_OUT)/place_detail.log 2>&1 || (tail -20 $(FLOW_OUT)/place_detail.log; false)
+$(FLOW_OUT)/placed.odb: flow/place_detail.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/place_global.odb
+	$(call stage,place_detail)
 
-# floorplan and scan targets, and the bad layout that the check must refuse
-KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+$(FLOW_OUT)/cts.odb: flow/cts.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/placed.odb
+	$(call stage,cts)
+
+$(FLOW_OUT)/route_global.odb: flow/route_global.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/cts.odb
+	$(call stage,route_global)
+
+$(FLOW_OUT)/routed.odb: flow/route_detail.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/route_global.odb
+	$(call stage,route_detail)
+
+$(FLOW_OUT)/final.odb: flow/eco.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/routed.odb
+	$(call stage,eco)
+
+$(FLOW_OUT)/reports/final.route.rpt: flow/report_final.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/final.odb
+	$(call stage,report_final)
+
+# GDS: the final DEF streamed by KLayout with the kit's cell layouts; the fakeram macros have none
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_LEF = $(KIT)/lef
 FLOW_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
             $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef
+FLOW_GDS = $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FLOW_OUT)/final.gds: flow/gds.py $(FLOW_OUT)/final.odb
+	$(KLAYOUT_PYTHON) flow/gds.py $(KIT)/KLayout/asap7.lyt $(FLOW_OUT)/final.def $@ 'fakeram.*' \
+	  --lef $(FLOW_LEFS) --gds $(FLOW_GDS) > $(FLOW_OUT)/gds.log 2>&1 || (cat $(FLOW_OUT)/gds.log; false)
+	@cat $(FLOW_OUT)/gds.log
+
+# hand-off views: abstract, Liberty at each corner, netlist, parasitics and constraints of each mode
+VIEWS = $(FLOW_OUT)/views
+VIEW_FILES = $(VIEWS)/suriname_tm.lef $(foreach corner,ss tt ff,$(VIEWS)/suriname_tm_$(corner).lib) \
+             $(VIEWS)/suriname_tm.v $(VIEWS)/suriname_tm.spef $(VIEWS)/suriname_tm.func.sdc $(VIEWS)/suriname_tm.shift.sdc \
+             $(VIEWS)/suriname_tm.gds
+
+$(VIEWS)/func_views.sdc: $(FLOW_SDC)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/suriname_tm_%.lib: flow/views.tcl $(VIEWS)/func_views.sdc $(FLOW_OUT)/final.odb
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR_RUN) $< > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; false)
+
+$(VIEWS)/suriname_tm.lef $(VIEWS)/suriname_tm.spef: $(VIEWS)/suriname_tm_tt.lib
+
+$(VIEWS)/suriname_tm.func.sdc: flow/views.tcl $(FLOW_SDC) $(FLOW_OUT)/final.odb
+	@mkdir -p $(VIEWS)
+	VIEW_MODE=func VIEW_SDC=$(FLOW_SDC) $(PNR_RUN) $< > $(VIEWS)/func_sdc.log 2>&1 || (tail -20 $(VIEWS)/func_sdc.log; false)
+
+$(VIEWS)/suriname_tm.shift.sdc: flow/views.tcl $(FLOW_SHIFT_SDC) $(FLOW_OUT)/final.odb
+	@mkdir -p $(VIEWS)
+	VIEW_MODE=shift VIEW_SDC=$(FLOW_SHIFT_SDC) $(PNR_RUN) $< > $(VIEWS)/shift_sdc.log 2>&1 || (tail -20 $(VIEWS)/shift_sdc.log; false)
+
+$(VIEWS)/suriname_tm.v: $(FLOW_OUT)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(FLOW_OUT)/final.v $@
+
+$(VIEWS)/suriname_tm.gds: $(FLOW_OUT)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# floorplan and scan targets, and the bad layout that the check must refuse
 FLOOR_CHECKS = outline utilization keep-outs macros pins "scan chains" layers
 
 check-floorplan: $(FLOW_OUT)/placed.odb
@@ -42,20 +109,26 @@ check-floorplan-case:
 	  || { echo "the floorplan check missed the bad $$check"; exit 1; }; done
 	@echo "the floorplan check refused the bad layout on every target"
 
-# layout picture
+# routed results against the open items of sign-off, and the bad report that the check must refuse
+check-flow: $(FLOW_OUT)/reports/final.route.rpt
+	$(PYTHON) flow/check_flow.py $(FLOW_OUT)/reports/route_global.route.rpt $(FLOW_OUT)/reports/final.route.rpt signoff/pending
+
+check-flow-case:
+	@mkdir -p $(FLOW_OUT)
+	@if $(PYTHON) flow/check_flow.py tests/cases/flow_bad.global.rpt tests/cases/flow_bad.route.rpt tests/cases/flow_bad.pending \
+	  > $(FLOW_OUT)/flow_bad.log; then echo "the flow check passed a bad report"; exit 1; fi
+	@for check in setup hold router unrouted overflow; do grep -q "^FAIL $$check" $(FLOW_OUT)/flow_bad.log \
+	  || { echo "the flow check missed the bad $$check"; exit 1; }; done
+	@echo "the flow check refused the bad report on every figure"
+
+# layout pictures
 $(FLOW_OUT)/placed.png: flow/picture.tcl $(FLOW_OUT)/placed.odb
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_OUT)/placed.def FLOW_IMAGE=$@ $(OPENROAD) $< > $(FLOW_OUT)/picture.log 2>&1
 
-picture: $(FLOW_OUT)/placed.png
+$(FLOW_OUT)/final.png: flow/picture.tcl $(FLOW_OUT)/final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_OUT)/final.def FLOW_IMAGE=$@ $(OPENROAD) $< > $(FLOW_OUT)/picture_final.log 2>&1
 
-$(FLOW_OUT)/cts.odb: flow/cts.tcl flow/report_timing.tcl $(FLOW_OUT)/placed.odb
-	$(PNR_RUN) $< > $(FLOW_OUT)/cts.log 2>&1 || (tail -20 $(FLOW_OUT)/cts.log; false)
-
-$(FLOW_OUT)/route_global.odb: flow/route_global.tcl flow/report_timing.tcl $(FLOW_OUT)/cts.odb
-	$(PNR_RUN) $< > $(FLOW_OUT)/route_global.log 2>&1 || (tail -20 $(FLOW_OUT)/route_global.log; false)
-
-$(FLOW_OUT)/routed.odb: flow/route_detail.tcl flow/report_timing.tcl $(FLOW_OUT)/route_global.odb
-	$(PNR_RUN) $< > $(FLOW_OUT)/route_detail.log 2>&1 || (tail -20 $(FLOW_OUT)/route_detail.log; false)
+picture: $(FLOW_OUT)/placed.png $(FLOW_OUT)/final.png
 
 floorplan: $(FLOW_OUT)/floorplan.odb
 scan: $(FLOW_OUT)/scan.odb
@@ -64,5 +137,21 @@ place: $(FLOW_OUT)/placed.odb
 cts: $(FLOW_OUT)/cts.odb
 route_global: $(FLOW_OUT)/route_global.odb
 route: $(FLOW_OUT)/routed.odb
+eco: $(FLOW_OUT)/final.odb
+gds: $(FLOW_OUT)/final.gds
+views: $(VIEW_FILES)
+layout: gds views $(FLOW_OUT)/reports/final.route.rpt
 
-.PHONY: floorplan scan place_global place cts route_global route check-floorplan check-floorplan-case picture
+# CI runs the whole flow to the final routed database and holds it to the open items
+ci-flow: check-flow-case check-floorplan-case check-floorplan check-flow
+
+# sign-off rebuilds every stage from the committed sources, the netlist included
+SIGNOFF_OUT ?= build/signoff/suriname_tm
+
+signoff:
+	rm -rf $(FLOW_OUT) $(SYNTH_NETLIST)
+	$(MAKE) layout
+	$(SIGNOFF) run signoff/suriname_tm.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+
+.PHONY: floorplan scan place_global place cts route_global route eco gds views layout picture signoff \
+        check-floorplan check-floorplan-case check-flow check-flow-case ci-flow

@@ -69,6 +69,14 @@ proc load_stage {db corners} {
   flow_hook settings
 }
 
+# extracted wires reach the timer through a SPEF file, which every tool of the flow reads
+proc extract_for_timing {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 proc flow_hook {name} {
   if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
     uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]

@@ -94,6 +94,11 @@ proc report_clock_latencies {file_name} {
   close $file
 }
 
+# worst slack in ps
+proc worst_slack {min_max} {
+  sta::time_sta_ui [sta::worst_slack_cmd $min_max]
+}
+
 # figures that the flow check reads: setup at SS, hold at FF, router violations, unrouted nets
 proc report_route_summary {file_name drc_report} {
   set violations unknown
@@ -111,12 +116,14 @@ proc report_route_summary {file_name drc_report} {
       incr unrouted
     }
   }
+  set setup [worst_slack max]
+  set hold [worst_slack min]
   set file [open $file_name w]
-  puts $file [format "setup_slack_ps %.1f" [sta::worst_slack_cmd max]]
-  puts $file [format "setup_tns_ps %.1f" [sta::total_negative_slack_cmd max]]
-  puts $file [format "hold_slack_ps %.1f" [sta::worst_slack_cmd min]]
+  puts $file [format "setup_slack_ps %.1f" $setup]
+  puts $file [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $file [format "hold_slack_ps %.1f" $hold]
   puts $file "router_violations $violations"
   puts $file "unrouted_nets $unrouted"
   close $file
-  puts "route: setup [format %.1f [sta::worst_slack_cmd max]] ps, hold [format %.1f [sta::worst_slack_cmd min]] ps, $violations router violations, $unrouted unrouted nets"
+  puts [format "route: setup %.1f ps, hold %.1f ps, %s router violations, %d unrouted nets" $setup $hold $violations $unrouted]
 }

@@ -1,0 +1,94 @@
+source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/report_timing.tcl
+
+load_stage $::env(FLOW_OUT)/routed.odb {SS FF}
+set reports $::env(FLOW_OUT)/reports
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.15
+
+extract_for_timing $::env(FLOW_OUT)/eco.spef
+report_placed_timing $reports/eco_before
+
+# the tree was balanced on estimated wires; the tool may even it out on the routed ones
+flow_hook eco
+extract_for_timing $::env(FLOW_OUT)/eco.spef
+set setup [worst_slack max]
+set hold [worst_slack min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
+
+proc cell_state {} {
+  set state {}
+  foreach inst [$::block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  return $state
+}
+
+# one round on the routed design: repair on extracted wires, move only new and resized cells,
+# and route again only the nets whose pins they touched
+file copy -force $reports/route_drc.rpt $reports/final_drc.rpt
+if {$setup < 0 || $hold < 0} {
+  remove_fillers
+  set before [cell_state]
+  global_route -start_incremental
+  read_spef $::env(FLOW_OUT)/eco.spef
+  if {$setup < 0} {
+    repair_timing -setup
+  }
+  if {$hold < 0} {
+    unset_dont_use {HB*}
+    repair_timing -hold -hold_margin 5
+  }
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 1]
+    }
+  }
+
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/final_drc.rpt -verbose 1
+
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+}
+
+write_db $::env(FLOW_OUT)/final.odb
+write_def $::env(FLOW_OUT)/final.def
+write_verilog -remove_cells [concat $fill_masters $tap_master] $::env(FLOW_OUT)/final.v
