@@ -29,6 +29,9 @@ Sizes and names
      - ``suriname_tm``
    * - Sizing parameter
      - ``NUM_CLIENTS``, 80 as built, 16 to 80 accepted
+   * - Synthesized size
+     - 64,713 standard cells at 80 clients, against about 82,000 first
+       estimated, so ``NUM_CLIENTS`` stays at 80
    * - Calendar
      - two tables (A and B) of 80 slots each, fixed size
    * - Cells
@@ -597,10 +600,15 @@ Floorplan
 The die is twice as wide as it is tall, and its area is set at the floorplan
 by a starting utilization of 63%, taken as the synthesized standard-cell area
 plus the macro area over the core area. The macros take 26,685 um2
-(36 x 16.72 x 42 um and 4 x 8.36 x 42 um). With 11,000 to 15,000 um2 of
-cells the core is 60,000 to 66,000 um2, so the die is about 350 x 175 um.
-Three 42 um macros fit in that height and four do not, so the data macros
-stand in columns of three.
+(36 x 16.72 x 42 um and 4 x 8.36 x 42 um). Synthesis at 80 clients gives
+64,713 cells of 9,465 um2, well below the 11,000 to 15,000 um2 first
+estimated, so the core is (9,465 + 26,685) / 0.63 = 57,380 um2. Snapped to the rows
+and sites, the core is 336.312 x 170.640 um (57,388 um2) and the die
+343.440 x 171.720 um (58,975 um2). The west and east margins of 3.56 um are
+set so that the 42 um link macros stand over a rail at both ends in a spine
+of 44.41 um. Three 42 um macros fit in that height and four do not, so the data
+macros stand in columns of three, stacked 0.096 um apart so that the wide M4
+supply metal of two macros keeps its spacing.
 
 * The 36 data macros form twelve columns of three along the south edge, bank
   b in columns 3b to 3b + 2, bank 0 furthest west. Columns stand in
