@@ -33,7 +33,7 @@ proc cell_state {} {
 }
 
 # one round on the routed design: repair on extracted wires, move only new and resized cells,
-# and route again only the nets whose pins they touched
+# and route again
 file copy -force $reports/route_drc.rpt $reports/final_drc.rpt
 if {$setup < 0 || $hold < 0} {
   remove_fillers
@@ -65,24 +65,25 @@ if {$setup < 0 || $hold < 0} {
     }
   }
 
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
+  # the router closed the whole die from scratch but not the new buffers between fixed wires in the
+  # bands where M6 is the only horizontal layer, so every signal wire is routed again on new guides
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
     }
-  }
-  foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr nets
     }
   }
-  puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
+  puts "eco: [llength $changed] cells new or resized, $nets nets routed again"
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/final_drc.rpt -verbose 1
+  for {set call 0} {$call < 2 && [router_violations $reports/final_drc.rpt] > 0} {incr call} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/final_drc.rpt -verbose 1
+  }
 
   filler_placement $fill_masters
   global_connect

@@ -109,6 +109,12 @@ check-floorplan-case:
 	  || { echo "the floorplan check missed the bad $$check"; exit 1; }; done
 	@echo "the floorplan check refused the bad layout on every target"
 
+# the power sources of the sign-off configuration lie on the M9 straps of this floorplan
+check-bumps: $(FLOW_OUT)/floorplan.odb
+	$(PYTHON) flow/bumps.py $(FLOW_OUT)/floorplan.def > $(FLOW_OUT)/bumps.toml
+	sed -n '/^\[power\]/,$$p' signoff/suriname_tm.toml | diff -q $(FLOW_OUT)/bumps.toml - > /dev/null \
+	  || { echo "signoff/suriname_tm.toml: the power sources differ from flow/bumps.py on this floorplan"; exit 1; }
+
 # routed results against the open items of sign-off, and the bad report that the check must refuse
 check-flow: $(FLOW_OUT)/reports/final.route.rpt
 	$(PYTHON) flow/check_flow.py $(FLOW_OUT)/reports/route_global.route.rpt $(FLOW_OUT)/reports/final.route.rpt signoff/pending
@@ -143,15 +149,15 @@ views: $(VIEW_FILES)
 layout: gds views $(FLOW_OUT)/reports/final.route.rpt
 
 # CI runs the whole flow to the final routed database and holds it to the open items
-ci-flow: check-flow-case check-floorplan-case check-floorplan check-flow
+ci-flow: check-flow-case check-floorplan-case check-floorplan check-bumps check-flow
 
 # sign-off rebuilds every stage from the committed sources, the netlist included
 SIGNOFF_OUT ?= build/signoff/suriname_tm
 
 signoff:
 	rm -rf $(FLOW_OUT) $(SYNTH_NETLIST)
-	$(MAKE) layout
+	$(MAKE) layout check-bumps
 	$(SIGNOFF) run signoff/suriname_tm.toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
 .PHONY: floorplan scan place_global place cts route_global route eco gds views layout picture signoff \
-        check-floorplan check-floorplan-case check-flow check-flow-case ci-flow
+        check-floorplan check-floorplan-case check-bumps check-flow check-flow-case ci-flow

@@ -99,14 +99,19 @@ proc worst_slack {min_max} {
   sta::time_sta_ui [sta::worst_slack_cmd $min_max]
 }
 
+proc router_violations {drc_report} {
+  if {![file exists $drc_report]} {
+    return unknown
+  }
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $violations
+}
+
 # figures that the flow check reads: setup at SS, hold at FF, router violations, unrouted nets
 proc report_route_summary {file_name drc_report} {
-  set violations unknown
-  if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-  }
+  set violations [router_violations $drc_report]
   set unrouted 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {

@@ -14,6 +14,11 @@ check_placement -verbose
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt -verbose 1
 
+# a further call goes on from the wires of the last one and can open the last few knots
+for {set call 0} {$call < 2 && [router_violations $reports/route_drc.rpt] > 0} {incr call} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt -verbose 1
+}
+
 # the kit's LEF states no antenna rules, so a violation here would be a fault of the flow
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 puts "antenna: $antennas violations"

@@ -78,5 +78,5 @@ reason = "no register has a field above bit 10, so writes ignore hwdata[31:11]"
 # bumps of each supply on a 50 um pitch, at the M9 straps under each 16 um pad,
 # as written by flow/bumps.py from the floorplan's straps
 [power]
-sources.VDD = [["M9", 17.660, 25.000], ["M9", 17.660, 75.000], ["M9", 17.660, 125.000], ["M9", 24.860, 25.000], ["M9", 24.860, 75.000], ["M9", 24.860, 125.000], ["M9", 32.060, 25.000], ["M9", 32.060, 75.000], ["M9", 32.060, 125.000], ["M9", 68.060, 25.000], ["M9", 68.060, 75.000], ["M9", 68.060, 125.000], ["M9", 75.260, 25.000], ["M9", 75.260, 75.000], ["M9", 75.260, 125.000], ["M9", 82.460, 25.000], ["M9", 82.460, 75.000], ["M9", 82.460, 125.000], ["M9", 118.460, 25.000], ["M9", 118.460, 75.000], ["M9", 118.460, 125.000], ["M9", 125.660, 25.000], ["M9", 125.660, 75.000], ["M9", 125.660, 125.000], ["M9", 132.860, 25.000], ["M9", 132.860, 75.000], ["M9", 132.860, 125.000], ["M9", 168.860, 25.000], ["M9", 168.860, 75.000], ["M9", 168.860, 125.000], ["M9", 176.060, 25.000], ["M9", 176.060, 75.000], ["M9", 176.060, 125.000], ["M9", 219.260, 25.000], ["M9", 219.260, 75.000], ["M9", 219.260, 125.000], ["M9", 226.460, 25.000], ["M9", 226.460, 75.000], ["M9", 226.460, 125.000], ["M9", 269.660, 25.000], ["M9", 269.660, 75.000], ["M9", 269.660, 125.000], ["M9", 276.860, 25.000], ["M9", 276.860, 75.000], ["M9", 276.860, 125.000], ["M9", 320.060, 25.000], ["M9", 320.060, 75.000], ["M9", 320.060, 125.000], ["M9", 327.260, 25.000], ["M9", 327.260, 75.000], ["M9", 327.260, 125.000]]
-sources.VSS = [["M9", 42.860, 50.000], ["M9", 42.860, 100.000], ["M9", 42.860, 150.000], ["M9", 50.060, 50.000], ["M9", 50.060, 100.000], ["M9", 50.060, 150.000], ["M9", 57.260, 50.000], ["M9", 57.260, 100.000], ["M9", 57.260, 150.000], ["M9", 93.260, 50.000], ["M9", 93.260, 100.000], ["M9", 93.260, 150.000], ["M9", 100.460, 50.000], ["M9", 100.460, 100.000], ["M9", 100.460, 150.000], ["M9", 107.660, 50.000], ["M9", 107.660, 100.000], ["M9", 107.660, 150.000], ["M9", 143.660, 50.000], ["M9", 143.660, 100.000], ["M9", 143.660, 150.000], ["M9", 150.860, 50.000], ["M9", 150.860, 100.000], ["M9", 150.860, 150.000], ["M9", 194.060, 50.000], ["M9", 194.060, 100.000], ["M9", 194.060, 150.000], ["M9", 201.260, 50.000], ["M9", 201.260, 100.000], ["M9", 201.260, 150.000], ["M9", 244.460, 50.000], ["M9", 244.460, 100.000], ["M9", 244.460, 150.000], ["M9", 251.660, 50.000], ["M9", 251.660, 100.000], ["M9", 251.660, 150.000], ["M9", 294.860, 50.000], ["M9", 294.860, 100.000], ["M9", 294.860, 150.000], ["M9", 302.060, 50.000], ["M9", 302.060, 100.000], ["M9", 302.060, 150.000]]
+sources.VDD = [["M9", 23.564, 25.000], ["M9", 23.564, 75.000], ["M9", 23.564, 125.000], ["M9", 30.764, 25.000], ["M9", 30.764, 75.000], ["M9", 30.764, 125.000], ["M9", 73.964, 25.000], ["M9", 73.964, 75.000], ["M9", 73.964, 125.000], ["M9", 81.164, 25.000], ["M9", 81.164, 75.000], ["M9", 81.164, 125.000], ["M9", 117.164, 25.000], ["M9", 117.164, 75.000], ["M9", 117.164, 125.000], ["M9", 124.364, 25.000], ["M9", 124.364, 75.000], ["M9", 124.364, 125.000], ["M9", 131.564, 25.000], ["M9", 131.564, 75.000], ["M9", 131.564, 125.000], ["M9", 167.564, 25.000], ["M9", 167.564, 75.000], ["M9", 167.564, 125.000], ["M9", 174.764, 25.000], ["M9", 174.764, 75.000], ["M9", 174.764, 125.000], ["M9", 181.964, 25.000], ["M9", 181.964, 75.000], ["M9", 181.964, 125.000], ["M9", 217.964, 25.000], ["M9", 217.964, 75.000], ["M9", 217.964, 125.000], ["M9", 225.164, 25.000], ["M9", 225.164, 75.000], ["M9", 225.164, 125.000], ["M9", 232.364, 25.000], ["M9", 232.364, 75.000], ["M9", 232.364, 125.000], ["M9", 268.364, 25.000], ["M9", 268.364, 75.000], ["M9", 268.364, 125.000], ["M9", 275.564, 25.000], ["M9", 275.564, 75.000], ["M9", 275.564, 125.000], ["M9", 282.764, 25.000], ["M9", 282.764, 75.000], ["M9", 282.764, 125.000], ["M9", 318.764, 25.000], ["M9", 318.764, 75.000], ["M9", 318.764, 125.000], ["M9", 325.964, 25.000], ["M9", 325.964, 75.000], ["M9", 325.964, 125.000]]
+sources.VSS = [["M9", 48.764, 50.000], ["M9", 48.764, 100.000], ["M9", 48.764, 150.000], ["M9", 55.964, 50.000], ["M9", 55.964, 100.000], ["M9", 55.964, 150.000], ["M9", 99.164, 50.000], ["M9", 99.164, 100.000], ["M9", 99.164, 150.000], ["M9", 106.364, 50.000], ["M9", 106.364, 100.000], ["M9", 106.364, 150.000], ["M9", 142.364, 50.000], ["M9", 142.364, 100.000], ["M9", 142.364, 150.000], ["M9", 149.564, 50.000], ["M9", 149.564, 100.000], ["M9", 149.564, 150.000], ["M9", 156.764, 50.000], ["M9", 156.764, 100.000], ["M9", 156.764, 150.000], ["M9", 192.764, 50.000], ["M9", 192.764, 100.000], ["M9", 192.764, 150.000], ["M9", 199.964, 50.000], ["M9", 199.964, 100.000], ["M9", 199.964, 150.000], ["M9", 207.164, 50.000], ["M9", 207.164, 100.000], ["M9", 207.164, 150.000], ["M9", 243.164, 50.000], ["M9", 243.164, 100.000], ["M9", 243.164, 150.000], ["M9", 250.364, 50.000], ["M9", 250.364, 100.000], ["M9", 250.364, 150.000], ["M9", 257.564, 50.000], ["M9", 257.564, 100.000], ["M9", 257.564, 150.000], ["M9", 293.564, 50.000], ["M9", 293.564, 100.000], ["M9", 293.564, 150.000], ["M9", 300.764, 50.000], ["M9", 300.764, 100.000], ["M9", 300.764, 150.000], ["M9", 307.964, 50.000], ["M9", 307.964, 100.000], ["M9", 307.964, 150.000]]
