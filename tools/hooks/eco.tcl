@@ -1,3 +1,3 @@
-# laypnr: even out the clock tree on the routed wires, so that the port registers stay within 30 ps
-# of their mean clock arrival, and hold at the input ports with them
-repair_clock_tree -rounds 2 -extract_args "-ext_model_file $::platform_dir/rcx_patterns.rules"
+# laypnr: the round on the routed design changes what the last ends need and no more, at the default
+# price of area and without closing ends beyond the worst
+set_opt_config -area_per_period 1.2 -close_reachable 0
