@@ -1,0 +1,123 @@
+Layout runs
+===========
+
+Each run takes the synthesized netlist (NUM_CLIENTS 80) through the layout
+flow at 8 threads: r01 to r09 the netlist of 59,598 cells, from the RTL
+before the credit and clock gate changes, and r10 on the netlist of 64,713
+cells that followed them. Timing is at SS with OCV and
+uncertainty, hold at FF. WNS and TNS are those of the last stage reached,
+on estimated wires before detailed routing and on extracted ones after it.
+Overflow counts gcell edges over the real routing capacity. Cell area is that
+of the standard cells after the last repair, without macros, taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - global route
+     - -105.9
+     - -136.5
+     - +3.1
+     - 0
+     -
+     - 12,007
+     - r01_baseline.rst
+   * - r02
+     - global route, failed
+     - -123.5 (tree)
+     - -194.9 (tree)
+     -
+     - yes
+     -
+     -
+     - r02_fences.rst
+   * - r03
+     - global route, failed
+     - -574.0 (first route)
+     - -438.7
+     -
+     - yes
+     -
+     -
+     - r03_gather_east.rst
+   * - r04
+     - global route
+     - -136.5
+     - -239.2
+     - +6.6
+     - 0
+     -
+     - 12,188
+     - r04_lvt_tree.rst
+   * - r05
+     - detailed route trial
+     - -159.9
+     - -121.6
+     - +5.0
+     - 0
+     - 498
+     - 12,100
+     - r05_select.rst
+   * - r06
+     - global route, failed
+     - -102.1 (tree)
+     - -93.4 (tree)
+     -
+     - yes
+     -
+     -
+     - r06_calendar.rst
+   * - r07
+     - global route, failed
+     - +1.5 (tree)
+     - 0 (tree)
+     -
+     - yes
+     -
+     -
+     - r07_mesh.rst
+   * - r08
+     - global route
+     - -139.3
+     - -74.5
+     - +6.1
+     - 0
+     -
+     - 12,093
+     - r08_thin_stacks.rst
+   * - r09
+     - detailed route
+     - -106.1 (global route)
+     - -62.3
+     - +8.6
+     - 0
+     - 3,430
+     - 12,507
+     - r09_routing.rst
+   * - r10
+     - detailed route
+     - +21.3
+     - 0
+     - +3.3
+     - 0
+     - 24
+     - 12,328
+     - r10_new_netlist.rst
+   * - r11
+     - ECO
+     - -50.0
+     - -0.6
+     - +4.4
+     - 0
+     - 0, and 67 after the first ECO round
+     - 12,507
+     - r11_eco.rst

@@ -1,0 +1,55 @@
+r11: wider gap between stacked macros, and the ECO round
+========================================================
+
+With stacked macros 0.096 um apart the floorplan gained a row (die 343.44 x
+171.72 um, 62.99% starting utilization). Placement and the clock tree met
+timing on estimated wires (+11.7 and +0.6 ps); the global route read -81.4 ps
+and -1.5 ns. Detailed routing left one M4 short under the bank 3 link macro
+after five rounds; a second call of the router went on from those wires and
+closed it. The extracted result missed setup by 50.0 ps on about 20 ends, all
+on the gather (bank select to the gather registers, and the gather registers
+to the ECC counters in the east strip), with hold met by 4.4 ps.
+
+The first ECO round repaired at the price of area of the whole flow and
+changed 7,252 cells, 1,986 of them new buffers, and 15,102 nets. The router
+then left 93 violations, and 67 after two more calls, all M6 shorts in the
+bands where M6 is the only horizontal layer: the south end of the bank 2 and
+3 columns and the spine under the bank 3 link macro.
+
+Fix: the ECO round repairs at the tool's default price of area and without
+closing ends beyond the worst, so that it changes what the failing ends need,
+and the router gets two further calls after an ECO too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Router violations
+   * - placed
+     - +11.7
+     - 0
+     -
+     -
+   * - clock tree
+     - +0.6
+     - 0
+     - +5.9
+     -
+   * - global route
+     - -81.4
+     - -1,462
+     - +5.4
+     -
+   * - detailed route, extracted
+     - -50.0
+     - -597
+     - +4.4
+     - 0
+   * - first ECO round
+     -
+     -
+     -
+     - 93, then 67
