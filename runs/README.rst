@@ -121,3 +121,12 @@ of the standard cells after the last repair, without macros, taps and fill.
      - 0, and 67 after the first ECO round
      - 12,507
      - r11_eco.rst
+   * - r11, second ECO round
+     - ECO
+     - -99.9
+     - -1.3
+     - +6.7
+     - 0
+     - 0
+     -
+     - r11_eco.rst

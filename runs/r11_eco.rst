@@ -53,3 +53,37 @@ and the router gets two further calls after an ECO too.
      -
      -
      - 93, then 67
+
+Second ECO round
+----------------
+
+With that fix the ECO round repaired 3,993 cells and, because new buffers
+between fixed wires had not closed in the bands where M6 is the only
+horizontal layer, routed every signal net again on new guides (commit
+26a515a). The router closed with no violation after about 33 minutes, and
+hold held, but the worst setup slack fell from -50.0 to -99.9 ps. The new
+wires of the gather are longer: the worst ends run from the gather registers
+``u_egress.s6_word`` to the ECC event registers ``u_egress.ecc_corrected``.
+This is the flow that CI runs, and the miss stands in the open items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Router violations
+   * - detailed route, extracted
+     - -50.0
+     - -597
+     - +4.4
+     - 0
+   * - second ECO round, extracted
+     - -99.9
+     - -1,306
+     - +6.7
+     - 0
+
+.. image:: r11_routed.png
+   :width: 800
