@@ -157,7 +157,9 @@ SIGNOFF_OUT ?= build/signoff/suriname_tm
 signoff:
 	rm -rf $(FLOW_OUT) $(SYNTH_NETLIST)
 	$(MAKE) layout check-bumps
-	$(SIGNOFF) run signoff/suriname_tm.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	status=0; $(SIGNOFF) run signoff/suriname_tm.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
+	exit $$status
 
 .PHONY: floorplan scan place_global place cts route_global route eco gds views layout picture signoff \
         check-floorplan check-floorplan-case check-bumps check-flow check-flow-case ci-flow
