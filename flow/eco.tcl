@@ -32,9 +32,18 @@ proc cell_state {} {
   return $state
 }
 
+proc write_final {} {
+  write_db $::env(FLOW_OUT)/final.odb
+  write_def $::env(FLOW_OUT)/final.def
+  write_verilog -remove_cells [concat $::fill_masters $::tap_master] $::env(FLOW_OUT)/final.v
+}
+
+# the routed design stands unless a round makes it better
+file copy -force $reports/route_drc.rpt $reports/final_drc.rpt
+write_final
+
 # one round on the routed design: repair on extracted wires, move only new and resized cells,
 # and route again
-file copy -force $reports/route_drc.rpt $reports/final_drc.rpt
 if {$setup < 0 || $hold < 0} {
   remove_fillers
   set before [cell_state]
@@ -80,16 +89,26 @@ if {$setup < 0 || $hold < 0} {
   }
   puts "eco: [llength $changed] cells new or resized, $nets nets routed again"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/final_drc.rpt -verbose 1
-  for {set call 0} {$call < 2 && [router_violations $reports/final_drc.rpt] > 0} {incr call} {
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/final_drc.rpt -verbose 1
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -verbose 1
+  for {set call 0} {$call < 2 && [router_violations $reports/eco_drc.rpt] > 0} {incr call} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -verbose 1
   }
 
   filler_placement $fill_masters
   global_connect
   check_placement -verbose
-}
 
-write_db $::env(FLOW_OUT)/final.odb
-write_def $::env(FLOW_OUT)/final.def
-write_verilog -remove_cells [concat $fill_masters $tap_master] $::env(FLOW_OUT)/final.v
+  # a round that leaves router violations, or the worst setup or hold slack lower, is not kept
+  extract_for_timing $::env(FLOW_OUT)/eco.spef
+  set after_setup [worst_slack max]
+  set after_hold [worst_slack min]
+  set violations [router_violations $reports/eco_drc.rpt]
+  puts [format "eco: after, setup %.1f ps, hold %.1f ps, %s router violations" $after_setup $after_hold $violations]
+  if {$violations == 0 && min($after_setup, 0) >= min($setup, 0) && min($after_hold, 0) >= min($hold, 0)} {
+    file copy -force $reports/eco_drc.rpt $reports/final_drc.rpt
+    write_final
+    puts "eco: round kept"
+  } else {
+    puts "eco: round dropped, the routed design stands"
+  }
+}
