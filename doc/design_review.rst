@@ -2,7 +2,7 @@ Design review
 =============
 
 The architecture was reviewed before design work by reviewers who had no part
-in it and were given only the requirements and the plan. Each finding below
+in it and were given only the requirements and the architecture. Each finding below
 was shown with a concrete failing case. The table gives the case, its
 severity, the fix that the specification now carries, and the test or run that
 shows it closed. Bench runs are named as ``+test=NAME`` of the top-level
