@@ -64,7 +64,10 @@ horizontal layer, routed every signal net again on new guides (commit
 hold held, but the worst setup slack fell from -50.0 to -99.9 ps. The new
 wires of the gather are longer: the worst ends run from the gather registers
 ``u_egress.s6_word`` to the ECC event registers ``u_egress.ecc_corrected``.
-This is the flow that CI runs, and the miss stands in the open items.
+The flow therefore keeps the ECO round only if it leaves no router violation
+and setup and hold no worse than the routed design (commit 983944c). Here
+the round is dropped and the routed design, -50.0 ps with no router
+violation, is the final one; its miss stands in the open items.
 
 .. list-table::
    :header-rows: 1

@@ -25,17 +25,17 @@ have only a typical view.
 | Throughput in and out | 1 cell per cycle each way | 1.000 and 1.000 over 3,999 cycles | bench `workload`, `signoff --only lock,design,bench` (9f37957) |
 | Slot request to response | fixed, at most 7 cycles | 7 cycles, spread 0, in every run | bench, all nine runs (9f37957) |
 | Synthesized size | about 82,000 cells, `NUM_CLIENTS` 16 to 80 | 64,713 cells, 15,367 flops at 80 clients | `make synth` (2d5358a) |
-| SLVT share | at most 35% of cells | 7.9% synthesized; 27.5% (23,927 of 87,010 cells) routed | `make synth` (2d5358a); cells of the r11 routed netlist by flavour (26a515a) |
+| SLVT share | at most 35% of cells | 7.9% synthesized; 27.5% (23,927 of 87,010 cells) routed | `make synth` (2d5358a); cells of the r11 routed design by flavour (983944c) |
 | Starting utilization | 63% | 62.99% (core 336.312 x 170.640 um, die 343.440 x 171.720 um) | layout run r11, `runs/r11_eco.rst` |
 | Placed setup slack | -42 ps or better | +18.8 ps (r10), +11.7 ps (r11) | `runs/r10_new_netlist.rst`, `runs/r11_eco.rst` |
-| Core clock 1.2 GHz, routed | setup and hold slack not negative | setup -99.9 ps, TNS -1.31 ns after the second ECO round (-50.0 ps before it); hold +6.7 ps at FF | layout run r11, `runs/r11_eco.rst` (26a515a) |
+| Core clock 1.2 GHz, routed | setup and hold slack not negative | setup -50.0 ps, TNS -0.60 ns; hold +4.4 ps at FF. The ECO round came out at -99.9 ps after its full reroute, so the flow keeps the routed design | layout run r11, `runs/r11_eco.rst` (983944c) |
 | Port budgets | 375, 415, 335, 335 ps, AHB 1.0 ns, scan 2.0 ns in shift | constraints pass sdc, constrained and exceptions | `signoff --early` on the placed design (e76b09d) |
 | Equivalence | routed netlist equal to the RTL | EQUIVALENT with `scan_en` held at 0, 2.5 minutes | `make equiv` on the r10 routed netlist (77642eb) |
 | Line and branch coverage | 90% | 99.46% of lines, 98.87% of branches | `signoff --only coverage,mutants` (2d5358a) |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 17 of 20 | `signoff --only coverage,mutants` (2d5358a) |
 | Macro clock lead | balanced, or leading by at most 70 ps at SS | -11.4 to +17.0 ps against the register mean | `make check-targets` on the r10 routed design |
 | Static IR drop | 3% per rail | not measured yet by sign-off | |
-| Router violations | none | 0 after the ECO round | layout run r11 (26a515a) |
+| Router violations | none | 0 on the routed design | layout run r11 (983944c) |
 | DRC and LVS | no marker beyond a stock block's | not yet run by sign-off on the r11 layout | |
 
 
@@ -67,10 +67,11 @@ Closed:
 Open, each listed in `signoff/pending` with its figure where sign-off
 judges it:
 
-- Setup at SS misses by 99.9 ps after the ECO round, on the gather from the
+- Setup at SS misses by 50.0 ps on the routed design, on the gather from the
   bank read registers to the east strip and on to the ECC event registers.
-  The ECO round routes every signal net again, which lengthened these wires;
-  the routed design before it missed by 50.0 ps (`runs/r11_eco.rst`).
+  The ECO round repairs it on the old wires but routes every signal net
+  again, which lengthened these wires to -99.9 ps, so the flow drops the
+  round and keeps the routed design (`runs/r11_eco.rst`).
 - No full `signoff run` has finished on a routed layout of this flow, so IR
   drop, power, DRC, LVS, clocks, electrical and gate-level simulation are not
   yet judged on it. A partial run on an earlier ECO result, which still had
