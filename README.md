@@ -34,9 +34,9 @@ have only a typical view.
 | Line and branch coverage | 90% | 99.46% of lines, 98.87% of branches | `signoff --only coverage,mutants` (2d5358a) |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 17 of 20 | `signoff --only coverage,mutants` (2d5358a) |
 | Macro clock lead | balanced, or leading by at most 70 ps at SS | -11.4 to +17.0 ps against the register mean | `make check-targets` on the r10 routed design |
-| Static IR drop | 3% per rail | not measured yet by sign-off | |
+| Static IR drop | 3% per rail | not measured: sign-off's power analysis could not fit its parasitics | full sign-off of the r11 layout |
 | Router violations | none | 0 on the routed design | layout run r11 (983944c) |
-| DRC and LVS | no marker beyond a stock block's | not yet run by sign-off on the r11 layout | |
+| DRC and LVS | no marker beyond a stock block's | LVS passed; DRC not finished | full sign-off of the r11 layout |
 
 
 ## What is closed and what is open
@@ -72,12 +72,15 @@ judges it:
   The ECO round repairs it on the old wires but routes every signal net
   again, which lengthened these wires to -99.9 ps, so the flow drops the
   round and keeps the routed design (`runs/r11_eco.rst`).
-- No full `signoff run` has finished on a routed layout of this flow, so IR
-  drop, power, DRC, LVS, clocks, electrical and gate-level simulation are not
-  yet judged on it. A partial run on an earlier ECO result, which still had
-  93 router violations, passed placement, size, design, structure, grid,
-  crossings and equivalence, and failed LVS on 71 shorts from those
-  violations.
+- A full `signoff run` on the routed layout of run r11 passed lock, design,
+  bench, coverage, size, structure, crossings, equivalence, rtl, gate-level
+  simulation, placement, macros, grid, routing, LVS and corners. It failed
+  electrical (scan enable slew up to 774 ps against 320 ps, 47 unbuffered
+  input ports), parasitics (33,790 nets with partial parasitics in its own
+  extraction, cause not found yet) and slack (hold -15.3 ps at FF on the
+  write data into the macros, -48.2 ps in shift), and IR and power could not
+  run on those parasitics. DRC had not finished when this was written. Each
+  stands in `signoff/pending`.
 - RTL freeze has not been declared, because the setup miss above may call
   for a register in the gather.
 - Mutant survivors with no test that can reach them from the ports: the
