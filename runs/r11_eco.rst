@@ -90,3 +90,35 @@ violation, is the final one; its miss stands in the open items.
 
 .. image:: r11_routed.png
    :width: 800
+
+Named paths
+-----------
+
+The three paths that the plan's budgets name, at SS with OCV and
+uncertainty, from the path reports of each stage (slack in ps; the routed
+figures are extracted). The successor loop runs from a link macro's read
+data to the address and chip-enable pins of the macros, the successor flag
+read from a link macro's read data to ``u_dequeue.s5_sel``, and the stage-3
+head read from ``u_calendar.lk_client`` to ``u_dequeue.s4_head``. The figures
+are those of a clean-checkout run of the flow at commit 26a515a, whose
+placement and clock tree equal r11's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Placed
+     - Clock tree
+     - Routed
+   * - successor loop
+     - +38.0
+     - +33.4
+     - -21.9
+   * - successor flag read
+     - +19.1
+     - +6.3
+     - -2.2
+   * - stage-3 head read
+     - +101.0
+     - +97.9
+     - +73.7
