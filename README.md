@@ -68,7 +68,8 @@ Open, each listed in `signoff/pending` with its figure where sign-off
 judges it:
 
 - Setup at SS misses by 50.0 ps on the routed design, on the gather from the
-  bank read registers to the east strip and on to the ECC event registers.
+  bank read registers to the east strip and on to the ECC event registers,
+  and by 21.9 and 2.2 ps on the two one-cycle paths out of the link macros.
   The ECO round repairs it on the old wires but routes every signal net
   again, which lengthened these wires to -99.9 ps, so the flow drops the
   round and keeps the routed design (`runs/r11_eco.rst`).
