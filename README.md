@@ -61,8 +61,8 @@ Closed:
   placement, clock tree, routing, an ECO round and GDS with hand-off views,
   and the floorplan, scan and flow checks pass. The routed netlist is proved
   equal to the RTL.
-- The project's own checks run on the layout: scan shift through all 16
-  chains, the four-state reset check, and the target checks.
+- The project's own checks ran on the r10 routed layout: scan shift through
+  all 16 chains, the four-state reset check, and the target checks.
 
 Open, each listed in `signoff/pending` with its figure where sign-off
 judges it:
@@ -71,7 +71,7 @@ judges it:
   bank read registers to the east strip and on to the ECC event registers,
   and by 21.9 and 2.2 ps on the two one-cycle paths out of the link macros.
   The ECO round repairs it on the old wires but routes every signal net
-  again, which lengthened these wires to -99.9 ps, so the flow drops the
+  again, which lengthened these wires to -75 to -100 ps, so the flow drops the
   round and keeps the routed design (`runs/r11_eco.rst`).
 - A full `signoff run` on the routed layout of run r11 passed lock, design,
   bench, coverage, size, structure, crossings, equivalence, rtl, gate-level
@@ -80,7 +80,7 @@ judges it:
   input ports), parasitics (33,790 nets with partial parasitics in its own
   extraction, cause not found yet) and slack (hold -15.3 ps at FF on the
   write data into the macros, -48.2 ps in shift), and IR and power could not
-  run on those parasitics. DRC had not finished when this was written. Each
+  run on those parasitics. Its DRC result is not recorded here. Each failure
   stands in `signoff/pending`.
 - RTL freeze has not been declared, because the setup miss above may call
   for a register in the gather.
