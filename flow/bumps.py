@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""usage: bumps.py LAYOUT.def
+"""usage: bumps.py LAYOUT.def [--vsrc NET VOLTS]
 
-Prints the [power] sources of the sign-off configuration: the points on the M9 straps under each bump."""
+Prints the [power] sources of the sign-off configuration: the points on the M9 straps under each bump.
+With --vsrc, prints the same points of one supply as voltage sources for the power grid analysis."""
 
 import re
 import sys
@@ -30,8 +31,22 @@ def straps(text, units):
     return found
 
 
+def points_of(net, found, die):
+    points = []
+    y = FIRST[net][1]
+    while y < die[3]:
+        x = FIRST[net][0]
+        while x < die[2]:
+            for strap_x, y0, y1 in found[net]:
+                if abs(strap_x - x) <= PAD_UM / 2 and y0 <= y <= y1:
+                    points.append((strap_x, y))
+            x += PITCH_UM
+        y += PITCH_UM
+    return sorted(points)
+
+
 def main(arguments):
-    if len(arguments) != 1:
+    if len(arguments) not in (1, 4) or (len(arguments) == 4 and arguments[1] != "--vsrc"):
         print(__doc__.strip())
         return 2
     with open(arguments[0]) as file:
@@ -39,25 +54,19 @@ def main(arguments):
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     found = straps(text, units)
+    nets = [arguments[2]] if len(arguments) == 4 else ["VDD", "VSS"]
+    for net in nets:
+        if net not in found or not points_of(net, found, die):
+            print("bumps: no M9 strap of %s lies under a bump" % net, file=sys.stderr)
+            return 1
+    if len(arguments) == 4:
+        # a source a point, as wide as the strap
+        for x, y in points_of(nets[0], found, die):
+            print("%.3f, %.3f, 1.6, %s" % (x, y, arguments[3]))
+        return 0
     print("[power]")
-    for net in ("VDD", "VSS"):
-        if net not in found:
-            print("bumps: no M9 straps on %s" % net, file=sys.stderr)
-            return 1
-        points = []
-        y = FIRST[net][1]
-        while y < die[3]:
-            x = FIRST[net][0]
-            while x < die[2]:
-                for strap_x, y0, y1 in found[net]:
-                    if abs(strap_x - x) <= PAD_UM / 2 and y0 <= y <= y1:
-                        points.append((strap_x, y))
-                x += PITCH_UM
-            y += PITCH_UM
-        if not points:
-            print("bumps: no strap of %s lies under a bump" % net, file=sys.stderr)
-            return 1
-        entries = ", ".join('["M9", %.3f, %.3f]' % point for point in sorted(points))
+    for net in nets:
+        entries = ", ".join('["M9", %.3f, %.3f]' % point for point in points_of(net, found, die))
         print("sources.%s = [%s]" % (net, entries))
     return 0
 

@@ -16,9 +16,11 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_latencies $reports/cts_latency.rpt
 
+# hold keeps 15 ps in hand: on the routed design of r11 sign-off's extraction read 15 ps less hold
+# at FF than the flow's own, at the macros' data inputs
 repair_timing -setup
 unset_dont_use {HB*}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 

@@ -243,9 +243,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 # one cut column a stack keeps its landings on M3 to M7 within a track or two
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
-# the macros' M4 supply stripes reach the M9 straps by stacks where the straps cross them
+# the macros' M4 supply stripes reach the M9 straps by stacks where the straps cross them; the cut
+# pitch keeps V6 and V8 at their spacing where a strap overlaps a macro's edge by a sliver
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
 pdngen -failed_via_report $::env(FLOW_OUT)/floorplan_vias.rpt
 
 # a stack on every M4 stripe of a macro leaves too few M6 tracks for the buses over the field, so the

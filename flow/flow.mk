@@ -40,7 +40,10 @@ $(FLOW_OUT)/placed.odb: flow/place_detail.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) 
 $(FLOW_OUT)/cts.odb: flow/cts.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/placed.odb
 	$(call stage,cts)
 
-$(FLOW_OUT)/route_global.odb: flow/route_global.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/cts.odb
+$(FLOW_OUT)/cts_shift.odb: flow/hold_shift.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_SHIFT_SDC) $(FLOW_OUT)/cts.odb
+	$(call stage,hold_shift)
+
+$(FLOW_OUT)/route_global.odb: flow/route_global.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/cts_shift.odb
 	$(call stage,route_global)
 
 $(FLOW_OUT)/routed.odb: flow/route_detail.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/route_global.odb
@@ -109,6 +112,14 @@ check-floorplan-case:
 	  || { echo "the floorplan check missed the bad $$check"; exit 1; }; done
 	@echo "the floorplan check refused the bad layout on every target"
 
+# static drop with the bumps as sources, the project's own estimate beside the sign-off analysis
+$(FLOW_OUT)/reports/ir.rpt: flow/ir_drop.tcl flow/bumps.py $(FLOW_SCRIPTS) $(FLOW_OUT)/final.odb
+	$(PYTHON) flow/bumps.py $(FLOW_OUT)/final.def --vsrc VDD 0.7 > $(FLOW_OUT)/VDD.vsrc
+	$(PYTHON) flow/bumps.py $(FLOW_OUT)/final.def --vsrc VSS 0 > $(FLOW_OUT)/VSS.vsrc
+	$(call stage,ir_drop)
+
+ir: $(FLOW_OUT)/reports/ir.rpt
+
 # the power sources of the sign-off configuration lie on the M9 straps of this floorplan
 check-bumps: $(FLOW_OUT)/floorplan.odb
 	$(PYTHON) flow/bumps.py $(FLOW_OUT)/floorplan.def > $(FLOW_OUT)/bumps.toml
@@ -140,7 +151,7 @@ floorplan: $(FLOW_OUT)/floorplan.odb
 scan: $(FLOW_OUT)/scan.odb
 place_global: $(FLOW_OUT)/place_global.odb
 place: $(FLOW_OUT)/placed.odb
-cts: $(FLOW_OUT)/cts.odb
+cts: $(FLOW_OUT)/cts_shift.odb
 route_global: $(FLOW_OUT)/route_global.odb
 route: $(FLOW_OUT)/routed.odb
 eco: $(FLOW_OUT)/final.odb
@@ -162,4 +173,4 @@ signoff:
 	exit $$status
 
 .PHONY: floorplan scan place_global place cts route_global route eco gds views layout picture signoff \
-        check-floorplan check-floorplan-case check-bumps check-flow check-flow-case ci-flow
+        ir check-floorplan check-floorplan-case check-bumps check-flow check-flow-case ci-flow

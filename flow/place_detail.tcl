@@ -5,7 +5,6 @@ load_stage $::env(FLOW_OUT)/place_global.odb {SS}
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
-set_dont_touch [get_nets {scan_en scan_enable_*}]
 set block [ord::get_db_block]
 
 # the bank select of the gather reaches one gate in every bit of every bank, about 2,300 loads spread
@@ -123,8 +122,13 @@ foreach root $select_nets {
   puts "select tree: [$root getName] has [llength [dict get $loads 0]] loads and [llength [dict get $loads 1]] inverted ones, [llength $repeaters] repeaters removed"
 }
 global_connect
+
+# a buffer at every port, which sign-off asks of each port that switches
+buffer_ports
+
 # long wires get repeaters now, in the channels between the macro columns (about 45 um apart), before
-# the router can detour them through the crowded channel ends
+# the router can detour them through the crowded channel ends. The scan enable tree by place is
+# repaired like any other net, since its top level spans the die.
 estimate_parasitics -placement
 repair_design -max_wire_length 80
 detailed_placement

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/report_timing.tcl
 
-load_stage $::env(FLOW_OUT)/cts.odb {SS FF}
+load_stage $::env(FLOW_OUT)/cts_shift.odb {SS FF}
 set reports $::env(FLOW_OUT)/reports
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 
 repair_timing -setup
 unset_dont_use {HB*}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt
