@@ -49,8 +49,11 @@ $(FLOW_OUT)/route_global.odb: flow/route_global.tcl $(FLOW_SCRIPTS) $(TIMING_SCR
 $(FLOW_OUT)/routed.odb: flow/route_detail.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/route_global.odb
 	$(call stage,route_detail)
 
-$(FLOW_OUT)/final.odb: flow/eco.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/routed.odb
+# the final DEF names flattened instances as OpenROAD does, so that parasitics written from it read back
+$(FLOW_OUT)/final.odb: flow/eco.tcl flow/def_names.py $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/routed.odb
 	$(call stage,eco)
+	$(PYTHON) flow/def_names.py $(FLOW_OUT)/final.def $(FLOW_OUT)/final_named.def
+	mv $(FLOW_OUT)/final_named.def $(FLOW_OUT)/final.def
 
 $(FLOW_OUT)/reports/final.route.rpt: flow/report_final.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/final.odb
 	$(call stage,report_final)
