@@ -165,13 +165,14 @@ layout: gds views $(FLOW_OUT)/reports/final.route.rpt
 # CI runs the whole flow to the final routed database and holds it to the open items
 ci-flow: check-flow-case check-floorplan-case check-floorplan check-bumps check-flow
 
-# sign-off rebuilds every stage from the committed sources, the netlist included
+# sign-off rebuilds every stage from the committed sources, the netlist included; SIGNOFF_FLAGS=--record
+# renews the figures in runs/signoff.csv after a change that moves them
 SIGNOFF_OUT ?= build/signoff/suriname_tm
 
 signoff:
 	rm -rf $(FLOW_OUT) $(SYNTH_NETLIST)
 	$(MAKE) layout check-bumps
-	status=0; $(SIGNOFF) run signoff/suriname_tm.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	status=0; $(SIGNOFF) run signoff/suriname_tm.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	exit $$status
 
