@@ -130,3 +130,21 @@ of the standard cells after the last repair, without macros, taps and fill.
      - 0
      -
      - r11_eco.rst
+   * - r11, whole sign-off
+     - sign-off
+     - -25.7 (sign-off)
+     - -0.1
+     - -15.3 (FF)
+     - 0
+     - 505 (deck)
+     - 12,507
+     - r11_signoff.rst
+   * - r12
+     - ECO, flavour swaps
+     - -9.9
+     - -0.05
+     - +7.0
+     - 0
+     - 0
+     - 12,358
+     - r12_fixes.rst
