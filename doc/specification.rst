@@ -610,6 +610,23 @@ of 44.41 um. Three 42 um macros fit in that height and four do not, so the data
 macros stand in columns of three, stacked 0.096 um apart so that the wide M4
 supply metal of two macros keeps its spacing.
 
+The outline is frozen with the RTL at commit 2d5358a. The limits take it as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die width
+     - 343.44 um
+   * - die height
+     - 171.72 um
+   * - ``die_area_um2``
+     - 58,975.52
+   * - core
+     - 336.312 x 170.640 um
+
 * The 36 data macros form twelve columns of three along the south edge, bank
   b in columns 3b to 3b + 2, bank 0 furthest west. Columns stand in
   face-to-face pairs (mirrored on the west, unmirrored on the east), so that
