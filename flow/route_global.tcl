@@ -21,10 +21,8 @@ report_placed_timing $reports/route_global_first
 
 # routed wires are longer than the placement's estimate: slew and load first, then setup and hold.
 # Each repair is followed by an incremental route of the nets it touched, so that the routes that
-# the repair was timed on stay as they were. With slew repaired to 80% of its limit here, the
-# extracted wires of r12 still gave up to 477 ps against 320 ps on flop outputs and on the leaves
-# of the scan enable tree, so slew is now repaired to 60% of its limit.
-repair_design -slew_margin 40 -cap_margin 20
+# the repair was timed on stay as they were.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
