@@ -89,7 +89,8 @@ Power
 
 The block has one supply pair, VDD and VSS, on an M8 and M9 mesh. The chip
 feeds each rail from its bumps on a 50 um pitch, at the M9 straps under each
-bump. The static IR drop limit of 3% per rail applies to the block alone, so
+bump, and each 16 um bump pad must meet the straps under it along its whole
+height. The static IR drop limit of 3% per rail applies to the block alone, so
 the chip's own drop down to the bumps must be budgeted separately, since the
 two add. M8 and M9 over the block are taken by its mesh. Signals of the
 chip may not cross the block on M1 to M7.

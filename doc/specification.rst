@@ -648,10 +648,11 @@ follows.
   order of ``resp_data``, so that no bus crosses itself. AHB, clocks, resets
   and scan are on the north edge.
 * Signals route on M1 to M7, and M8 and M9 carry only the supplies. Rails
-  are on M1 and M2. M9 straps 1.6 um wide run north to south over the whole
-  core, one of each supply every 7.2 um. A stacked via joins every rail to
-  every M9 strap of its supply, and every second M4 supply stripe of a macro
-  to each M9 strap that crosses it. M3 to M7 carry no straps.
+  are on M1 and M2. M9 straps 2.0 um wide, the widest that M9 allows, run
+  north to south over the whole core, one of each supply every 7.2 um. A
+  stacked via joins every rail to every M9 strap of its supply, and every
+  second M4 supply stripe of a macro to each M9 strap that crosses it, with
+  four cut columns. M3 to M7 carry no straps.
 * The horizontal half of the mesh is a set of M8 lines 0.2 um wide, one
   level with each rail across the whole core, each over a rail of its own
   supply. A wide M8 strap over the rows would cover rails of the other
@@ -661,8 +662,9 @@ follows.
   together row by row. Over the macros a line stops short of every stack of
   the other supply.
 * Each supply is fed by the chip's bumps on a 50 um pitch, the two grids
-  offset by half a pitch, at the M9 straps under each bump (taken as a
-  16 um pad). The macros keep stacks on every second M4 stripe only,
+  offset by half a pitch, at the M9 straps under each bump. A bump is taken
+  as a 16 um pad that meets each strap under it along its whole height, so
+  sign-off feeds the strap at a point every 2 um there. The macros keep stacks on every second M4 stripe only,
   because a stack on every stripe took a sixth of the M6 tracks that the
   buses need over the field.
 

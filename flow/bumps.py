@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 """usage: bumps.py LAYOUT.def [--vsrc NET VOLTS]
 
-Prints the [power] sources of the sign-off configuration: the points on the M9 straps under each bump.
+Prints the [power] sources of the sign-off configuration: points on the M9 straps under each bump.
 With --vsrc, prints the same points of one supply as voltage sources for the power grid analysis."""
 
 import re
 import sys
 
-# bumps of each supply on a 50 um grid, the two grids offset by half a pitch, pads 16 um wide
+# bumps of each supply on a 50 um grid, the two grids offset by half a pitch, pads 16 um square.
+# A pad meets every strap of its supply that it covers along its whole height, so each such strap
+# gets a feed point every 2 um under the pad.
 PITCH_UM = 50.0
 PAD_UM = 16.0
+POINT_STEP_UM = 2.0
 FIRST = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 
 
@@ -38,8 +41,13 @@ def points_of(net, found, die):
         x = FIRST[net][0]
         while x < die[2]:
             for strap_x, y0, y1 in found[net]:
-                if abs(strap_x - x) <= PAD_UM / 2 and y0 <= y <= y1:
-                    points.append((strap_x, y))
+                if abs(strap_x - x) > PAD_UM / 2:
+                    continue
+                steps = int(round(PAD_UM / POINT_STEP_UM))
+                for step in range(steps + 1):
+                    point_y = y - PAD_UM / 2 + step * POINT_STEP_UM
+                    if y0 <= point_y <= y1:
+                        points.append((strap_x, point_y))
             x += PITCH_UM
         y += PITCH_UM
     return sorted(points)

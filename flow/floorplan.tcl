@@ -236,17 +236,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# a strap of each supply every 7.2 um, so that every channel of 10 um between macros holds one of each
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 2.0
+# a strap of each supply every 7.2 um, so that every channel of 10 um between macros holds one of each.
+# The straps are as wide as M9 allows, since the macros' current reaches the bumps over them.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 
 # one cut column a stack keeps its landings on M3 to M7 within a track or two
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
 # the macros' M4 supply stripes reach the M9 straps by stacks where the straps cross them; the cut
-# pitch keeps V6 and V8 at their spacing where a strap overlaps a macro's edge by a sliver
+# pitch keeps V6 and V8 at their spacing where a strap overlaps a macro's edge by a sliver. Four cut
+# columns in place of two lower the resistance of the stacks that feed the macros, and take
+# only vertical tracks, which the buses over the field don't use.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 4 -cut_pitch 0.114
 pdngen -failed_via_report $::env(FLOW_OUT)/floorplan_vias.rpt
 
 # a stack on every M4 stripe of a macro leaves too few M6 tracks for the buses over the field, so the
