@@ -148,3 +148,12 @@ of the standard cells after the last repair, without macros, taps and fill.
      - 0
      - 12,358
      - r12_fixes.rst
+   * - r12, escaped names
+     - sign-off groups
+     - -1.6 (sign-off)
+     - -0.002
+     - +6.7 (FF)
+     - 0
+     - 0 (deck)
+     - 12,358
+     - r12_names.rst
