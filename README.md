@@ -98,6 +98,24 @@ messages of the implementation tools are kept in `tools/` (see
 `tools/README.rst`).
 
 
+## RTL freeze
+
+The RTL is frozen at commit 2d5358a, the last change to `rtl/`. The layout
+runs since then, r10 to r12, called for no RTL change: the gather's setup
+miss was taken up by the layout and its ECO stage. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit message, and coverage runs in CI with the other function checks.
+
+The outline was frozen with it, for the specification's limits:
+
+| Figure | Value |
+| --- | --- |
+| die width | 343.44 um |
+| die height | 171.72 um |
+| `die_area_um2` | 58,975.52 |
+| core | 336.312 x 170.640 um |
+
+
 ## Building
 
 The build needs the machine's open tools (OpenROAD, Yosys, Verilator,
