@@ -10,6 +10,10 @@ on estimated wires before detailed routing and on extracted ones after it.
 Overflow counts gcell edges over the real routing capacity. Cell area is that
 of the standard cells after the last repair, without macros, taps and fill.
 
+signoff.csv is generated: the sign-off command wrote it with ``--record``
+during the r13 run (``make signoff SIGNOFF_FLAGS=--record``), and its record
+check holds later runs within 2% of these figures.
+
 .. list-table::
    :header-rows: 1
 
@@ -157,3 +161,12 @@ of the standard cells after the last repair, without macros, taps and fill.
      - 0 (deck)
      - 12,358
      - r12_names.rst
+   * - r13, make signoff
+     - sign-off, clean checkout
+     - -12.7 (sign-off)
+     - -0.053
+     - +2.1 (shift FF)
+     - 0
+     - 0 (deck)
+     - 12,391
+     - r13_signoff.rst
