@@ -8,41 +8,48 @@ head cell of the client that the calendar assigns to the slot. It is one flat
 block, `suriname_tm`, in ASAP7 at 1.2 GHz, with 80 clients, 40 SRAM macros
 and about 65,000 synthesized standard cells.
 
-![Routed layout of suriname_tm, run r11](runs/r11_routed.png)
+![Routed layout of suriname_tm, run r13](runs/r13_routed.png)
 
 The specification, interface description, integration notes and review table
 are in `doc/`. Run records are in `runs/`.
 
 ## Targets and results
 
-Figures come from the runs named beside them. Timing is at SS (0.63 V,
-100 C) with 5% OCV and the specification's uncertainty, hold at FF. Every
-figure that rests on the fakeram macros' timing is an estimate, because they
-have only a typical view.
+Figures come from run r13, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+from a clean checkout of c4436ab (`runs/r13_signoff.rst`), unless the row
+names another run. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
+specification's uncertainty, hold at every corner. Every figure that rests on
+the fakeram macros' timing is an estimate, because they have only a typical
+view.
 
-| Target | Specification | Measured | Run (commit) |
+| Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput in and out | 1 cell per cycle each way | 1.000 and 1.000 over 3,999 cycles | bench `workload`, `signoff --only lock,design,bench` (9f37957) |
-| Slot request to response | fixed, at most 7 cycles | 7 cycles, spread 0, in every run | bench, all nine runs (9f37957) |
-| Synthesized size | about 82,000 cells, `NUM_CLIENTS` 16 to 80 | 64,713 cells, 15,367 flops at 80 clients | `make synth` (2d5358a) |
-| SLVT share | at most 35% of cells | 7.9% synthesized; 27.5% (23,927 of 87,010 cells) routed | `make synth` (2d5358a); cells of the r11 routed design by flavour (983944c) |
-| Starting utilization | 63% | 62.99% (core 336.312 x 170.640 um, die 343.440 x 171.720 um) | layout run r11, `runs/r11_eco.rst` |
-| Placed setup slack | -42 ps or better | +18.8 ps (r10), +11.7 ps (r11) | `runs/r10_new_netlist.rst`, `runs/r11_eco.rst` |
-| Core clock 1.2 GHz, routed | setup and hold slack not negative | setup -50.0 ps, TNS -0.60 ns; hold +4.4 ps at FF. The ECO round came out at -99.9 ps after its full reroute, so the flow keeps the routed design | layout run r11, `runs/r11_eco.rst` (983944c) |
-| Port budgets | 375, 415, 335, 335 ps, AHB 1.0 ns, scan 2.0 ns in shift | constraints pass sdc, constrained and exceptions | `signoff --early` on the placed design (e76b09d) |
-| Equivalence | routed netlist equal to the RTL | EQUIVALENT with `scan_en` held at 0, 2.5 minutes | `make equiv` on the r10 routed netlist (77642eb) |
-| Line and branch coverage | 90% | 99.46% of lines, 98.87% of branches | `signoff --only coverage,mutants` (2d5358a) |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 17 of 20 | `signoff --only coverage,mutants` (2d5358a) |
-| Macro clock lead | balanced, or leading by at most 70 ps at SS | -11.4 to +17.0 ps against the register mean | `make check-targets` on the r10 routed design |
-| Static IR drop | 3% per rail | not measured: sign-off's power analysis could not fit its parasitics | full sign-off of the r11 layout |
-| Router violations | none | 0 on the routed design | layout run r11 (983944c) |
-| DRC and LVS | no marker beyond a stock block's | LVS passed; DRC not finished | full sign-off of the r11 layout |
+| Throughput in and out | 1 cell per cycle each way | 1.000 and 1.000 | sign-off bench, workload run, r13 |
+| Slot request to response | fixed, at most 7 cycles | 7 cycles, spread 0, in every run | sign-off bench, all nine runs, r13 |
+| Synthesized size | about 82,000 cells, `NUM_CLIENTS` 16 to 80 | 64,713 cells, 15,367 flops at 80 clients | `make synth`, r13 |
+| SLVT share | at most 35% of cells | 7.9% synthesized; 23.0% (19,632 of 85,504 cells) routed | `make check-targets`, r13 |
+| Starting utilization | 63% | 62.99% (core 336.312 x 170.640 um, die 343.440 x 171.720 um) | `make check-targets`, r13 |
+| Placed setup slack | -42 ps or better | +22.3 ps | flow of r13 |
+| Core clock 1.2 GHz, setup | slack not negative | -12.7 ps on 8 of 33,854 ends (successor loop into the data macros), open; +110.2 ps at TT | sign-off, r13 |
+| Hold, both modes | slack not negative | +12.7 ps at FF in func, +2.1 ps at FF in shift | sign-off, r13 |
+| Slew | at most 320 ps | 74 pins over at SS, worst 576 ps, open | sign-off, r13 |
+| Port budgets | 375, 415, 335, 335 ps, AHB 1.0 ns, scan 2.0 ns in shift | met by the slack check; the constraint audit of the routed design stops on its time-out (tool row), and passes on the placed design | sign-off, r13; `signoff --early` in CI |
+| Port register skew | reported | clk 32.1 ps over 1,077 port register pins, hclk 0.6 ps over 59 | `make check-targets`, r13 |
+| Macro clock lead | balanced, or leading by at most 70 ps at SS | -15.1 to +20.1 ps against the register mean | `make check-targets`, r13 |
+| Static IR drop | 3% per rail | VDD 2.09%, VSS 2.65%, at the macros' Liberty power (3.37 mW each) | sign-off, r13 |
+| Power | reported | 164.0 mW at TT on the workload, 134.7 mW of it in the macros | sign-off, r13 |
+| Equivalence | routed netlist equal to the RTL | sign-off proved 15,367 of 15,367 registers and 574 outputs equal to the synthesized netlist; `make equiv` proves the routed netlist equal to the RTL with `scan_en` held at 0 | sign-off, r13; `make equiv` in CI |
+| Line and branch coverage | 90% | 99.46% of lines, 98.87% of branches | sign-off, r13 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 17 of 20 | sign-off, r13 |
+| Router violations | none | 0, and 0 opens and shorts in sign-off's own trace | sign-off, r13 |
+| DRC and LVS | no marker beyond a stock block's | both pass | sign-off, r13 |
 
 
 ## What is closed and what is open
 
-The design is not signed off. No full `signoff run` has given SIGNOFF PASS,
-and `make signoff` has not yet been run from a clean checkout.
+The design is not signed off. The whole sign-off of r13, run by `make
+signoff` from a clean checkout, ends SIGNOFF OPEN: 22 checks pass and six
+stand open on the rows of `signoff/pending`.
 
 Closed:
 
@@ -56,34 +63,31 @@ Closed:
   Every counterexample that the models found is a bench case.
 - The RTL passes all nine bench runs, which are written from the
   specification, with the figures of the locked goals met, and the coverage
-  and mutant bars.
-- The layout flow takes the full-size netlist through floorplan, scan,
-  placement, clock tree, routing, an ECO round and GDS with hand-off views,
-  and the floorplan, scan and flow checks pass. The routed netlist is proved
-  equal to the RTL.
-- The project's own checks ran on the r10 routed layout: scan shift through
-  all 16 chains, the four-state reset check, and the target checks.
+  and mutant bars. It is frozen (below).
+- `make signoff` takes the netlist through floorplan, scan, placement, clock
+  tree, routing, the ECO stage, GDS and hand-off views, and sign-off passes
+  lock, design, bench, coverage, mutants, size, structure, crossings,
+  equivalence, rtl, gate-level simulation, placement, macros, grid, routing,
+  parasitics, power, IR drop, DRC, LVS, corners and goals on it.
+- The project's own checks pass on the r13 layout, each with a bad input that
+  it refuses: scan shift through all 16 chains, the four-state reset check,
+  and the target checks.
 
-Open, each listed in `signoff/pending` with its figure where sign-off
-judges it:
+Open, each listed in `signoff/pending` with its figure:
 
-- Setup at SS misses by 50.0 ps on the routed design, on the gather from the
-  bank read registers to the east strip and on to the ECC event registers,
-  and by 21.9 and 2.2 ps on the two one-cycle paths out of the link macros.
-  The ECO round repairs it on the old wires but routes every signal net
-  again, which lengthened these wires to -75 to -100 ps, so the flow drops the
-  round and keeps the routed design (`runs/r11_eco.rst`).
-- A full `signoff run` on the routed layout of run r11 passed lock, design,
-  bench, coverage, size, structure, crossings, equivalence, rtl, gate-level
-  simulation, placement, macros, grid, routing, LVS and corners. It failed
-  electrical (scan enable slew up to 774 ps against 320 ps, 47 unbuffered
-  input ports), parasitics (33,790 nets with partial parasitics in its own
-  extraction, cause not found yet) and slack (hold -15.3 ps at FF on the
-  write data into the macros, -48.2 ps in shift), and IR and power could not
-  run on those parasitics. Its DRC result is not recorded here. Each failure
-  stands in `signoff/pending`.
-- RTL freeze has not been declared, because the setup miss above may call
-  for a register in the gather.
+- Setup at SS misses by 12.7 ps on the successor loop, from the link macros'
+  read data to the data macros' address inputs. The two macros hang on
+  branches of the clock tree that part at the root, so the derate falls on
+  their whole insertion delay.
+- Slew is over 320 ps on 74 pins at SS: long nets behind repair buffers and
+  flop outputs on the gather, and leaves of the scan enable tree. The flow
+  repairs slew on global routes only, and a tighter margin there overflowed
+  the global route.
+- sdc, constrained, exceptions and clocks: sign-off's audit of the
+  constraints on the routed design walks the paths of every port with
+  parasitics and stops on its 60-minute time-out. This is a limit of the
+  command at this size (a `tool:` row); its early run on the placed design,
+  which CI runs, passes the same audit.
 - Mutant survivors with no test that can reach them from the ports: the
   correction of data bit 60 of lane 7 (injection reaches bits 0 and 1 only),
   the reset of one client's tail register (its reset value is never read),
