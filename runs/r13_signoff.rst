@@ -112,6 +112,27 @@ The verdict::
    * - sdc, constrained, exceptions, clocks
      - stopped on the 60-minute time-out of the constraint audit
 
+The worst path of each mode and corner, from the report::
+
+    setup/func/SS   fail -0.012738 ns, u_bank0.u_link.u_macro/rd_out[13] to u_bank0.u_lane3.u_macro/addr_in[3]
+    hold/func/SS    pass  0.027189 ns, u_egress.s6_word[429]$_DFF_P_/QN to u_bank2.word_q[111]$_DFF_P_/SI
+    setup/func/TT   pass  0.1102 ns, u_bank0.u_link.u_macro/rd_out[13] to u_bank0.u_lane3.u_macro/addr_in[3]
+    hold/func/TT    pass  0.019855 ns, u_egress.s6_word[429]$_DFF_P_/QN to u_bank2.word_q[111]$_DFF_P_/SI
+    setup/func/FF   pass  0.1741 ns, u_bank0.u_link.u_macro/rd_out[3] to u_bank0.u_lane0.u_macro/addr_in[3]
+    hold/func/FF    pass  0.012703 ns, u_descriptors.g_client[13].tail_q[7]$_DFFE_PP_/QN to u_descriptors.g_client[26].pair_b_q[7]$_SDFF_PP1_/SI
+    setup/shift/SS  pass  7.692 ns, scan_in[5] to u_calendar.table_b[36][1]$_SDFFE_PP1P_/SI
+    hold/shift/SS   pass  0.027189 ns, u_egress.s6_word[429]$_DFF_P_/QN to u_bank2.word_q[111]$_DFF_P_/SI
+    setup/shift/TT  pass  7.7906 ns, scan_in[5] to u_calendar.table_b[36][1]$_SDFFE_PP1P_/SI
+    hold/shift/TT   pass  0.019855 ns, u_egress.s6_word[429]$_DFF_P_/QN to u_bank2.word_q[111]$_DFF_P_/SI
+    setup/shift/FF  pass  7.8296 ns, scan_in[15] to u_ahb_slave.acc_addr[2]$_DFFE_PP_/SI
+    hold/shift/FF   pass  0.002074 ns, scan_in[10] to u_bank1.link_q[24]$_DFF_P_/SI
+    drc    deck     pass  ran 258 rules
+    lvs    opens    pass  0 of 90102 nets open
+    lvs    shorts   pass  0 shorts
+    ir     drop/VDD pass  2.0864 % (at most 3), 14.6 mV at u_bank0.u_lane2.u_macro (89.144, 21.744)
+    ir     drop/VSS pass  2.6494 % (at most 3), 18.5 mV at u_bank0.u_lane2.u_macro (89.144, 21.36)
+    power  total    pass  164 mW on the run test=workload, mode func, corner TT
+
 The setup miss is the successor loop. Its link macro and data macro hang on
 branches of the clock tree that part at the root buffer, so the 5% derate
 falls on about 300 ps of insertion delay on each side with only 7 ps of
