@@ -48,9 +48,13 @@ def bad_layout(text, names):
     # the rows of the north half dropped, which halves the core
     rows = [(match.start(), match.end(), int(match.group(1))) for match in re.finditer(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*?;\n", text, re.M)]
     middle = (min(row[2] for row in rows) + max(row[2] for row in rows)) / 2
-    for start, end, y in reversed(rows):
+    kept = []
+    last = 0
+    for start, end, y in rows:
         if y > middle:
-            text = text[:start] + text[end:]
+            kept.append(text[last:start])
+            last = end
+    text = "".join(kept) + text[last:]
     notes.append("rows above y %d dropped" % middle)
 
     # one west pin on the east edge
