@@ -141,3 +141,10 @@ global route had brought under 80% of the limit on estimated wires.
 
 The supply path met the drop limit. Sign-off read 3.87% on VSS at the same
 macro on r12, and 2.65% here.
+
+On the same layout, the checks that CI runs on the flow (``make ci-flow``:
+the floorplan, bump and flow checks with their bad cases) passed, and ``make
+equiv`` proved the routed netlist equal to the RTL with ``scan_en`` held at 0.
+The project's own checks in ``make signoff`` passed: all 16 chains shifted
+with no wrong bit, no control output was unknown after reset, and every
+target check passed, each refusing its bad input.

@@ -38,7 +38,7 @@ view.
 | Macro clock lead | balanced, or leading by at most 70 ps at SS | -15.1 to +20.1 ps against the register mean | `make check-targets`, r13 |
 | Static IR drop | 3% per rail | VDD 2.09%, VSS 2.65%, at the macros' Liberty power (3.37 mW each) | sign-off, r13 |
 | Power | reported | 164.0 mW at TT on the workload, 134.7 mW of it in the macros | sign-off, r13 |
-| Equivalence | routed netlist equal to the RTL | sign-off proved 15,367 of 15,367 registers and 574 outputs equal to the synthesized netlist; `make equiv` proves the routed netlist equal to the RTL with `scan_en` held at 0 | sign-off, r13; `make equiv` in CI |
+| Equivalence | routed netlist equal to the RTL | sign-off proved 15,367 of 15,367 registers and 574 outputs equal to the synthesized netlist; `make equiv` proves the routed netlist of r13 equal to the RTL with `scan_en` held at 0 (EQUIVALENT) | sign-off, r13; `make equiv` on r13, and in CI |
 | Line and branch coverage | 90% | 99.46% of lines, 98.87% of branches | sign-off, r13 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 17 of 20 | sign-off, r13 |
 | Router violations | none | 0, and 0 opens and shorts in sign-off's own trace | sign-off, r13 |
