@@ -8,6 +8,11 @@ processor, one per 400G FlexE group. This note gives what the chip needs to
 connect and time it. The ports and registers themselves are described in the
 interface description.
 
+The routed DEF gives the brackets in the names of flattened registers and
+nets escaped (``u_dequeue.s4_head\[4\]$_DFF_P_``), as OpenROAD names them
+when it reads the netlist, while port bits stay bus bits (``cell_data[3]``).
+A tool that reads these names as bus bits cannot match them to the SPEF.
+
 Neighbours
 ----------
 
