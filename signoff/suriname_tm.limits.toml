@@ -92,3 +92,19 @@ max = 7
 [[goal]]
 figure = "bench_max_slot_latency_spread_cycles"
 max = 0
+
+# outline, frozen with the RTL: 343.44 x 171.72 um at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 58975.0
+max = 58976.0
+
+[[goal]]
+figure = "die_width_um"
+min = 343.43
+max = 343.45
+
+[[goal]]
+figure = "die_height_um"
+min = 171.71
+max = 171.73
