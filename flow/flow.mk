@@ -70,36 +70,7 @@ $(FLOW_OUT)/final.gds: flow/gds.py $(FLOW_OUT)/final.odb
 	  --lef $(FLOW_LEFS) --gds $(FLOW_GDS) > $(FLOW_OUT)/gds.log 2>&1 || (cat $(FLOW_OUT)/gds.log; false)
 	@cat $(FLOW_OUT)/gds.log
 
-# hand-off views: abstract, Liberty at each corner, netlist, parasitics and constraints of each mode
-VIEWS = $(FLOW_OUT)/views
-VIEW_FILES = $(VIEWS)/suriname_tm.lef $(foreach corner,ss tt ff,$(VIEWS)/suriname_tm_$(corner).lib) \
-             $(VIEWS)/suriname_tm.v $(VIEWS)/suriname_tm.spef $(VIEWS)/suriname_tm.func.sdc $(VIEWS)/suriname_tm.shift.sdc \
-             $(VIEWS)/suriname_tm.gds
-
-$(VIEWS)/func_views.sdc: $(FLOW_SDC)
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS)/suriname_tm_%.lib: flow/views.tcl $(VIEWS)/func_views.sdc $(FLOW_OUT)/final.odb
-	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR_RUN) $< > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; false)
-
-$(VIEWS)/suriname_tm.lef $(VIEWS)/suriname_tm.spef: $(VIEWS)/suriname_tm_tt.lib
-
-$(VIEWS)/suriname_tm.func.sdc: flow/views.tcl $(FLOW_SDC) $(FLOW_OUT)/final.odb
-	@mkdir -p $(VIEWS)
-	VIEW_MODE=func VIEW_SDC=$(FLOW_SDC) $(PNR_RUN) $< > $(VIEWS)/func_sdc.log 2>&1 || (tail -20 $(VIEWS)/func_sdc.log; false)
-
-$(VIEWS)/suriname_tm.shift.sdc: flow/views.tcl $(FLOW_SHIFT_SDC) $(FLOW_OUT)/final.odb
-	@mkdir -p $(VIEWS)
-	VIEW_MODE=shift VIEW_SDC=$(FLOW_SHIFT_SDC) $(PNR_RUN) $< > $(VIEWS)/shift_sdc.log 2>&1 || (tail -20 $(VIEWS)/shift_sdc.log; false)
-
-$(VIEWS)/suriname_tm.v: $(FLOW_OUT)/final.odb
-	@mkdir -p $(VIEWS)
-	cp $(FLOW_OUT)/final.v $@
-
-$(VIEWS)/suriname_tm.gds: $(FLOW_OUT)/final.gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
+include flow/views.mk
 
 # floorplan and scan targets, and the bad layout that the check must refuse
 FLOOR_CHECKS = outline utilization keep-outs macros pins "scan chains" layers
@@ -159,7 +130,6 @@ route_global: $(FLOW_OUT)/route_global.odb
 route: $(FLOW_OUT)/routed.odb
 eco: $(FLOW_OUT)/final.odb
 gds: $(FLOW_OUT)/final.gds
-views: $(VIEW_FILES)
 layout: gds views $(FLOW_OUT)/reports/final.route.rpt
 
 # CI runs the whole flow to the final routed database and holds it to the open items
