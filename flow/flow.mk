@@ -119,7 +119,11 @@ $(FLOW_OUT)/placed.png: flow/picture.tcl $(FLOW_OUT)/placed.odb
 $(FLOW_OUT)/final.png: flow/picture.tcl $(FLOW_OUT)/final.odb
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_OUT)/final.def FLOW_IMAGE=$@ $(OPENROAD) $< > $(FLOW_OUT)/picture_final.log 2>&1
 
-picture: $(FLOW_OUT)/placed.png $(FLOW_OUT)/final.png
+# the small picture: macro outlines over the cells, with the use of M6 and M7 shaded
+$(FLOW_OUT)/buses.png: flow/picture_buses.py $(FLOW_OUT)/final.odb
+	$(PYTHON) flow/picture_buses.py $(FLOW_OUT)/final.def $@ --lef $(FLOW_LEFS)
+
+picture: $(FLOW_OUT)/placed.png $(FLOW_OUT)/final.png $(FLOW_OUT)/buses.png
 
 floorplan: $(FLOW_OUT)/floorplan.odb
 scan: $(FLOW_OUT)/scan.odb
