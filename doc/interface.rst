@@ -252,7 +252,9 @@ Registers are 32 bits wide at word addresses. The slave decodes
      - ``STATUS``
      - W1C
      - 0
-     - 3:0 sticky uncorrectable flag of banks 3 to 0; 7:4 reserved, read 0
+     - 3:0 sticky uncorrectable flag of banks 3 to 0; 7:4 sticky link
+       parity flag of banks 3 to 0, bank b in bit 4 + b (read 0 without the
+       late change)
    * - 0x844
      - ``ECC_INJECT``
      - RW
@@ -274,6 +276,31 @@ cleared by a write of any value.
 The held credits in ``OCCUPANCY`` and ``TOTAL`` count the credits that have
 been issued and not yet used by a cell. Stored cells are those that no slot
 request has claimed yet.
+
+Link parity flags
+~~~~~~~~~~~~~~~~~
+
+Bits 7:4 of ``STATUS`` belong to the late change, which is built as an ECO
+level of the design; without it they read 0. Bit 4 + b is set when a read of
+bank b's link macro returns a word with an even number of ones, which is a
+link parity error (the link word and its bit 31 are given in the Suriname-TM
+specification, sections Cell storage and Link parity). Every read of a link
+macro is the read of a claimed cell, and its flag is set by the clock edge
+that puts the response to that claim on the east pins, one edge before the
+uncorrectable flag of the same cell.
+
+Like bits 3:0, the flags are sticky and are cleared by a write with ones in
+their positions, and a write clears only the bits that it sets to 1. A core
+reset clears them and a fabric reset leaves them.
+
+A link parity error changes no port. The successor is followed and start, end
+and empty-byte count are delivered as read, and ``resp_error``, the credits
+and the counters are those without the error. A flip of bit 31, of a reserved
+bit, of the candidate that the select flag does not choose, or of either
+candidate of a cell that was the last of its queue when claimed, therefore
+changes no response. A flip of start, end or empty-byte count shows in the
+response to that cell alone. After a flip of the candidate that is followed,
+the responses are not specified until the next core reset.
 
 AHB-Lite transfers
 ------------------
@@ -352,6 +379,19 @@ Where requests meet
        take effect.
    * - a status flag set in the cycle in which a write clears it
      - The flag stays set.
+   * - a link parity error of bank b in the cycle in which a write of
+       ``STATUS`` clears bit 4 + b
+     - The flag stays set.
+   * - a link parity flag set in the cycle in which ``STATUS`` is read
+     - The read returns the value before the flag is set.
+   * - a link parity error and an uncorrectable error in the same cell of
+       bank b
+     - Both bit 4 + b and bit b are set, bit 4 + b one cycle first, and
+       ``ECC_UNCORRECTABLE[b]`` counts the cell. No counter counts the link
+       parity error.
+   * - a core reset while a link word with a parity error is read, or while
+       its flag is being set
+     - All link parity flags are 0 after the reset.
    * - error injection and a write of ``ECC_INJECT`` in the same cycle
      - The write wins: the register holds the written value, and the cell
        that took the error is still written with it.

@@ -94,7 +94,8 @@ non-zero syndrome is uncorrectable, and the lane is delivered as read.
    * - 30:28
      - reserved, written 0
    * - 31
-     - reserved for the link parity of the late change, written 0
+     - link parity, odd over bits 31:0 (section Link parity); written 0 by
+       the frozen RTL
 
 Reserved pairs and select flags
 -------------------------------
@@ -543,6 +544,191 @@ data bit 1 for a double error, is inverted in the stored code word. The
 register disarms itself when a cell takes the error, whether or not that cell
 is later dropped. Only the armed bit clears, and the double-error bit and the
 lane keep their values.
+
+Link parity
+-----------
+
+Bit 31 of every link word is a parity bit over the rest of the word, so that
+a fault in a link macro becomes visible to software. It is the late change of
+the design and is built as an ECO of the signed-off layout, with the outline,
+pins, macro placement and timing targets of the frozen design. The frozen RTL
+writes bit 31 as 0, and its ``STATUS`` bits 7:4 read 0.
+
+The parity covers bits 30:0: both candidates, start and end of packet, the
+empty-byte count and the reserved bits. Start and end of packet are covered
+because they leave the block on ``resp_sop`` and ``resp_eop``, where a
+flipped bit joins or splits packets just as a flipped empty-byte count changes
+a packet's length. The reserved bits are written 0 and used by nothing, but a
+flip there shows a failing row as well as any other, and with them the check
+covers the whole word, an even number of bits. The parity is odd: bit 31 is
+written so that the 32-bit word holds an odd number of ones. A word of all
+zeros and a word of all ones, which a macro with stuck read data returns, are
+then both errors. Every row that is read has been written since the last core
+reset, so the sense makes no difference in normal operation.
+
+Writing
+~~~~~~~
+
+The link word is built in the write cycle of the enqueue (cycle 2) from the
+client's reserved pair, which the 80-way descriptor read delivers, and from
+the fresh cell of the free map. The link macros' write data are among the
+tightest paths of that cycle (table below), so no parity tree may follow the
+descriptor read. Bit 31 is assembled instead from terms that are settled
+before the banks of the candidates are known:
+
+* The parities of candidates A and B of the client. Two flops per client
+  beside the descriptor's pair hold them (the pair parity). They are read in
+  cycle 1 by the client on the west pin registers and registered. When the
+  cell ahead is of the same client and is written in that cycle, the parities
+  of its new pair are registered instead, because the pair changes at the end
+  of that cycle.
+* The parity of each bank's fresh cell, formed in the free map from the ready
+  rows and the bank numbers, for every bank that can be the kept one.
+* The parity of start, end and empty-byte count, from the registers of
+  cycle 2.
+
+A cell written into candidate A carries candidate B and the fresh cell outside
+B's bank in its link word, so bit 31 is the complement of the XOR of B's
+parity, that fresh cell's parity and the parity of the packet fields. It is
+formed for each of the four banks that B can be in and chosen by B's bank,
+and likewise for a cell written into B. Bit 31 thus passes the same bank
+selections as the fresh cell's bits of the word and adds no logic level to
+them. When the pair is replaced, the kept candidate's parity and the fresh
+cell's parity are written into the client's pair parity, chosen by the same
+candidate choice as the pair. A core reset loads the parities of the reset
+pairs.
+
+Checking
+~~~~~~~~
+
+Every read of a link macro is checked, which is every stage 5 in which a bank
+reads for a claim. That includes reads whose pointers are not followed: the
+link word of the last cell of a queue, and the candidate that the select flag
+does not choose. Every word is written whole, with its parity, in the same
+access as its cell, so every word that is read carries a valid parity.
+Checking every read makes the flag depend on the stored words alone and not
+on queue depths or on the order of requests, and keeps the check inside the
+bank, enabled by nothing but the bank's own read flag.
+
+The link macro's read data go on unchanged to the successor choice and to the
+bank's link read register, which captures the whole word at the end of the
+access cycle. In stage 6 a 32-input XOR over that register, enabled by a
+register of the bank's read flag, finds an error when the word holds an even
+number of ones, and the result is registered in the bank. The flag of the
+bank is set at the end of stage 7, together with the capture of the response
+in the east port registers and one cycle before the uncorrectable flag of the
+same cell. Only one bank reads in a cycle, so at most one flag is set per
+cycle.
+
+Flags and resets
+~~~~~~~~~~~~~~~~
+
+The flag of bank b is bit 4 + b of ``STATUS``. It is sticky and is cleared by
+a write with bit 4 + b at 1, like the uncorrectable flags in bits 3:0, and a
+write clears only the bits that it sets to 1. A flag that is set in the cycle
+in which a write clears it stays set. No counter counts link parity errors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Effect on the link parity
+   * - core reset (``rst_n``)
+     - The four flags, the check registers and the pair parities return to
+       their reset state, and a read in flight is not checked. The link
+       macros keep their contents, but no row is read before it is written
+       again.
+   * - fabric reset (``hresetn``)
+     - None. A write of ``STATUS`` that has reached the bridge takes effect
+       like any other register write.
+   * - ``credit_init`` and ``resp_init``
+     - None of their own, since they are outputs of the core reset.
+
+A parity error changes nothing in the traffic. The successor, start and end
+of packet and the empty-byte count are used as read, ``resp_error`` reports
+the data lanes alone, and credits and counters do not change. The check
+result comes two cycles after the successor has been used, and one parity bit
+cannot locate the flipped bit, so the block can neither correct the word nor
+hold the cell back. When the flipped bit lies in a field that is used, the
+response or the lists behind it are wrong and the block does not repair them.
+Queues, free map and credits are defined again after the next core reset,
+which software is expected to apply once it finds a flag set.
+
+Timing and size
+~~~~~~~~~~~~~~~
+
+The successor loop gains one register input on each of its read data pins
+(bits 19:0 of the link macros) and nothing else. The signed-off netlist keeps
+only bits 27:20 of each link read register, the only bits used before the
+change, so the ECO brings back the other 24 bits of every bank and places each
+at its macro pin. The
+macro's output delay in the kit's view is 218 ps at any load and its
+transition grows by 0.44 ps per fF, so one register input with a short stub
+(about 2 fF) is estimated to change the loop by well under 1 ps. The parity
+tree hangs on the outputs of these registers.
+
+The slacks below come from a static timing run of the r12 routed layout at SS,
+with its extracted parasitics, OCV and uncertainty. They must be taken again
+on the database that the ECO starts from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - Path at SS
+     - Slack on r12
+     - With the link parity
+   * - successor loop
+     - -9.8 ps
+     - one register input more on each read data pin
+   * - enqueue into the link macros' write data
+     - +25.4 ps (bank 0), +45.7, +57.4 and +54.5 ps (banks 1 to 3)
+     - bit 31 takes the bank selections of the fresh cell's bits, with
+       earlier data inputs
+   * - link read data into the link read register
+     - +381.0 ps or more
+     - unchanged, and the check follows in the next cycle
+   * - descriptor pair registers
+     - +65.2 ps
+     - the pair parity takes the same candidate choice
+   * - cycle 1 from the client pin register
+     - +39.2 ps (held credits)
+     - the pair parity read, two 80-way reads of one bit, ends in a
+       register
+   * - uncorrectable flag into ``STATUS``
+     - +226.4 ps
+     - the link flag starts at a register beside the link macros, nearer to
+       ``STATUS`` than the east strip
+
+The change adds 2 x ``NUM_CLIENTS`` + 15 flops to the RTL (175 at 80
+clients) and, with the 96 restored bits of the link read registers, 271 flops
+to the signed-off netlist. Nearly all of it lies in the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Unit
+     - Flops
+     - Logic
+   * - descriptors
+     - 2 per client (160)
+     - read of both pair parity bits by the client of cycle 1
+   * - enqueue
+     - 2
+     - same-client compare and choice, bit 31 for each bank of B and of A
+   * - free map
+     - none
+     - parity of each bank's fresh cell
+   * - each bank
+     - 2, and 24 restored bits of the link read register
+     - 32-input XOR
+   * - register file
+     - 5
+     - flag bits 7:4 and bit 7 of the held write data
+
+The logic comes to about 500 gates before buffering, counted from the RTL.
 
 Clocking and test
 -----------------
