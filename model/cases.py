@@ -538,7 +538,73 @@ def ecc():
     case.read(ECC_INJECT)
     case.write(ECC_INJECT, 0)
     case.sync()
+
+    # the macros store a single error at every bit of every lane's code word
+    for addr in COUNTERS[4:]:
+        case.write(addr, 0)
+    case.sync()
+    for lane in range(8):
+        stored_errors(case, [[(lane, bit)] for bit in range(72)], corrected=range(4))
+
+    # double errors in every lane: two data bits, a data and a check bit, two check bits
+    rng = random.Random(7)
+    for lane in range(8):
+        pairs = []
+        for first, second in [(64, 64)] * 3 + [(64, 8)] * 3 + [(8, 8)] * 2:
+            while True:
+                a = rng.randrange(first) + (0 if first == 64 else 64)
+                b = rng.randrange(second) + (0 if second == 64 else 64)
+                if a != b:
+                    break
+            pairs.append([(lane, a), (lane, b)])
+        stored_errors(case, pairs, uncorrectable=range(4))
+
+    # errors in several lanes of one cell: singles are corrected, and one
+    # uncorrectable lane makes the cell uncorrectable beside a corrected one
+    mixed = []
+    for lane in range(8):
+        other = (lane + 3) % 8
+        mixed.append([(lane, rng.randrange(72)), (other, rng.randrange(72))])
+        mixed.append([(lane, rng.randrange(64)), (lane, 64 + rng.randrange(8)), (other, rng.randrange(64))])
+        mixed.append([(lane, 64 + lane), ((lane + 1) % 8, 71 - lane), ((lane + 2) % 8, 8 * lane)])
+    stored_errors(case, mixed, corrected=range(4), uncorrectable=range(4))
     return case
+
+
+def stored_errors(case, faults, corrected=(), uncorrectable=()):
+    """Sends one cell of clients 0 to 7 in turn for each entry of faults and
+    requests it two cycles later, then reads the error counters and status and
+    clears them. The banks given must have counted."""
+    sent = {}
+    items = list(faults)
+    cycle = 0
+    turn = 0
+    while items or sent:
+        client = None
+        if items and has_credit(case, turn % 8):
+            client = turn % 8
+            turn += 1
+        request = sent.pop(cycle - 2, None)
+        case.cycle(cell=client, faults=items.pop(0) if client is not None else None,
+                   slot=(request, 0) if request is not None else None)
+        if client is not None:
+            sent[cycle] = client
+        cycle += 1
+    case.sync()
+    counters = case.model.counters
+    for bank in corrected:
+        if counters[f"ecc_corrected_{bank}"] == 0:
+            raise ValueError(f"{case.name}: no corrected cell in bank {bank}")
+    for bank in uncorrectable:
+        if counters[f"ecc_uncorrectable_{bank}"] == 0:
+            raise ValueError(f"{case.name}: no uncorrectable cell in bank {bank}")
+    read_counters(case, COUNTERS[4:])
+    case.read(STATUS)
+    for addr in COUNTERS[4:]:
+        case.write(addr, 0)
+    case.write(STATUS, 0xF)
+    case.read(STATUS)
+    case.sync()
 
 
 def ahb():

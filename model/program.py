@@ -20,6 +20,7 @@ CLK_WINDOW_START = 11
 CLK_WINDOW_END = 12
 CLK_CHECK_WHOLE = 13
 CLK_LIMIT = 14
+CLK_FLIP = 15
 
 # cell modes
 CELL_ACCEPT = 0
@@ -82,6 +83,12 @@ def clk_word(op, **f):
         w |= f.get("flip", 0) << 35
         w |= f.get("alt_lane", 0) << 32
         w |= f.get("wait_credit", 0) << 31
+        # a stored fault is lane and code word bit plus one, and 0 is none
+        for index, (lane, bit) in enumerate(f.get("faults", [])):
+            w |= ((lane << 7) | (bit + 1)) << (21 - 10 * index)
+    elif op == CLK_FLIP:
+        w |= f["lane"] << 64
+        w |= f["mask"]
     elif op == CLK_CHECK_HELD:
         w |= f["client"] << 114
         w |= f["value"]
@@ -145,12 +152,14 @@ class Case:
         return self.tag
 
     def cycle(self, cell=None, slot=None, cell_mode=None, either=None, inject=None,
-              wait_credit=False):
+              wait_credit=False, faults=None):
         """cell is a client number (a fresh tag is taken) or (client, tag).
         slot is (slot_id, calendar). either gives the other client that a
         request may see while its calendar entry is rewritten. inject is
         ('either', lane_a, lane_b) or ('after', lane) for the collision of an
-        injection with a write of the injection register."""
+        injection with a write of the injection register. faults lists up to
+        three (lane, bit) of the cell's code words that the macros store
+        inverted, data bits 0 to 63 and check bits 64 to 71."""
         m = self.model
         fields = {}
         model_cell = None
@@ -177,6 +186,11 @@ class Case:
                 raise ValueError(f"{self.name}: client {client} holds credit at model cycle {m.cycle}")
             fields.update(cell_valid=1, cell_mode=cell_mode, cell_client=client, cell_tag=tag)
             model_cell = (client, tag)
+            if faults:
+                if len(faults) > 3:
+                    raise ValueError(f"{self.name}: at most three stored faults a cell")
+                m.add_faults(tag, faults)
+                fields["faults"] = list(faults)
         self.clk_pending = True
         entry = None
         if slot is not None:
@@ -208,10 +222,8 @@ class Case:
         f.update(kind=EXP_CELL, client=response.client, tag=response.cell.tag,
                  error=int(response.error))
         if response.flips:
-            lane, mask = response.flips[0]
-            if mask != 3:
-                raise ValueError("only bits 0 and 1 are inverted by injection")
-            f.update(lane=lane, flip=1)
+            f.update(flip=1)
+            entry["flips"] = list(response.flips)
         inject = entry["inject"]
         if inject is not None:
             if inject[0] == "either":
@@ -377,6 +389,9 @@ class Case:
                 f = dict(entry["fields"])
                 if entry.get("ignored"):
                     f["kind"] = EXP_IGNORED
+                if f.get("kind") == EXP_CELL:
+                    for lane, mask in entry.get("flips", []):
+                        clk.append(clk_word(CLK_FLIP, lane=lane, mask=mask))
                 clk.append(clk_word(CLK_CYCLE, **f))
             elif entry["op"] == CLK_CHECK_HELD:
                 clk.append(clk_word(CLK_CHECK_HELD, client=entry["client"], value=entry["value"]))

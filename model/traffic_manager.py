@@ -8,6 +8,7 @@ BANKS = 4
 ROWS = 256
 SLOTS = 80
 LANES = 8
+CODE_BITS = 72
 UNASSIGNED = 0x7F
 LATENCY = 7
 
@@ -119,12 +120,13 @@ class Response:
         self.error = False
         self.flips = []
         if cell is not None:
+            originals = cell_lanes(cell.tag)
             for lane, (data, check) in enumerate(cell.lanes):
                 delivered, status = ecc_decode(data, check)
                 if status == "uncorrectable":
                     self.error = True
-                    original = cell_lanes(cell.tag)[lane]
-                    self.flips.append((lane, delivered ^ original))
+                if delivered != originals[lane]:
+                    self.flips.append((lane, delivered ^ originals[lane]))
 
     def describe(self):
         if self.none:
@@ -176,6 +178,7 @@ class TrafficManager:
         self.responses = {}
         self.upstream_arrivals = {}
         self.upstream = [0] * n
+        self.faults = {}
 
     def total(self):
         stored = sum(len(q) for q in self.queue) + sum(self.inflight)
@@ -353,6 +356,12 @@ class TrafficManager:
             data, check = cell.lanes[lane]
             cell.lanes[lane] = (data ^ flip, check)
             self.inject &= ~1
+        for lane, bit in self.faults.pop(tag, []):
+            data, check = cell.lanes[lane]
+            if bit < 64:
+                cell.lanes[lane] = (data ^ (1 << bit), check)
+            else:
+                cell.lanes[lane] = (data, check ^ (1 << (bit - 64)))
         if client >= self.num_clients:
             self.counters["drop_bad_client"] = min(self.counters["drop_bad_client"] + 1, 0xFFFF)
             return
@@ -396,6 +405,14 @@ class TrafficManager:
                 return
 
     # helpers for scripts
+
+    def add_faults(self, tag, faults):
+        """Bits of the stored code word that the macros invert for the cell of
+        this tag: (lane, bit) with data bits 0 to 63 and check bits 64 to 71."""
+        for lane, bit in faults:
+            if not (0 <= lane < LANES and 0 <= bit < CODE_BITS):
+                raise ValueError(f"no code word bit {bit} in lane {lane}")
+        self.faults[tag] = list(faults)
 
     def settled(self):
         """True when no credit is owed that could still be issued."""

@@ -26,6 +26,7 @@ module tb_suriname_tm;
   localparam logic [3:0] CLK_WINDOW_END = 4'd12;
   localparam logic [3:0] CLK_CHECK_WHOLE = 4'd13;
   localparam logic [3:0] CLK_LIMIT = 4'd14;
+  localparam logic [3:0] CLK_FLIP = 4'd15;
 
   localparam logic [1:0] CELL_ACCEPT = 2'd0;
   localparam logic [1:0] CELL_NO_CREDIT = 2'd1;
@@ -206,6 +207,60 @@ module tb_suriname_tm;
     return mix[7:0];
   endfunction
 
+  // hsiao columns: the 56 weight-3 bytes in increasing order, then the first eight of weight 5
+  logic [7:0] column [64];
+
+  initial begin
+    int weight3;
+    int weight5;
+    weight3 = 0;
+    weight5 = 56;
+    for (int v = 0; v < 256; v++) begin
+      if ($countones(v) == 3 && weight3 < 56) begin
+        column[weight3] = 8'(v);
+        weight3++;
+      end else if ($countones(v) == 5 && weight5 < 64) begin
+        column[weight5] = 8'(v);
+        weight5++;
+      end
+    end
+  end
+
+  function automatic logic [63:0] check_word(input logic [511:0] data);
+    logic [63:0] check;
+    check = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int i = 0; i < 64; i++) begin
+        if (data[64 * lane + i]) check[8 * lane +: 8] = check[8 * lane +: 8] ^ column[i];
+      end
+    end
+    return check;
+  endfunction
+
+  // stored faults, put into the data macro models' table
+  int fault_next = 0;
+
+  task automatic add_fault(input logic [23:0] tag, input logic [2:0] lane, input logic [6:0] code_bit);
+    logic [511:0] data;
+    logic [63:0] target;
+    logic [63:0] mask;
+    data = payload(tag);
+    mask = '0;
+    if (code_bit < 7'd64) begin
+      target = data[64 * lane +: 64];
+      mask[code_bit[5:0]] = 1'b1;
+    end else if (code_bit < 7'd72) begin
+      target = check_word(data);
+      mask[8 * lane + int'(code_bit) - 64] = 1'b1;
+    end else begin
+      fail($sformatf("cell %0h: no code word bit %0d", tag, code_bit));
+      return;
+    end
+    fakeram_faults::word[fault_next] = target;
+    fakeram_faults::mask[fault_next] = mask;
+    fault_next = (fault_next + 1) % fakeram_faults::ENTRIES;
+  endtask
+
   function automatic logic [511:0] lane_flip(input logic [2:0] lane);
     logic [511:0] mask;
     mask = '0;
@@ -251,6 +306,7 @@ module tb_suriname_tm;
     logic [2:0]  lane;
     logic        flip;
     logic [2:0]  alt_lane;
+    logic [511:0] flip_mask;
     logic        in_window;
   } request_t;
 
@@ -268,6 +324,7 @@ module tb_suriname_tm;
   int bad_slot_events = 0;
   logic either_switched = 1'b0;
   logic inject_option = 1'b0;
+  logic [511:0] pending_flip = '0;
 
   int clk_marker = 0;
   int ahb_marker = 0;
@@ -362,7 +419,7 @@ module tb_suriname_tm;
     end
     case (r.kind)
       EXP_CELL: begin
-        if (r.flip) data = data ^ lane_flip(r.lane);
+        if (r.flip) data = data ^ r.flip_mask;
         if (resp_error !== r.error) fail($sformatf("%s: resp_error %b, expected %b", what, resp_error, r.error));
         if (resp_data !== data) fail($sformatf("%s: data of cell %0h differs in bits %h", what, r.tag, resp_data ^ data));
       end
@@ -490,6 +547,9 @@ module tb_suriname_tm;
       cell_sop = tag_flags[0];
       cell_eop = tag_flags[1];
       cell_empty = tag_flags[7:2];
+      for (int i = 0; i < 3; i++) begin
+        if (w[21 - 10 * i +: 7] != '0) add_fault(tag, w[28 - 10 * i +: 3], w[21 - 10 * i +: 7] - 7'd1);
+      end
       case (w[122:121])
         CELL_ACCEPT: begin
           if (held[client] < 1) begin
@@ -522,7 +582,12 @@ module tb_suriname_tm;
       r.lane = w[38:36];
       r.flip = w[35];
       r.alt_lane = w[34:32];
+      r.flip_mask = pending_flip;
       r.in_window = window_open;
+      if (r.kind == EXP_CELL && r.flip != (pending_flip != '0)) begin
+        fail($sformatf("request of cycle %0d: flip flag %b and delivered-data mask disagree", core_cycle, r.flip));
+      end
+      pending_flip = '0;
       if (r.kind != EXP_IGNORED) begin
         requests.push_back(r);
         if (w[88:82] >= 7'd80) bad_slot_events++;
@@ -621,6 +686,10 @@ module tb_suriname_tm;
         end
         CLK_LIMIT: begin
           limit_cycles = int'(w[31:0]);
+          clk_pc++;
+        end
+        CLK_FLIP: begin
+          pending_flip[64 * w[66:64] +: 64] = pending_flip[64 * w[66:64] +: 64] | w[63:0];
           clk_pc++;
         end
         default: begin
