@@ -12,7 +12,6 @@ foreach flavor $flavors {
   }
 }
 
-set_thread_count 8
 
 proc read_physical {} {
   global platform_dir flavors macro_masters
