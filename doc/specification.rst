@@ -662,11 +662,10 @@ The successor loop gains one register input on each of its read data pins
 (bits 19:0 of the link macros) and nothing else. The signed-off netlist keeps
 only bits 27:20 of each link read register, the only bits used before the
 change, so the ECO brings back the other 24 bits of every bank and places each
-at its macro pin. The
-macro's output delay in the kit's view is 218 ps at any load and its
-transition grows by 0.44 ps per fF, so one register input with a short stub
-(about 2 fF) is estimated to change the loop by well under 1 ps. The parity
-tree hangs on the outputs of these registers.
+at its macro pin. The macro's output delay in the kit's view is 218 ps at any
+load and its transition grows by 0.44 ps per fF, so one register input with a
+short stub (about 2 fF) is estimated to change the loop by well under 1 ps.
+The parity tree hangs on the outputs of these registers.
 
 The slacks below come from a static timing run of the r12 routed layout at SS,
 with its extracted parasitics, OCV and uncertainty. They must be taken again
@@ -728,7 +727,17 @@ to the signed-off netlist. Nearly all of it lies in the spine.
      - 5
      - flag bits 7:4 and bit 7 of the held write data
 
-The logic comes to about 500 gates before buffering, counted from the RTL.
+The four values of bit 31 for each candidate are kept as nets in the RTL, so
+that synthesis builds their XOR ahead of the choice by bank. Without them it
+moved the XOR behind the choice, where it adds a level to the late select.
+
+A synthesis of the patched RTL with the project's synthesis script and
+settings gives 65,263 cells and 15,638 flops, against 64,713 cells and
+15,367 flops for the frozen RTL in the same conditions: 550 cells more, 271 of
+them flops. In that netlist, timed at SS with ideal clocks and no wires, bit 31
+reaches the link macros at 644 to 659 ps, 60 to 69 ps before the last of the
+fresh cell's bits of the same bank (719 to 724 ps). Routed timing of the
+change is taken on the ECO level's database.
 
 Clocking and test
 -----------------
