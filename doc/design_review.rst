@@ -154,3 +154,125 @@ Second review
        synchronous reset, so the slave takes a transfer in the first cycle
        after the reset ends.
      - ``fabric_reset``; port timing of ``hresetn``
+
+Late change
+-----------
+
+The link parity of the late change was reviewed in the same way, from the
+specification (section Link parity) and the interface description (sections
+Link parity flags and Where requests meet) as they stand with it, and from
+the frozen RTL that it extends. Each fix below is a change to one of those two
+documents unless the row says otherwise. The ``link_parity`` run named below
+belongs to the testbench of the ECO level and needs a fault table in the link
+macro model like that of the data macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - One client owns consecutive slots with three cells queued, so stage 4
+       takes its address from the link macro (row R1), while a cell of
+       another client is in its write cycle with candidate A in the bank
+       that stage 4 reads. The candidate choice then comes out of the
+       successor loop, and with the change it also selects the kept and
+       fresh parities into the 160 pair parity registers and, through the
+       same-client bypass, into the enqueue's two pair parity registers. The
+       specification says that the loop gains the register inputs at the
+       read data pins and nothing else, and its table gives the two
+       enqueue registers only their cycle-1 read. This branch of the loop
+       held the worst end of the r12 sign-off (a link macro's
+       ``rd_out[8]`` to ``u_free_map.free_count[8]``, -1.6 ps).
+     - serious
+     - The section Timing and size names the two selects on the candidate
+       choice and the 162 registers behind them, and its table gets a row
+       for the choice into the enqueue's two registers. Both selects are
+       driven through one buffer of their own, so that the choice gains a
+       single input.
+     - setup at SS in the ECO level's sign-off, with the loop's ends into
+       the allocation, the write enables and the pair parity registers
+       compared with r13
+   * - E2
+     - The change is specified as an ECO of the signed-off layout, with
+       slacks from a timing run of r12. No layout is signed off. r13, which
+       make rebuilds and the ECO starts from, ends SIGNOFF OPEN with the
+       loop at -12.7 ps on 8 ends, starting at ``rd_out[13]`` of bank 0's
+       link macro. The r12 sign-off read -1.6 ps, and no run record holds
+       the table's -9.8 ps or its other slacks. The ECO puts a register
+       input on each of the 20 pointer pins of every link macro, that pin
+       included (0.88 ps more transition for 2 fF), and the specification
+       gives no rule by which a loop that already fails is accepted.
+     - serious
+     - The ECO starts from r13, named as not signed off. The table is taken
+       again by a timing run of r13 that the run records keep. The loop
+       stays open at the ECO level, its worst slack after the ECO must not
+       fall below -12.7 ps, and no end that meets timing on r13 may fail.
+       Every other path of the table must keep a slack of 0 or more.
+     - a timing run of r13 in the run records; setup at SS in the ECO
+       level's sign-off
+   * - E3
+     - After a core reset, client 0 sends cells X and Y and nothing else
+       runs. X is written into bank 0 row 0, and Y into bank 2 row 128,
+       candidate A of X's link word, so ``sel[X]`` is 0. Bit 5 of X's word
+       flips in the macro, so candidate A reads bank 2 row 160, a free row
+       that no cell has used since the reset. The claim of X sets STATUS
+       bit 4 and writes row 160 back as the head. The next claim reads row
+       160, whose data and link word are unknown (X in the testbench's
+       macro models), so ``resp_error``, ``ECC_CORRECTED[2]``,
+       ``ECC_UNCORRECTABLE[2]`` and STATUS bits 2 and 6 are unknown. Row 160
+       is freed a second time and Y is never freed. Both documents say that
+       credits and counters stay as without the error, and the
+       specification that every row read has been written since the last
+       core reset.
+     - serious
+     - Both documents say that the block takes no action on a parity error,
+       and limit the unchanged ports, counters and flags to flips of fields
+       that are not followed. After a flip of the followed candidate, the
+       responses, credits, counters, ``OCCUPANCY``, ``TOTAL`` and every
+       STATUS bit other than 4 + b are not specified until the next core
+       reset, because rows not written since it can then be read.
+     - to be covered by the testbench run ``link_parity`` of the ECO level
+   * - E4
+     - Bits 0 and 1 of X's word in E3 flip together. Candidate A then reads
+       bank 2 row 131, the word keeps an odd number of ones, no flag is set,
+       and the queue is followed to a wrong cell. A write that never reaches
+       the macro, or a read of a wrong row, also returns a word with valid
+       parity. The specification states the purpose as making a fault in a
+       link macro visible to software.
+     - minor
+     - The purpose is stated as a flip of an odd number of bits between the
+       write of a word and its capture in the link read register, and the
+       cases above are named as not detected. The design stays as it is,
+       since the late change asks for parity over the word alone.
+     - to be covered by the testbench run ``link_parity`` of the ECO level
+   * - E5
+     - The word is read in stage 5, checked in stage 6, and its flag set by
+       the edge that puts the response on the east pins. The interface row
+       for a link parity error in the cycle in which a write of STATUS
+       clears bit 4 + b does not say which of these cycles is the error's.
+       Taken as the cycle in which the response is on the pins, a clear that
+       takes effect at its end leaves the flag at 0, while the row says that
+       it stays set.
+     - minor
+     - The row reads as a link parity flag set in the cycle in which a write
+       of STATUS clears it, the flag being set by the edge that puts the
+       failing cell's response on the east pins, and adds that a clear one
+       cycle later leaves it at 0.
+     - to be covered by the testbench run ``link_parity`` of the ECO level,
+       with the clear's window placed across the flag's edge
+   * - E6
+     - No port or register can make a link word with an even number of ones,
+       since ``ECC_INJECT`` reaches data bits 0 and 1 only. In the nine
+       existing runs a mutant that holds the four flags at 0 therefore
+       survives, and software cannot test the flags in a system.
+     - minor
+     - None in the design, since the late change adds no injection. The
+       interface states that only a fault of a link macro sets the flags,
+       and the testbench's link macro model takes a fault table.
+     - to be covered by the testbench run ``link_parity`` of the ECO level,
+       and the mutants of its sign-off
