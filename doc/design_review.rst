@@ -189,14 +189,18 @@ macro model like that of the data macros.
        held the worst end of the r12 sign-off (a link macro's
        ``rd_out[8]`` to ``u_free_map.free_count[8]``, -1.6 ps).
      - serious
-     - The section Timing and size names the two selects on the candidate
-       choice and the 162 registers behind them, and its table gets a row
-       for the choice into the enqueue's two registers. Both selects are
-       driven through one buffer of their own, so that the choice gains a
-       single input.
+     - The specification (Link parity, Timing and size) no longer says that
+       the loop gains nothing else. It names the selects of the kept and
+       fresh parities on the candidate choice, into the 160 pair parity
+       registers and through the same-client bypass into the enqueue's two,
+       and requires both to be driven through one buffer of their own, so
+       that the choice gains a single input. The timing table has a row for
+       the choice into the enqueue's two registers, two mux levels after it,
+       with its slack to be taken on the routed ECO level. The RTL of the
+       change still drives both selects from the choice directly.
      - setup at SS in the ECO level's sign-off, with the loop's ends into
        the allocation, the write enables and the pair parity registers
-       compared with r13
+       compared with the base level
    * - E2
      - The change is specified as an ECO of the signed-off layout, with
        slacks from a timing run of r12. No layout is signed off. r13, which
@@ -208,13 +212,16 @@ macro model like that of the data macros.
        included (0.88 ps more transition for 2 fF), and the specification
        gives no rule by which a loop that already fails is accepted.
      - serious
-     - The ECO starts from r13, named as not signed off. The table is taken
-       again by a timing run of r13 that the run records keep. The loop
-       stays open at the ECO level, its worst slack after the ECO must not
-       fall below -12.7 ps, and no end that meets timing on r13 may fail.
-       Every other path of the table must keep a slack of 0 or more.
-     - a timing run of r13 in the run records; setup at SS in the ECO
-       level's sign-off
+     - The specification (Link parity) names the ECO's starting point as the
+       routed base level, which is not signed off, with the loop's -12.7 ps
+       from the sign-off of r13. The r12 slacks, which no run record holds,
+       are removed. In their place it gives the acceptance rule: at the ECO
+       level the loop's worst slack must not fall below the base level's, no
+       end that meets timing at the base level may fail, and every other path
+       of the table must keep a slack of 0 or more. The table's slacks are
+       to be taken on the routed ECO level, whose run record names the run.
+     - setup at SS in the ECO level's sign-off, compared with the base
+       level's
    * - E3
      - After a core reset, client 0 sends cells X and Y and nothing else
        runs. X is written into bank 0 row 0, and Y into bank 2 row 128,
@@ -230,12 +237,17 @@ macro model like that of the data macros.
        specification that every row read has been written since the last
        core reset.
      - serious
-     - Both documents say that the block takes no action on a parity error,
-       and limit the unchanged ports, counters and flags to flips of fields
-       that are not followed. After a flip of the followed candidate, the
-       responses, credits, counters, ``OCCUPANCY``, ``TOTAL`` and every
-       STATUS bit other than 4 + b are not specified until the next core
-       reset, because rows not written since it can then be read.
+     - Both documents now say that the block takes no action on a parity
+       error, and their statements that ports, credits and counters stay as
+       without the error hold only until a followed candidate flips. The
+       specification's statements that every row read has been written
+       since the core reset and that every word read carries a valid parity
+       hold for normal operation only. The interface (Link parity flags)
+       states that after a flip of the followed candidate the dequeue can
+       read and free rows that hold no cell of that queue, rows not written
+       since the core reset among them, so the responses, credits, counters,
+       ``OCCUPANCY``, ``TOTAL`` and every STATUS bit other than 4 + b are not
+       specified until the next core reset.
      - to be covered by the testbench run ``link_parity`` of the ECO level
    * - E4
      - Bits 0 and 1 of X's word in E3 flip together. Candidate A then reads
@@ -245,10 +257,13 @@ macro model like that of the data macros.
        parity. The specification states the purpose as making a fault in a
        link macro visible to software.
      - minor
-     - The purpose is stated as a flip of an odd number of bits between the
-       write of a word and its capture in the link read register, and the
-       cases above are named as not detected. The design stays as it is,
-       since the late change asks for parity over the word alone.
+     - The specification (Link parity) states the purpose as making visible
+       to software a flip of an odd number of bits between the write of a
+       word and its capture in the link read register. It names an even
+       number of flips, a write that does not reach the macro and a read of
+       the wrong row as returning a word with valid parity, which is not
+       detected. The design stays as it is, since the late change asks for
+       parity over the word alone.
      - to be covered by the testbench run ``link_parity`` of the ECO level
    * - E5
      - The word is read in stage 5, checked in stage 6, and its flag set by
@@ -259,10 +274,12 @@ macro model like that of the data macros.
        takes effect at its end leaves the flag at 0, while the row says that
        it stays set.
      - minor
-     - The row reads as a link parity flag set in the cycle in which a write
-       of STATUS clears it, the flag being set by the edge that puts the
-       failing cell's response on the east pins, and adds that a clear one
-       cycle later leaves it at 0.
+     - The interface row in Where requests meet now names the flag of bank
+       b, set by the edge that puts the failing cell's response on the east
+       pins, as set in the cycle in which a write of STATUS clears bit 4 + b.
+       The flag then stays set, and a clear that takes effect one cycle
+       later leaves it at 0. The register file of the change agrees, since a
+       write that clears a flag adds the flags set in its own cycle.
      - to be covered by the testbench run ``link_parity`` of the ECO level,
        with the clear's window placed across the flag's edge
    * - E6
@@ -272,7 +289,7 @@ macro model like that of the data macros.
        survives, and software cannot test the flags in a system.
      - minor
      - None in the design, since the late change adds no injection. The
-       interface states that only a fault of a link macro sets the flags,
-       and the testbench's link macro model takes a fault table.
+       interface (Link parity flags) states that no port or register can set
+       the flags and that only a fault of a link macro does.
      - to be covered by the testbench run ``link_parity`` of the ECO level,
        and the mutants of its sign-off

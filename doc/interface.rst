@@ -281,26 +281,32 @@ Link parity flags
 ~~~~~~~~~~~~~~~~~
 
 Bits 7:4 of ``STATUS`` belong to the late change, which is built as an ECO
-level of the design; without it they read 0. Bit 4 + b is set when a read of
+level of the design, and read 0 without it. Bit 4 + b is set when a read of
 bank b's link macro returns a word with an even number of ones, which is a
 link parity error (the link word and its bit 31 are given in the Suriname-TM
 specification, sections Cell storage and Link parity). Every read of a link
 macro is the read of a claimed cell, and its flag is set by the clock edge
 that puts the response to that claim on the east pins, one edge before the
-uncorrectable flag of the same cell.
+uncorrectable flag of the same cell. No port or register can set these flags,
+and only a fault of a link macro does, since ``ECC_INJECT`` reaches the data
+lanes alone.
 
 Like bits 3:0, the flags are sticky and are cleared by a write with ones in
 their positions, and a write clears only the bits that it sets to 1. A core
 reset clears them and a fabric reset leaves them.
 
-A link parity error changes no port. The successor is followed and start, end
-and empty-byte count are delivered as read, and ``resp_error``, the credits
-and the counters are those without the error. A flip of bit 31, of a reserved
-bit, of the candidate that the select flag does not choose, or of either
-candidate of a cell that was the last of its queue when claimed, therefore
-changes no response. A flip of start, end or empty-byte count shows in the
-response to that cell alone. After a flip of the candidate that is followed,
-the responses are not specified until the next core reset.
+The block takes no action on a link parity error. The successor is followed,
+and start, end and empty-byte count are delivered as read. ``resp_error``
+reports the data lanes alone. Until a candidate that is followed flips, a flip
+of bit 31, of a reserved bit, of the candidate that the select flag does not
+choose, or of either candidate of a cell that was the last of its queue when
+claimed changes no port, counter or status bit other than bit 4 + b, and a
+flip of start, end or empty-byte count shows in the response to that cell
+alone. After a flip of the candidate that is followed, the dequeue can read
+and free rows that hold no cell of that queue, rows not written since the
+last core reset among them. The responses, the credits, the counters,
+``OCCUPANCY``, ``TOTAL`` and every bit of ``STATUS`` other than bit 4 + b are
+then not specified until the next core reset.
 
 AHB-Lite transfers
 ------------------
@@ -379,9 +385,11 @@ Where requests meet
        take effect.
    * - a status flag set in the cycle in which a write clears it
      - The flag stays set.
-   * - a link parity error of bank b in the cycle in which a write of
-       ``STATUS`` clears bit 4 + b
-     - The flag stays set.
+   * - a link parity flag of bank b set in the cycle in which a write of
+       ``STATUS`` clears bit 4 + b (the flag is set by the edge that puts
+       the failing cell's response on the east pins)
+     - The flag stays set. A clear that takes effect one cycle later leaves
+       it at 0.
    * - a link parity flag set in the cycle in which ``STATUS`` is read
      - The read returns the value before the flag is set.
    * - a link parity error and an uncorrectable error in the same cell of

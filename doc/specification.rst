@@ -549,10 +549,13 @@ Link parity
 -----------
 
 Bit 31 of every link word is a parity bit over the rest of the word, so that
-a fault in a link macro becomes visible to software. It is the late change of
-the design and is built as an ECO of the signed-off layout, with the outline,
-pins, macro placement and timing targets of the frozen design. The frozen RTL
-writes bit 31 as 0, and its ``STATUS`` bits 7:4 read 0.
+a flip of an odd number of bits between the write of a word and its capture in
+the link read register becomes visible to software. An even number of flips, a
+write that does not reach the macro and a read of the wrong row return a word
+with valid parity and are not detected. The parity is the late change of the
+design and is built as an ECO of the routed layout of the frozen design (the
+base level), with its outline, pins, macro placement and timing targets. The
+frozen RTL writes bit 31 as 0, and its ``STATUS`` bits 7:4 read 0.
 
 The parity covers bits 30:0: both candidates, start and end of packet, the
 empty-byte count and the reserved bits. Start and end of packet are covered
@@ -563,8 +566,8 @@ flip there shows a failing row as well as any other, and with them the check
 covers the whole word, an even number of bits. The parity is odd: bit 31 is
 written so that the 32-bit word holds an odd number of ones. A word of all
 zeros and a word of all ones, which a macro with stuck read data returns, are
-then both errors. Every row that is read has been written since the last core
-reset, so the sense makes no difference in normal operation.
+then both errors. In normal operation every row that is read has been written
+since the last core reset, so the sense makes no difference there.
 
 Writing
 ~~~~~~~
@@ -572,9 +575,9 @@ Writing
 The link word is built in the write cycle of the enqueue (cycle 2) from the
 client's reserved pair, which the 80-way descriptor read delivers, and from
 the fresh cell of the free map. The link macros' write data are among the
-tightest paths of that cycle (table below), so no parity tree may follow the
-descriptor read. Bit 31 is assembled instead from terms that are settled
-before the banks of the candidates are known:
+latest signals of that cycle, so no parity tree may follow the descriptor
+read. Bit 31 is assembled instead from terms that are settled before the
+banks of the candidates are known:
 
 * The parities of candidates A and B of the client. Two flops per client
   beside the descriptor's pair hold them (the pair parity). They are read in
@@ -605,10 +608,10 @@ Every read of a link macro is checked, which is every stage 5 in which a bank
 reads for a claim. That includes reads whose pointers are not followed: the
 link word of the last cell of a queue, and the candidate that the select flag
 does not choose. Every word is written whole, with its parity, in the same
-access as its cell, so every word that is read carries a valid parity.
-Checking every read makes the flag depend on the stored words alone and not
-on queue depths or on the order of requests, and keeps the check inside the
-bank, enabled by nothing but the bank's own read flag.
+access as its cell, so a word that is read back as it was written carries a
+valid parity. Checking every read makes the flag depend on the stored words
+alone and not on queue depths or on the order of requests, and keeps the
+check inside the bank, enabled by nothing but the bank's own read flag.
 
 The link macro's read data go on unchanged to the successor choice and to the
 bank's link read register, which captures the whole word at the end of the
@@ -637,72 +640,100 @@ in which a write clears it stays set. No counter counts link parity errors.
    * - core reset (``rst_n``)
      - The four flags, the check registers and the pair parities return to
        their reset state, and a read in flight is not checked. The link
-       macros keep their contents, but no row is read before it is written
-       again.
+       macros keep their contents. In normal operation no row is read before
+       it is written again.
    * - fabric reset (``hresetn``)
      - None. A write of ``STATUS`` that has reached the bridge takes effect
        like any other register write.
    * - ``credit_init`` and ``resp_init``
      - None of their own, since they are outputs of the core reset.
 
-A parity error changes nothing in the traffic. The successor, start and end
-of packet and the empty-byte count are used as read, ``resp_error`` reports
-the data lanes alone, and credits and counters do not change. The check
-result comes two cycles after the successor has been used, and one parity bit
-cannot locate the flipped bit, so the block can neither correct the word nor
-hold the cell back. When the flipped bit lies in a field that is used, the
-response or the lists behind it are wrong and the block does not repair them.
-Queues, free map and credits are defined again after the next core reset,
-which software is expected to apply once it finds a flag set.
+Effect of an error
+~~~~~~~~~~~~~~~~~~
+
+The block takes no action on a link parity error. The successor is followed,
+and start and end of packet and the empty-byte count are delivered as read.
+``resp_error`` reports the data lanes alone. The check result comes two cycles
+after the successor has been used, and one parity bit cannot locate the
+flipped bit, so the block can neither correct the word nor hold the cell back.
+
+A flip of a field that is not followed leaves the traffic as it would be
+without the error, apart from a flipped start, end or empty-byte count in the
+response to that cell. After a flip of the candidate that is followed, the
+dequeue can read and free rows that hold no cell of that queue, rows not
+written since the last core reset among them, so the state of queues, free
+map and credits is not specified until the next core reset. Software is
+expected to apply a core reset once it finds a flag set. What is seen at the
+ports and registers in each case is given in the Suriname-TM interface,
+section Link parity flags.
 
 Timing and size
 ~~~~~~~~~~~~~~~
 
-The successor loop gains one register input on each of its read data pins
-(bits 19:0 of the link macros) and nothing else. The signed-off netlist keeps
-only bits 27:20 of each link read register, the only bits used before the
-change, so the ECO brings back the other 24 bits of every bank and places each
-at its macro pin. The macro's output delay in the kit's view is 218 ps at any
-load and its transition grows by 0.44 ps per fF, so one register input with a
-short stub (about 2 fF) is estimated to change the loop by well under 1 ps.
-The parity tree hangs on the outputs of these registers.
+The change loads the successor loop in two places. Each of the loop's read
+data pins (bits 19:0 of the link macros) gains one register input. The base
+level's netlist keeps only bits 27:20 of each link read register, the only
+bits used before the change, so the ECO brings back the other 24 bits of every
+bank and places each at its macro pin. The macro's output delay in the kit's
+view is 218 ps at any load and its transition grows by 0.44 ps per fF, so one
+register input with a short stub (about 2 fF) is estimated to change the loop
+by well under 1 ps. The parity tree hangs on the outputs of these registers.
 
-The slacks below come from a static timing run of the r12 routed layout at SS,
-with its extracted parasitics, OCV and uncertainty. They must be taken again
-on the database that the ECO starts from.
+The candidate choice, which comes out of the loop when stage 4 takes its
+address from a link macro, also selects the kept and fresh parities. They go
+into the 160 pair parity registers and, through the same-client bypass, into
+the enqueue's two pair parity registers. Both selects are driven through one
+buffer of their own, so that the choice gains a single input.
+
+The base level is not signed off. In the sign-off of r13, setup at SS fails
+on the successor loop alone, with a worst slack of -12.7 ps over 8 ends. The
+change is accepted on timing when the ECO level meets these rules at SS:
+
+* The worst slack of the successor loop is not below that of the base level.
+* No end that meets timing at the base level fails.
+* Every other path in the table below keeps a slack of 0 or more.
+
+The slacks are taken on the routed ECO level with its extracted parasitics,
+OCV and uncertainty, and the ECO level's run record names the run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 22 46
+   :widths: 30 44 26
 
    * - Path at SS
-     - Slack on r12
      - With the link parity
+     - Slack
    * - successor loop
-     - -9.8 ps
-     - one register input more on each read data pin
+     - one register input more on each read data pin, and the buffer of the
+       parity selects on the candidate choice
+     - to be taken on the routed ECO level
+   * - candidate choice into the enqueue's pair parity registers
+     - new: the kept or fresh parity and the same-client bypass, two mux
+       levels after the choice
+     - to be taken on the routed ECO level
    * - enqueue into the link macros' write data
-     - +25.4 ps (bank 0), +45.7, +57.4 and +54.5 ps (banks 1 to 3)
      - bit 31 takes the bank selections of the fresh cell's bits, with
        earlier data inputs
+     - to be taken on the routed ECO level
    * - link read data into the link read register
-     - +381.0 ps or more
      - unchanged, and the check follows in the next cycle
+     - to be taken on the routed ECO level
    * - descriptor pair registers
-     - +65.2 ps
-     - the pair parity takes the same candidate choice
+     - the pair parity takes the same candidate choice, through the buffer
+       of the parity selects
+     - to be taken on the routed ECO level
    * - cycle 1 from the client pin register
-     - +39.2 ps (held credits)
      - the pair parity read, two 80-way reads of one bit, ends in a
        register
-   * - uncorrectable flag into ``STATUS``
-     - +226.4 ps
+     - to be taken on the routed ECO level
+   * - uncorrectable and link flags into ``STATUS``
      - the link flag starts at a register beside the link macros, nearer to
        ``STATUS`` than the east strip
+     - to be taken on the routed ECO level
 
 The change adds 2 x ``NUM_CLIENTS`` + 15 flops to the RTL (175 at 80
 clients) and, with the 96 restored bits of the link read registers, 271 flops
-to the signed-off netlist. Nearly all of it lies in the spine.
+to the base level's netlist. Nearly all of it lies in the spine.
 
 .. list-table::
    :header-rows: 1
@@ -716,7 +747,8 @@ to the signed-off netlist. Nearly all of it lies in the spine.
      - read of both pair parity bits by the client of cycle 1
    * - enqueue
      - 2
-     - same-client compare and choice, bit 31 for each bank of B and of A
+     - same-client compare and choice, bit 31 for each bank of B and of A,
+       kept and fresh parity selects behind their own buffer
    * - free map
      - none
      - parity of each bank's fresh cell
@@ -736,8 +768,7 @@ settings gives 65,263 cells and 15,638 flops, against 64,713 cells and
 15,367 flops for the frozen RTL in the same conditions: 550 cells more, 271 of
 them flops. In that netlist, timed at SS with ideal clocks and no wires, bit 31
 reaches the link macros at 644 to 659 ps, 60 to 69 ps before the last of the
-fresh cell's bits of the same bank (719 to 724 ps). Routed timing of the
-change is taken on the ECO level's database.
+fresh cell's bits of the same bank (719 to 724 ps).
 
 Clocking and test
 -----------------
