@@ -392,7 +392,77 @@ def quotas():
     read_occupancy(case, [0, 15, 16, 31, 32, 40, 41, 79])
     read_counters(case, [DROP_NO_CREDIT, DROP_BAD_CLIENT, DROP_NO_BUFFER])
     case.sync()
+
+    # select flags through the rows of every bank: cells go in and out in random
+    # order, first of 16 clients with the buffer nearly full, then of all 80
+    rng = random.Random(3)
+    select_flag_sweep(case, range(12), range(12, 16), 8000, rng)
+    select_flag_sweep(case, range(0, 80, 2), range(1, 80, 2), 4000, rng, rewrite=True)
     return case
+
+
+def select_flag_sweep(case, deep, shallow, cycles, rng, rewrite=False):
+    """Fills the buffer with cells of the deep clients and then sends and
+    requests cells of random clients. A deep client is requested only while
+    the buffer is nearly full, so that the rows of every bank up to the fill
+    level are freed and taken again, each time with a select flag of 0 or 1
+    that a claim follows. A shallow client holds few cells and often none,
+    so that its queue is often one cell deep and its tail often a freed cell.
+    The quotas add up to less than the credit cap, so that the credits of
+    each client are exact, and every quota is as before at the end. With
+    rewrite, every quota is written again with its value during the traffic,
+    where the client's own credits and cells meet the write."""
+    m = case.model
+    before = list(m.quota)
+    clients = list(deep) + list(shallow)
+    quotas = {client: 4 for client in shallow}
+    for client in deep:
+        quotas[client] = (m.cap - 16 - 4 * len(shallow)) // len(deep)
+    fill = sum(quotas[client] - 2 for client in deep) - 16
+    for client in range(80):
+        case.set_quota(client, quotas.get(client, 0))
+    case.sync()
+
+    # the other clients spend what they hold
+    others = [client for client in range(80) if client not in quotas]
+    send_round_robin(case, {client: m.upstream[client] for client in others})
+    case.drain()
+    request_round_robin(case, {client: len(m.queue[client]) for client in others})
+
+    if rewrite:
+        start = case.clk_mark()
+        case.ahb_wait_clk(start)
+        for client in range(80):
+            case.set_quota(client, quotas.get(client, 0))
+        rewritten = case.ahb_mark()
+    full = 0
+    for _ in range(cycles):
+        stored = sum(len(m.queue[client]) for client in deep)
+        full += stored >= fill
+        ready = [client for client in deep if m.upstream[client] >= 2]
+        ready += [client for client in shallow if m.upstream[client] >= 3]
+        waiting = [client for client in shallow if m.queue[client]]
+        if stored >= fill:
+            waiting += [client for client in deep if len(m.queue[client]) >= 3]
+        cell = rng.choice(ready) if ready else None
+        slot = (rng.choice(waiting), 0) if waiting else None
+        case.cycle(cell=cell, slot=slot)
+    if full < cycles // 2:
+        raise ValueError(f"{case.name}: the sweep held {fill} cells in only {full} cycles")
+    if rewrite:
+        case.clk_wait_ahb(rewritten)
+
+    # everything out, and the credits still held spent
+    for client in clients:
+        case.set_quota(client, 0)
+    case.sync()
+    empty_queues(case, {client: (client, 0) for client in clients})
+    case.settle()
+    send_round_robin(case, {client: m.upstream[client] for client in clients})
+    empty_queues(case, {client: (client, 0) for client in clients})
+    configure(case, {client: before[client] for client in range(80)})
+    case.check_credits()
+    case.sync()
 
 
 def send_round_robin(case, counts):
@@ -830,6 +900,11 @@ def bridge_counterexamples(case):
 def collide(case, client, slot, offset):
     """The interface's same-cycle cases on one client; offset moves the later
     requests so that every client sees a different spacing."""
+    # a lone cell whose successor takes candidate B, twice, so that both cells of
+    # the client's reserved pair hold the lone cell once
+    for _ in range(2):
+        one_cell_b(case, client, slot)
+
     # enqueue and dequeue in the same cycle on an empty queue, then a later request
     case.cycle(cell=client, slot=slot)
     case.idle(1 + offset)
@@ -893,6 +968,63 @@ def collide(case, client, slot, offset):
     for k in range(7):
         case.cycle(cell=client if k in (2, 3 + offset) else None, slot=slot)
     empty_queues(case, {client: slot})
+
+
+def one_cell_b(case, client, slot):
+    """X is alone in the queue when its successor Y arrives. Another client's
+    claim reads the bank of X's candidate A in Y's write cycle, so Y is written
+    into candidate B and the flag written for X alone decides where Y is read.
+    That client then links a cell into candidate A, so that the last flag
+    write before X's claim is a 0. The claim that reads the bank takes the
+    other client's first or second cell, whichever lies in that bank."""
+    if case.model.queue[client]:
+        raise ValueError(f"{case.name}: client {client} is not empty")
+    for other in sorted(range(80), key=lambda c: (c - client) % 80)[1:]:
+        if case.model.queue[other]:
+            continue
+        other_slot = (other, 0)
+        for leading in (1, 2):
+            plan = [(other, None), (other, None), (client, None), (None, None),
+                    (None, other_slot if leading == 2 else None), (None, other_slot),
+                    (client, None), (other, None), (other if leading == 2 else None, slot),
+                    (None, slot), (None, other_slot), (None, other_slot)]
+            if linked_into_b(case.model, client, other, plan):
+                break
+        else:
+            continue
+        break
+    else:
+        raise ValueError(f"{case.name}: no client blocks candidate A of client {client}")
+    for cell, request in plan:
+        case.cycle(cell=cell, slot=request)
+    case.drain()
+
+
+def linked_into_b(model, client, other, plan):
+    """Steps a copy of the model through the plan: true when the client's
+    second cell takes candidate B and the other client's last cell is linked
+    behind a stored cell through candidate A."""
+    trial = copy.deepcopy(model)
+    seen = {}
+    linked_behind = {}
+    for index, (cell, request) in enumerate(plan):
+        pins = None
+        if cell is not None:
+            if trial.upstream[cell] < 1:
+                return False
+            pins = (cell, 0xFFFF00 + index)
+            trial.upstream[cell] -= 1
+        trial.step(pins, request)
+        for owner in (client, other):
+            for position, stored in enumerate(trial.queue[owner]):
+                if stored.tag >= 0xFFFF00 and stored.tag not in seen:
+                    seen[stored.tag] = stored
+                    linked_behind[stored.tag] = position > 0
+    mine = [seen[t] for t in sorted(seen) if seen[t].client == client]
+    others = [t for t in sorted(seen) if seen[t].client == other]
+    return len(mine) == 2 and mine[0].candidate is not None and mine[1].candidate == "B" \
+        and linked_behind[mine[1].tag] and others and seen[others[-1]].candidate == "A" \
+        and linked_behind[others[-1]]
 
 
 def select_flag_pattern(model, client, slot, fillers, per, depth):

@@ -5,7 +5,7 @@ module tb_suriname_tm;
   localparam int NUM_CLIENTS = 80;
   localparam int CREDIT_CAP = 1024 - 2 * NUM_CLIENTS - 256;
   localparam int LATENCY = 7;
-  localparam int CLK_WORDS = 16384;
+  localparam int CLK_WORDS = 32768;
   localparam int AHB_WORDS = 4096;
   localparam int HISTORY = 65536;
   localparam int MAX_ERRORS = 20;
