@@ -130,7 +130,10 @@ def workload():
 
 def core_reset():
     case = Case("core_reset", "core reset alone in mid-traffic with a register write in flight")
-    configure(case, {c: 12 for c in range(4)}, cal_a={s: s for s in range(4)})
+
+    # every quota and calendar entry away from its reset value; traffic uses clients 0 to 3
+    quotas = {c: 12 if c < 4 else 1 for c in range(80)}
+    configure(case, quotas, cal_a={s: s for s in range(SLOTS)}, cal_b={s: 79 - s for s in range(SLOTS)})
 
     # traffic on four clients
     pre = case.clk_mark()
@@ -169,6 +172,13 @@ def core_reset():
     case.cycle(cell=100, slot=(90, 1))
     for k in range(20):
         case.cycle(slot=(k % 4, 0))
+
+    # no client holds a credit, and every calendar entry is unassigned; the write
+    # to CAL_A[14] around the release may have taken effect
+    for slot in range(SLOTS):
+        case.cycle(cell=(slot, case.next_tag()), cell_mode=CELL_NO_CREDIT, slot=(slot, 0),
+                   either=0x55 if slot == 14 else None)
+        case.cycle(slot=(slot, 1))
     case.sync()
 
     # configuration and counters are back at their reset values
