@@ -12,7 +12,6 @@ foreach flavor $flavors {
   }
 }
 
-
 proc read_physical {} {
   global platform_dir flavors macro_masters
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -76,10 +75,13 @@ proc extract_for_timing {spef} {
   read_spef $spef
 }
 
+# a hook runs where the tool in use has a step of its own; the stage learns whether one ran
 proc flow_hook {name} {
   if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
     uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    return 1
   }
+  return 0
 }
 
 # buffer trees built by place: groups of at most 24 loads by halving along the longer side, a buffer at
