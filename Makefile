@@ -1,7 +1,7 @@
 # Suriname-TM build: RTL checks, synthesis, layout and sign-off
 .DEFAULT_GOAL := all
 
-include tools/tools.mk flow/flow.mk model/model.mk model/bridge.mk tb/tb.mk scripts/checks.mk eco/eco.mk
+include tools/tools.mk flow/flow.mk model/model.mk model/bridge.mk tb/tb.mk scripts/checks.mk eco/eco.mk flow/eco_level.mk
 
 CONFIG = signoff/suriname_tm.toml
 

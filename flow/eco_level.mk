@@ -1,0 +1,87 @@
+ifndef ECO_NETLIST
+include tools/eco.mk
+endif
+
+# the ECO level: the patched RTL's changed cones brought into the base level's routed database.
+# ECO_BASE holds the base's final.odb and final.v; ECO_BASE_NETLIST is the netlist they were built from.
+ECO_BASE ?= build/flow
+ECO_BASE_NETLIST ?= $(SYNTH_NETLIST)
+ECO_OUT ?= build/flow_eco
+ECO_PATCH = $(ECO_OUT)/eco.patch
+ECO_SCRIPTS = flow/eco_procs.tcl flow/platform.tcl flow/report_timing.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+ECO_LIBS = $(filter-out %/fakeram_256x64.lib %/fakeram7_256x32.lib,$(SS_LIBS))
+
+define eco_stage
+	ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_OUT) ECO_PATCH=$(ECO_PATCH) \
+	  $(PNR_RUN) $< > $(ECO_OUT)/$(1).log 2>&1 || (tail -20 $(ECO_OUT)/$(1).log; false)
+	@grep -E '^(patch|place|clock|scan|route|repair|shift|timing):' $(ECO_OUT)/$(1).log || true
+endef
+
+# cells and connections of the changed cones, from the two netlists
+$(ECO_PATCH): scripts/eco_patch.py $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(ECO_BASE)/final.odb
+	@mkdir -p $(ECO_OUT)/reports
+	$(PYTHON) scripts/eco_patch.py $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(ECO_BASE)/final.v $@ \
+	  --lef $(FLOW_LEFS) --lib $(ECO_LIBS) > $(ECO_OUT)/eco_patch.log 2>&1 || (cat $(ECO_OUT)/eco_patch.log; rm -f $@; false)
+	@head -1 $(ECO_OUT)/eco_patch.log
+
+# stages, each on the database of the one before
+$(ECO_OUT)/patched.odb: flow/eco_patch.tcl $(ECO_SCRIPTS) $(ECO_PATCH) $(ECO_BASE)/final.odb
+	$(call eco_stage,patch)
+
+$(ECO_OUT)/placed.odb: flow/eco_place.tcl $(ECO_SCRIPTS) $(ECO_OUT)/patched.odb
+	$(call eco_stage,place)
+
+$(ECO_OUT)/stitched.odb: flow/eco_stitch.tcl $(ECO_SCRIPTS) $(ECO_OUT)/placed.odb
+	$(call eco_stage,stitch)
+
+$(ECO_OUT)/routed.odb: flow/eco_route.tcl $(ECO_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_SDC) $(ECO_OUT)/stitched.odb
+	$(call eco_stage,route)
+
+$(ECO_OUT)/shifted.odb: flow/eco_shift.tcl $(ECO_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_SHIFT_SDC) $(ECO_OUT)/routed.odb
+	$(call eco_stage,shift)
+
+# the final DEF names flattened instances as the base's does
+$(ECO_OUT)/final.odb: flow/eco_repair.tcl flow/def_names.py $(ECO_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_SDC) $(ECO_OUT)/shifted.odb
+	$(call eco_stage,repair)
+	$(PYTHON) flow/def_names.py $(ECO_OUT)/final.def $(ECO_OUT)/final_named.def
+	mv $(ECO_OUT)/final_named.def $(ECO_OUT)/final.def
+
+$(ECO_OUT)/final.gds: flow/gds.py $(ECO_OUT)/final.odb
+	$(KLAYOUT_PYTHON) flow/gds.py $(KIT)/KLayout/asap7.lyt $(ECO_OUT)/final.def $@ 'fakeram.*' \
+	  --lef $(FLOW_LEFS) --gds $(FLOW_GDS) > $(ECO_OUT)/gds.log 2>&1 || (cat $(ECO_OUT)/gds.log; false)
+	@cat $(ECO_OUT)/gds.log
+
+# the design file of the ECO level names the patched copies of the RTL, bench, model and cases
+$(ECO_OUT)/design.json: scripts/eco_design.py $(DESIGN) $(ECO_RTL_FILES)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_design.py $(DESIGN) $(ECO_SRC) $@
+
+eco-layout: $(ECO_OUT)/final.gds $(ECO_OUT)/design.json
+
+# macros and pins of the two levels at the same places, and a layout with one macro moved that the check must refuse
+check-eco-place: $(ECO_BASE)/final.odb $(ECO_OUT)/final.odb
+	$(PYTHON) scripts/check_same_place.py $(ECO_BASE)/final.def $(ECO_OUT)/final.def --lef $(FLOW_LEFS)
+
+check-eco-place-case: $(ECO_BASE)/final.odb
+	@mkdir -p $(ECO_OUT)
+	@if $(PYTHON) scripts/check_same_place.py $(ECO_BASE)/final.def tests/cases/same_place_bad.def --lef $(FLOW_LEFS) \
+	  > $(ECO_OUT)/same_place_bad.log; then echo "the same-place check passed a moved macro"; exit 1; fi
+	@grep '^FAIL macro u_bank2.u_lane4.u_macro:' $(ECO_OUT)/same_place_bad.log \
+	  || { echo "the same-place check missed the moved macro"; exit 1; }
+	@echo "the same-place check refused the layout with a moved macro"
+
+# sign-off of the ECO level, then the project's own checks on its netlist
+ECO_SIGNOFF_OUT ?= build/signoff/suriname_tm_eco
+ECO_CHECK_DIR ?= $(ECO_OUT)/checks
+
+eco-checks: check-eco-place check-eco-place-case eco-equiv
+	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_DEF=$(ECO_OUT)/final.def \
+	  CHECK_NETLIST=$(ECO_OUT)/final.v CHECK_DIR=$(ECO_CHECK_DIR)
+
+eco-signoff: eco-layout
+	status=0; $(SIGNOFF) run signoff/suriname_tm_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) \
+	  -D base=$(ECO_BASE) -D eco=$(ECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+.PHONY: eco-layout eco-checks eco-signoff check-eco-place check-eco-place-case

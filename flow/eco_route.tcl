@@ -1,0 +1,17 @@
+source [file dirname [info script]]/eco_procs.tcl
+
+load_stage $::env(ECO_OUT)/stitched.odb {SS FF}
+set reports $::env(ECO_OUT)/reports
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+routing_settings
+
+global_route -start_incremental
+route_marked $reports/eco_route_drc.rpt
+
+write_db $::env(ECO_OUT)/routed.odb
+
+extract_for_timing $::env(ECO_OUT)/routed.spef
+report_placed_timing $reports/eco_routed
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_routed.hold.rpt
+report_route_summary $reports/eco_routed.route.rpt $reports/eco_route_drc.rpt
