@@ -11,6 +11,8 @@ read_sdc $::env(FLOW_SHIFT_SDC)
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
+# the scan enable tree is live only here, so its slew and load are repaired in this mode
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin 15
 detailed_placement

@@ -382,7 +382,9 @@ foreach inst $repeaters {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
-build_tree $scan_enable $loads BUFx4_ASAP7_75t_R scan_enable
+# groups no wider or taller than 40 um, so that no leaf wire of the 15,000 loads passes the slew limit at
+# SS; the func mode holds scan_en at 0, so no repair there sees these nets
+build_tree $scan_enable $loads BUFx6f_ASAP7_75t_R scan_enable 40
 puts "scan enable: [llength $loads] loads, [llength $repeaters] repeaters removed, [dict get $tree_buffers scan_enable] buffers placed"
 
 global_connect

@@ -84,24 +84,25 @@ proc flow_hook {name} {
   return 0
 }
 
-# buffer trees built by place: groups of at most 24 loads by halving along the longer side, a buffer at
-# each group's centre, level by level up to the root. A load is {iterm x y}.
+# buffer trees built by place: groups of at most 24 loads, and where a span is given the leaf groups no
+# wider or taller than it, by halving along the longer side, a buffer at each group's centre, level by level up to the
+# root. A load is {iterm x y}.
 set tree_buffers {}
 
-proc split_loads {loads} {
-  if {[llength $loads] <= 24} {
-    return [list $loads]
-  }
+proc split_loads {loads {span 0}} {
   set xs [lmap load $loads { lindex $load 1 }]
   set ys [lmap load $loads { lindex $load 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= 24 && ($span == 0 || max($width, $height) <= $span) || [llength $loads] == 1} {
+    return [list $loads]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_loads [lrange $sorted 0 $half-1]] [split_loads [lrange $sorted $half end]]
+  concat [split_loads [lrange $sorted 0 $half-1] $span] [split_loads [lrange $sorted $half end] $span]
 }
 
-proc build_tree {root loads master prefix} {
+proc build_tree {root loads master prefix {span 0}} {
   global tree_buffers
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $master]
@@ -110,7 +111,7 @@ proc build_tree {root loads master prefix} {
   }
   while {[llength $loads] > 24} {
     set drivers {}
-    foreach group [split_loads $loads] {
+    foreach group [split_loads $loads $span] {
       set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
       set count [dict get $tree_buffers $prefix]
@@ -128,6 +129,7 @@ proc build_tree {root loads master prefix} {
       lappend drivers [list [$buffer findITerm A] $x $y]
     }
     set loads $drivers
+    set span 0
   }
   foreach load $loads {
     set iterm [lindex $load 0]
