@@ -11,7 +11,7 @@ ECO_STAMP = $(ECO_SRC)/patched
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_BENCH_SOURCES = $(ECO_SRC)/tb/tb_suriname_tm.sv
 ECO_BENCH_MACROS = $(addprefix $(ECO_SRC)/tb/models/,fakeram_256x64.sv fakeram7_256x32.sv)
-ECO_BENCH_RUNS ?= $(BENCH_RUNS)
+ECO_BENCH_RUNS ?= $(BENCH_RUNS) link_parity link_flags link_resets
 
 # a hunk that needs fuzz fails, so that a patch never lands on moved lines
 $(ECO_STAMP): $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py tb/*.sv tb/models/*.sv tests/cases/*)
