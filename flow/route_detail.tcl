@@ -19,6 +19,24 @@ for {set call 0} {$call < 2 && [router_violations $reports/route_drc.rpt] > 0} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt -verbose 1
 }
 
+# knots that stay are cut open: the nets of every violation lose their wires and are routed again on
+# their guides, among the fixed wires of the rest
+for {set call 0} {$call < 3 && [router_violations $reports/route_drc.rpt] > 0} {incr call} {
+  set file [open $reports/route_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $file]]]
+  close $file
+  set cut 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cut
+    }
+  }
+  puts "route: [router_violations $reports/route_drc.rpt] violations, wires of $cut nets cut open"
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt -verbose 1
+}
+
 # the kit's LEF states no antenna rules, so a violation here would be a fault of the flow
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 puts "antenna: $antennas violations"
