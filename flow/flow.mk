@@ -150,6 +150,7 @@ signoff:
 	$(MAKE) layout check-bumps
 	status=0; $(SIGNOFF) run signoff/suriname_tm.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
+	$(MAKE) check-views check-views-case || status=1; \
 	exit $$status
 
 .PHONY: floorplan scan place_global place cts route_global route eco gds views layout picture signoff \
