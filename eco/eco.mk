@@ -46,10 +46,28 @@ eco-cases: $(ECO_STAMP)
 	[ $$status -eq 0 ] && echo "$$count case files the same"; \
 	exit $$status
 
-# the existing bench runs on the patched RTL
+# bench on the patched RTL
+ECO_BENCH_DIR = $(ECO_DIR)/bench
+ECO_BENCH_BINARY = $(ECO_BENCH_DIR)/obj/$(BENCH_TOP)
+ECO_CASES = $(ECO_DIR)/cases/patched
+
+# the bench rule of the base level has no way to pass +cases, so only its build is called and the
+# runs are looped here, with the same pass rule: the last line of each log that is not the
+# simulator's own is BENCH PASS
 eco-bench: eco-cases
-	$(MAKE) --no-print-directory bench BENCH_RTL="$(ECO_RTL_FILES)" BENCH_DIR=$(ECO_DIR)/bench \
-	  BENCH_SOURCES="$(ECO_BENCH_SOURCES)" BENCH_MACROS="$(ECO_BENCH_MACROS)" BENCH_RUNS="$(ECO_BENCH_RUNS)"
+	$(MAKE) --no-print-directory $(ECO_BENCH_BINARY) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_DIR=$(ECO_BENCH_DIR) \
+	  BENCH_SOURCES="$(ECO_BENCH_SOURCES)" BENCH_MACROS="$(ECO_BENCH_MACROS)"
+	@status=0; \
+	for run in $(ECO_BENCH_RUNS); do \
+	  start=$$(date +%s%N); \
+	  $(ECO_BENCH_BINARY) +test=$$run +cases=$(ECO_CASES) +period_ns=$(BENCH_PERIOD_NS) > $(ECO_BENCH_DIR)/$$run.log 2>&1; \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(grep -v '^- ' $(ECO_BENCH_DIR)/$$run.log | tail -1); \
+	  cycles=$$(sed -n 's/^FIGURE cycles //p' $(ECO_BENCH_DIR)/$$run.log); \
+	  printf '%-14s %-12s %8s cycles %6s ms\n' "$$run" "$$last" "$$cycles" "$$took"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
 
 .PHONY: eco-src eco-cases eco-bench
 
