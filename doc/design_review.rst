@@ -293,3 +293,26 @@ macro model like that of the data macros.
        the flags and that only a fault of a link macro does.
      - to be covered by the testbench run ``link_parity`` of the ECO level,
        and the mutants of its sign-off
+   * - E7
+     - A core reset in mid-traffic while a response is in stage 6, as in six
+       of the eight core resets of the ECO level's run ``link_resets``. The
+       egress resets only its valid bits, so the first ``clk`` edge of the
+       reset clears ``resp_valid`` and loads ``resp_client``, ``resp_sop``,
+       ``resp_eop``, ``resp_empty`` and ``resp_data`` of that response. For
+       one cycle these are nonzero with ``resp_valid`` low, which the
+       interface did not allow. ``resp_init`` is high in that cycle, because
+       its synchronizer asserts as soon as ``rst_n`` falls and ``rst_n`` is
+       held low for at least two ``hclk`` cycles. The frozen RTL behaves the
+       same way.
+     - minor
+     - The interface (East edge) now states that the port carries no
+       response while ``resp_init`` is high. ``resp_valid`` is 0 from the
+       first ``clk`` edge after ``resp_init`` rises, the other ``resp_*``
+       outputs are not specified, and ``resp_valid`` can still be high for
+       the rest of the cycle in which ``rst_n`` falls. Every other ``resp_*``
+       output is 0 when ``resp_init`` and ``resp_valid`` are both low. The
+       RTL stays as it is, since the shim ignores the port while
+       ``resp_init`` is high.
+     - ``link_resets`` of the ECO level, which checks ``resp_valid`` while
+       ``resp_init`` is high and the other ``resp_*`` outputs whenever
+       ``resp_init`` and ``resp_valid`` are low

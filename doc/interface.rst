@@ -126,8 +126,15 @@ Inputs have an input delay of 335 ps and outputs an output delay of 335 ps.
 Every request with ``slot_valid`` high is answered exactly 7 cycles later with
 ``resp_valid`` high, unless a core reset comes between. When ``resp_none`` is
 high, ``resp_data``, ``resp_sop``, ``resp_eop``, ``resp_empty`` and
-``resp_error`` are 0. When ``resp_valid`` is low every ``resp_*`` output other
-than ``resp_init`` is 0.
+``resp_error`` are 0. When ``resp_init`` and ``resp_valid`` are both low,
+every other ``resp_*`` output is 0.
+
+While ``resp_init`` is high the port carries no response. ``resp_valid`` is 0
+from the first ``clk`` edge after ``resp_init`` rises until it falls, and the
+other ``resp_*`` outputs are not specified. Note that ``resp_init`` rises as
+soon as ``rst_n`` falls, without waiting for a ``clk`` edge, so ``resp_valid``
+can still be high for the rest of that cycle. That response belongs to a
+request that the shim cancels.
 
 North edge
 ~~~~~~~~~~

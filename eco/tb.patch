@@ -127,7 +127,7 @@
      if (resp_none !== 1'b0) begin
        fail($sformatf("%s: resp_none, expected cell %0h of client %0d", what, r.tag, r.client));
        return;
-@@ -441,7 +503,7 @@
+@@ -441,9 +503,22 @@
    endtask
  
    function automatic logic claims(input request_t r);
@@ -135,8 +135,49 @@
 +    return r.kind == EXP_CELL || r.kind == EXP_INJECT_EITHER || r.kind == EXP_INJECT_AFTER || r.kind == EXP_UNSPECIFIED;
    endfunction
  
++  // with resp_init high only resp_valid is checked, because the first edge of a core reset can
++  // still load the fields of the response in stage 6
++  task automatic check_resp_idle();
++    if (resp_init !== 1'b0) begin
++      if (resp_valid !== 1'b0) fail("resp_valid high while resp_init is high");
++    end else if (resp_valid !== 1'b1) begin
++      if (resp_none !== 1'b0 || resp_error !== 1'b0 || resp_client !== '0 || resp_sop !== 1'b0 ||
++          resp_eop !== 1'b0 || resp_empty !== '0 || resp_data !== '0) begin
++        fail("resp_* not 0 without resp_valid");
++      end
++    end
++  endtask
++
    // outputs of the core clock domain in this cycle
-@@ -547,6 +609,11 @@
+   task automatic observe_core();
+     int total;
+@@ -454,10 +529,7 @@
+     if (core_reset_sampled && credit_init !== 1'b1) fail("credit_init low while rst_n is asserted");
+     if (credit_init !== 1'b0) begin
+       if (credit_valid !== 1'b0 || credit_client !== '0) fail("credit port active while credit_init is high");
+-      if (resp_valid !== 1'b0 || resp_none !== 1'b0 || resp_error !== 1'b0 || resp_client !== '0 ||
+-          resp_sop !== 1'b0 || resp_eop !== 1'b0 || resp_empty !== '0 || resp_data !== '0) begin
+-        fail("response port active while resp_init is high");
+-      end
++      check_resp_idle();
+       clear_core_state();
+       quiet_cycles = 0;
+       return;
+@@ -519,12 +591,7 @@
+     end else if (resp_valid !== 1'b0) begin
+       fail("response without a request");
+     end
+-    if (resp_valid !== 1'b1) begin
+-      if (resp_none !== 1'b0 || resp_error !== 1'b0 || resp_client !== '0 || resp_sop !== 1'b0 ||
+-          resp_eop !== 1'b0 || resp_empty !== '0 || resp_data !== '0) begin
+-        fail("resp_* not 0 without resp_valid");
+-      end
+-    end
++    check_resp_idle();
+   endtask
+ 
+   // clk program
+@@ -547,6 +614,11 @@
        cell_sop = tag_flags[0];
        cell_eop = tag_flags[1];
        cell_empty = tag_flags[7:2];
@@ -148,7 +189,7 @@
        for (int i = 0; i < 3; i++) begin
          if (w[21 - 10 * i +: 7] != '0) add_fault(tag, w[28 - 10 * i +: 3], w[21 - 10 * i +: 7] - 7'd1);
        end
-@@ -583,11 +650,16 @@
+@@ -583,11 +655,16 @@
        r.flip = w[35];
        r.alt_lane = w[34:32];
        r.flip_mask = pending_flip;
@@ -165,7 +206,7 @@
        if (r.kind != EXP_IGNORED) begin
          requests.push_back(r);
          if (w[88:82] >= 7'd80) bad_slot_events++;
-@@ -689,7 +761,12 @@
+@@ -689,7 +766,12 @@
            clk_pc++;
          end
          CLK_FLIP: begin
@@ -179,7 +220,7 @@
            clk_pc++;
          end
          default: begin
-@@ -703,9 +780,12 @@
+@@ -703,9 +785,12 @@
    // core clock domain, one step per cycle
    function automatic string case_path(input string suffix);
      string name;
@@ -193,7 +234,7 @@
    endfunction
  
    initial begin
-@@ -729,6 +809,7 @@
+@@ -729,6 +814,7 @@
        observe_core();
        if (core_cycle < HISTORY) bad_slot_history[core_cycle] = bad_slot_events;
        if (!core_started && credit_init === 1'b0 && resp_init === 1'b0) core_started = 1'b1;
@@ -201,7 +242,7 @@
        if (core_started) run_clk_program();
        if (core_cycle < HISTORY) bad_slot_history[core_cycle] = bad_slot_events;
        if (clk_done && ahb_done && owner == OWNER_NONE && owner_next == OWNER_NONE && requests.size() == 0) finish_run();
-@@ -791,6 +872,7 @@
+@@ -791,6 +877,7 @@
    logic [255:0] address_word = '0;
    logic pending = 1'b0;
    int ahb_pc = 0;
@@ -209,7 +250,7 @@
    int ahb_count = 0;
    int ahb_idle_left = 0;
    int reset_delay = -1;
-@@ -871,6 +953,9 @@
+@@ -871,6 +958,9 @@
        CHECK_TOTAL: begin
          if (value !== 32'(held_total + stored_total)) fail($sformatf("%s: total %0d, the upstream sees %0d", what, value, held_total + stored_total));
        end
@@ -219,7 +260,7 @@
        CHECK_BAD_SLOT_RANGE: begin
          low = history(data_phase.start_cycle - 6) - history(clear_to);
          high = history(core_cycle + 1) - history(clear_from - 6);
-@@ -934,6 +1019,19 @@
+@@ -934,6 +1024,19 @@
      address_word = w;
    endtask
  
@@ -239,7 +280,7 @@
    task automatic drive_idle();
      hsel = 1'b0;
      htrans = 2'b00;
-@@ -947,6 +1045,15 @@
+@@ -947,6 +1050,15 @@
        w = ahb_program[ahb_pc];
        case (w[255:252])
          AHB_END: begin
