@@ -208,6 +208,18 @@ def core_reset():
     case.sync()
     read_occupancy(case, [0, 7, 79])
     case.sync()
+
+    # a core reset right after a write to each slot, so that an entry of either
+    # calendar that takes the write port's value during the reset shows
+    for slot in range(SLOTS):
+        case.write(CAL_A + 4 * slot, slot)
+        case.sync()
+        case.reset_assert()
+        case.idle(6)
+        case.reset_release()
+        case.cycle(slot=(slot, 0))
+        case.cycle(slot=(slot, 1))
+        case.sync()
     return case
 
 
