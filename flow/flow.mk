@@ -20,8 +20,9 @@ FLOW_SCRIPTS = flow/platform.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 TIMING_SCRIPTS = flow/report_timing.tcl
 
 # stages
+# a stage runs the rule's first prerequisite, or the script named as the second argument
 define stage
-	$(PNR_RUN) $< > $(FLOW_OUT)/$(1).log 2>&1 || (tail -20 $(FLOW_OUT)/$(1).log; false)
+	$(PNR_RUN) $(if $(2),$(2),$<) > $(FLOW_OUT)/$(1).log 2>&1 || (tail -20 $(FLOW_OUT)/$(1).log; false)
 endef
 
 $(FLOW_OUT)/floorplan.odb: flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_NETLIST) $(FLOW_SDC)
@@ -53,7 +54,7 @@ $(FLOW_OUT)/routed.odb: flow/route_detail.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) 
 $(FLOW_OUT)/final.odb: flow/eco.tcl flow/repair_shift.tcl flow/def_names.py $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_SHIFT_SDC) \
                        $(FLOW_OUT)/routed.odb
 	$(call stage,eco)
-	$(call stage,repair_shift)
+	$(call stage,repair_shift,flow/repair_shift.tcl)
 	$(PYTHON) flow/def_names.py $(FLOW_OUT)/final.def $(FLOW_OUT)/final_named.def
 	mv $(FLOW_OUT)/final_named.def $(FLOW_OUT)/final.def
 
