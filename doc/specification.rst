@@ -155,6 +155,8 @@ test does not depend on the candidate choice, so it is settled before the
 bank read of the cycle is known. With the credit cap in force this cannot
 happen, because at least 256 cells are free and every bank holds reserved
 cells, and the guard exists only to keep the lists intact if it ever did.
+The drop, its count and its returned credit are therefore never seen at a
+port, and no test of the ports can show a fault in the guard.
 
 Credits
 -------
@@ -224,6 +226,12 @@ In both cases the count grows by one, less the claim, and the pair is
 replaced. When the enqueue makes a cell the head of an empty queue in the
 same cycle as a dequeue head write-back (below) for the same client, the
 enqueue's head write wins.
+
+The tail is read only when a cell is linked behind it, so only while the
+result above is over 0. A core reset sets every stored count to 0, so the
+first cell of each client after it writes the tail before anything reads it.
+The tail's reset value is therefore never seen at a port, and a fault in it
+cannot be shown by any test of the ports.
 
 A cell on the west pins in cycle n is written in cycle n + 2, and a slot
 request on the east pins in cycle n + 1 or later can return it, because its
