@@ -64,14 +64,19 @@ proc net_state {} {
 }
 
 proc write_final {} {
-  write_db $::env(FLOW_OUT)/final.odb
+  write_db $::env(FLOW_OUT)/final_new.odb
+  file rename -force $::env(FLOW_OUT)/final_new.odb $::env(FLOW_OUT)/final.odb
   write_def $::env(FLOW_OUT)/final.def
   write_verilog -remove_cells [concat $::fill_masters $::tap_master] $::env(FLOW_OUT)/final.v
 }
 
-# the routed design stands unless a round makes it better
+# the routed design stands unless a round makes it better. Its files are copied rather than written
+# from this session, and the final database goes to a new file: in r14 the database of this stage held
+# the routed design although the routed repair was reported kept, and the cause was not found
 file copy -force $reports/route_drc.rpt $reports/final_drc.rpt
-write_final
+file copy -force $::env(FLOW_OUT)/routed.odb $::env(FLOW_OUT)/final.odb
+file copy -force $::env(FLOW_OUT)/routed.def $::env(FLOW_OUT)/final.def
+write_verilog -remove_cells [concat $fill_masters $tap_master] $::env(FLOW_OUT)/final.v
 
 # the tool in use may have a routed repair of its own, which then replaces the rounds below
 set repaired [flow_hook eco_repair]
