@@ -1,6 +1,10 @@
 include = "signoff/suriname_tm.limits.toml"
 design = "design.json"
 
+# the constraint audit of the routed design walks every port with parasitics: 10,846 s alone on the r13
+# layout, so its time-out of 60 minutes is taken four times
+patience = 4
+
 [files]
 synth = "build/synth/suriname_tm.v"
 def = "build/flow/final.def"
