@@ -11,10 +11,14 @@ ECO_PATCH = $(ECO_OUT)/eco.patch
 ECO_SCRIPTS = flow/eco_procs.tcl flow/platform.tcl flow/report_timing.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 ECO_LIBS = $(filter-out %/fakeram_256x64.lib %/fakeram7_256x32.lib,$(SS_LIBS))
 
+# ECO_ROUTE=all routes every signal net again in place of the changed ones
+ECO_ROUTE ?= changed
+ECO_ROUTE_SECONDS ?= 1800
+
 define eco_stage
-	ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_OUT) ECO_PATCH=$(ECO_PATCH) \
+	ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_OUT) ECO_PATCH=$(ECO_PATCH) ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_SECONDS=$(ECO_ROUTE_SECONDS) \
 	  $(PNR_RUN) $< > $(ECO_OUT)/$(1).log 2>&1 || (tail -20 $(ECO_OUT)/$(1).log; false)
-	@grep -E '^(patch|place|clock|scan|route|repair|shift|timing):' $(ECO_OUT)/$(1).log || true
+	@grep -E '^(patch|place|stitch|route|repair|shift|extract|timing):' $(ECO_OUT)/$(1).log || true
 endef
 
 # cells and connections of the changed cones, from the two netlists

@@ -22,6 +22,18 @@ proc route_nets {} {
   return $found
 }
 
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 # nets that a router report names in its violations
 proc violation_nets {drc_report} {
   set block [ord::get_db_block]
@@ -31,41 +43,66 @@ proc violation_nets {drc_report} {
   set nets {}
   foreach {match name} $names {
     set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
       dict set nets $name $net
     }
   }
   dict values $nets
 }
 
-# The marked nets get new guides within the session that global_route -start_incremental opened, and the
-# detailed router routes them between the wires that stay. Where it leaves violations, the nets that it
-# names lose their wires too and are routed again, since the wires of the base leave little room on M6
-# over the macros.
-proc route_marked {drc_report} {
-  set nets [route_nets]
-  set ripped 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [odb::dbBoolProperty_find $net eco_rip] ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr ripped
-    }
-  }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
-  set others 0
-  for {set call 0} {$call < 3 && [router_violations $drc_report] > 0} {incr call} {
+# the nets of each violation that the router leaves lose their wires and are routed again, up to three times
+proc cut_knots {drc_report} {
+  for {set round 0} {$round < 3 && [router_violations $drc_report] > 0} {incr round} {
     global_route -start_incremental
-    foreach net [violation_nets $drc_report] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr others
-      }
-    }
+    set count [destroy_wires [violation_nets $drc_report]]
     global_route -end_incremental
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+    puts "route: $count nets of violations routed again, [router_violations $drc_report] router violations"
+  }
+}
+
+proc route_calls {drc_report calls} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+  for {set call 1} {$call < $calls && [router_violations $drc_report] > 0} {incr call} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+  }
+}
+
+# The marked nets get new guides within the session that global_route -start_incremental opened, and the
+# detailed router routes them between the wires that stay. Over the macros M6 is the only horizontal layer
+# and the base leaves little room there, so a route that does not close within ECO_ROUTE_SECONDS is
+# dropped and every signal net is routed again, as the base level's own ECO stage does; ECO_ROUTE=all
+# goes there at once. Either way the knots that the router leaves are cut open. A repair's own nets
+# (fallback 0) are only routed as changed nets.
+proc route_marked {drc_report {fallback 1}} {
+  set block [ord::get_db_block]
+  set nets [route_nets]
+  set ripped [destroy_wires [lmap net $nets { expr {[odb::dbBoolProperty_find $net eco_rip] ne "NULL" ? $net : [continue]} }]]
+  set all [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"}]
+  if {!$all} {
+    global_route -end_incremental
+    set limit [expr {[info exists ::env(ECO_ROUTE_SECONDS)] ? $::env(ECO_ROUTE_SECONDS) : 1800}]
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1 \
+      -droute_time_limit $limit
+    puts "route: [llength $nets] changed nets routed, $ripped of them from scratch, [router_violations $drc_report] router violations"
+    cut_knots $drc_report
+    if {$fallback && [router_violations $drc_report] > 0} {
+      set all 1
+      global_route -start_incremental
+    }
+  }
+  if {$all} {
+    set signal {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend signal $net
+      }
+    }
+    set ripped [destroy_wires $signal]
+    global_route -end_incremental
+    route_calls $drc_report 3
+    puts "route: every signal net routed again ($ripped wires), [router_violations $drc_report] router violations"
+    cut_knots $drc_report
   }
   foreach net $nets {
     foreach name {eco_route eco_rip} {
@@ -75,9 +112,21 @@ proc route_marked {drc_report} {
       }
     }
   }
-  puts "route: [llength $nets] nets routed again, $ripped of them from scratch, and $others wires of nets in violations;\
-    [router_violations $drc_report] router violations"
   return [llength $nets]
+}
+
+# extracted wires for the timer. Where the router left shorts the extraction keeps its result all the same,
+# so that the repair can go on; the stage reports the violations, and such timing is not final.
+proc extract_routed {spef drc_report} {
+  global platform_dir
+  if {[router_violations $drc_report] > 0} {
+    puts "extract: [router_violations $drc_report] router violations are left, parasitics kept despite them"
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+  } else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  }
+  write_spef $spef
+  read_spef $spef
 }
 
 # the routing layers and global route reserves of the base flow
@@ -98,13 +147,12 @@ proc cell_state {} {
   return $state
 }
 
-# only cells that a repair added or resized move while the others are legal again
+# only the cells that a repair added move while the others are legal again; resized cells keep their
+# footprint, so they stay where they are too
 proc hold_in_place {before} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }

@@ -7,26 +7,24 @@ read_sdc $::env(FLOW_SDC)
 routing_settings
 set block [ord::get_db_block]
 
-extract_for_timing $::env(ECO_OUT)/eco.spef
+extract_routed $::env(ECO_OUT)/eco.spef $reports/eco_route_drc.rpt
 report_placed_timing $reports/eco_repair_before
 set setup [worst_slack max]
 set hold [worst_slack min]
 puts [format "repair: before, setup %.1f ps, hold %.1f ps" $setup $hold]
 
-# slew, load, setup and hold on the extracted wires. The repair keeps every cell of the base: it takes
-# out no buffer, rebuilds no logic and moves no cell, since the frozen placement counts each of those.
+# slew, load, setup and hold on the extracted wires. The repair keeps every cell of the base in its place:
+# it takes out no buffer, rebuilds no logic, moves no cell and resizes only within a footprint, since the
+# frozen placement counts each of those.
 set before [cell_state]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_buffer_removal -skip_remap -skip_cell_moves
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+repair_timing -setup -skip_buffer_removal -skip_remap -skip_cell_moves -match_cell_footprint
 unset_dont_use {HB*}
-repair_timing -hold -hold_margin 5 -skip_cell_moves
+repair_timing -hold -hold_margin 5 -skip_cell_moves -match_cell_footprint
 hold_in_place $before
-if {[mark_changed $before]} {
-  route_marked $reports/eco_repair_drc.rpt
-} else {
-  global_route -end_incremental
-}
+mark_changed $before
+route_marked $reports/eco_repair_drc.rpt 0
 
 # fill and supplies, then the final views
 filler_placement $fill_masters
@@ -37,11 +35,7 @@ write_db $::env(ECO_OUT)/final.odb
 write_def $::env(ECO_OUT)/final.def
 write_verilog -remove_cells [concat $fill_masters $tap_master] $::env(ECO_OUT)/final.v
 
-extract_for_timing $::env(ECO_OUT)/final.spef
+extract_routed $::env(ECO_OUT)/final.spef $reports/eco_repair_drc.rpt
 report_placed_timing $reports/eco_final
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_final.hold.rpt
-set drc_report $reports/eco_repair_drc.rpt
-if {![file exists $drc_report]} {
-  set drc_report $reports/eco_route_drc.rpt
-}
-report_route_summary $reports/eco_final.route.rpt $drc_report
+report_route_summary $reports/eco_final.route.rpt $reports/eco_repair_drc.rpt

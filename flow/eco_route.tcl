@@ -9,9 +9,9 @@ routing_settings
 global_route -start_incremental
 route_marked $reports/eco_route_drc.rpt
 
-write_db $::env(ECO_OUT)/routed.odb
-
-extract_for_timing $::env(ECO_OUT)/routed.spef
+extract_routed $::env(ECO_OUT)/routed.spef $reports/eco_route_drc.rpt
 report_placed_timing $reports/eco_routed
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_routed.hold.rpt
 report_route_summary $reports/eco_routed.route.rpt $reports/eco_route_drc.rpt
+
+write_db $::env(ECO_OUT)/routed.odb

@@ -35,15 +35,6 @@ proc clock_root {net} {
   error "stitch: no clock root above [$net getName]"
 }
 
-# the port at the top of a clock, through clock gates
-proc clock_domain {root} {
-  while {[lindex $root 0] eq "pin"} {
-    set gate [[ord::get_db_block] findInst [lindex $root 1]]
-    set root [lindex [clock_root [[$gate findITerm CLK] getNet]] 0]
-  }
-  return $root
-}
-
 # the new registers and their clock sources, from the patch
 set new {}
 set file [open $::env(ECO_PATCH)]
@@ -93,24 +84,44 @@ proc nearest {x y flops} {
   return $best
 }
 
-# the pin that the scan chain enters after a flop: a flop's SI or a scan output gate, behind repeaters
+# the first pin on the way from a flop to the next stop of its scan chain: the next flop's SI or a scan
+# output gate, or the first repeater of the hold cells in between
+proc scan_stop {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  expr {$pin eq "SI" || ([regexp {^scan_out_gate_} [$inst getName]] && $pin eq "B")}
+}
+
+proc leads_to_stop {iterm} {
+  set nets [list [[[$iterm getInst] findITerm Y] getNet]]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[scan_stop $load]} {
+          return 1
+        }
+        if {[repeater [$load getInst]] && [[$load getMTerm] getName] eq "A"} {
+          lappend next [[[$load getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
 proc chain_successor {flop} {
   set found {}
-  set nets [list [[$flop findITerm QN] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" || ([regexp {^scan_out_gate_} [$inst getName]] && $pin eq "B")} {
-        lappend found $iterm
-      } elseif {[repeater $inst] && $pin eq "A"} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[scan_stop $iterm] || ([repeater [$iterm getInst]] && [[$iterm getMTerm] getName] eq "A" && [leads_to_stop $iterm])} {
+      lappend found $iterm
     }
   }
   if {[llength $found] != 1} {
@@ -119,7 +130,9 @@ proc chain_successor {flop} {
   return [lindex $found 0]
 }
 
-# clock: the leaf net of the nearest base flop on the same clock root, edge and polarity
+# each new flop takes the clock leaf of the nearest base flop on the same clock root, edge and polarity,
+# and follows that flop in its scan chain: it takes the flop's output straight, and drives what the flop
+# drove, hold cells included, so that both links keep the skew and delay of the base's link
 dict for {name entry} $new {
   lassign $entry inst pin source
   lassign [centre $inst] x y
@@ -137,39 +150,24 @@ dict for {name entry} $new {
   set leaf [[$neighbour findITerm CLK] getNet]
   [$inst findITerm $pin] connect $leaf
   mark_route $leaf
-  puts "clock: $name on [$leaf getName], beside [$neighbour getName]"
-}
 
-# scan enable from the tree leaf of the nearest base flop, and the scan input after the nearest base
-# flop of the same clock domain, which keeps the chains of clk and hclk apart
-dict for {name entry} $new {
-  lassign $entry inst pin source
-  lassign [centre $inst] x y
-  set enable [[[lindex [nearest $x $y $base_flops] 0] findITerm SE] getNet]
+  set enable [[$neighbour findITerm SE] getNet]
   [$inst findITerm SE] connect $enable
   mark_route $enable
 
-  set domain [clock_domain $source]
-  set candidates {}
-  foreach flop $base_flops {
-    if {[clock_domain [lindex $flop 3]] eq $domain} {
-      lappend candidates $flop
-    }
-  }
-  set before [lindex [nearest $x $y $candidates] 0]
-  set successor [chain_successor $before]
-  set net [$successor getNet]
+  set successor [chain_successor $neighbour]
+  set output [[$neighbour findITerm QN] getNet]
   $successor disconnect
-  [$inst findITerm SI] connect $net
-  set output [[$inst findITerm QN] getNet]
-  if {$output eq "NULL"} {
-    set output [odb::dbNet_create $block ${name}_scan]
-    [$inst findITerm QN] connect $output
+  [$inst findITerm SI] connect $output
+  set chain [[$inst findITerm QN] getNet]
+  if {$chain eq "NULL"} {
+    set chain [odb::dbNet_create $block ${name}_scan]
+    [$inst findITerm QN] connect $chain
   }
-  $successor connect $output
-  mark_route $net changed
-  mark_route $output
-  puts "scan: $name after [$before getName], before [[$successor getInst] getName]"
+  $successor connect $chain
+  mark_route $output changed
+  mark_route $chain
+  puts "stitch: $name on [$leaf getName] after [$neighbour getName], before [[$successor getInst] getName]"
 }
 
 global_connect
