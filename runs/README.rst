@@ -11,7 +11,7 @@ Overflow counts gcell edges over the real routing capacity. Cell area is that
 of the standard cells after the last repair, without macros, taps and fill.
 
 signoff.csv is generated: the sign-off command wrote it with ``--record``
-during the r13 run (``make signoff SIGNOFF_FLAGS=--record``), and its record
+during the r14 run (``make signoff SIGNOFF_FLAGS=--record``), and its record
 check holds later runs within 2% of these figures.
 
 .. list-table::
@@ -170,3 +170,39 @@ check holds later runs within 2% of these figures.
      - 0 (deck)
      - 12,391
      - r13_signoff.rst
+   * - r14a, macros on their own tree
+     - detailed route, failed
+     - -145.0 (global route)
+     - -3.78
+     -
+     - 3 edges
+     - 41
+     -
+     - r14_macro_tree.rst
+   * - r14b, routed repair on r13
+     - sign-off groups
+     - +12.9 (sign-off)
+     - 0
+     - +2.2 (shift FF)
+     - 0
+     - 0
+     -
+     - r14_routed_repair.rst
+   * - r14c, wire estimates of r13
+     - analysis
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14_wire_estimates.rst
+   * - r14, make signoff
+     - sign-off, clean checkout
+     - +5.0 (sign-off)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 (deck)
+     - 12,622
+     - r14_signoff.rst
