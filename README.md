@@ -8,15 +8,16 @@ head cell of the client that the calendar assigns to the slot. It is one flat
 block, `suriname_tm`, in ASAP7 at 1.2 GHz, with 80 clients, 40 SRAM macros
 and about 65,000 synthesized standard cells.
 
-![Routed layout of suriname_tm, run r13](runs/r13_routed.png)
+![Layout of suriname_tm, run r14: macro outlines over the cells, M6 in orange and M7 in blue](runs/r14_buses.png)
 
-The specification, interface description, integration notes and review table
-are in `doc/`. Run records are in `runs/`.
+The specification, interface description, integration notes, pin order and
+review table are in `doc/`. Run records are in `runs/` (the routed picture of
+r14 is `runs/r14_routed.png`).
 
 ## Targets and results
 
-Figures come from run r13, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-from a clean checkout of c4436ab (`runs/r13_signoff.rst`), unless the row
+Figures come from run r14, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+from a clean checkout of 4ea047c (`runs/r14_signoff.rst`), unless the row
 names another run. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty, hold at every corner. Every figure that rests on
 the fakeram macros' timing is an estimate, because they have only a typical
@@ -24,77 +25,73 @@ view.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput in and out | 1 cell per cycle each way | 1.000 and 1.000 | sign-off bench, workload run, r13 |
-| Slot request to response | fixed, at most 7 cycles | 7 cycles, spread 0, in every run | sign-off bench, all nine runs, r13 |
-| Synthesized size | about 82,000 cells, `NUM_CLIENTS` 16 to 80 | 64,713 cells, 15,367 flops at 80 clients | `make synth`, r13 |
-| SLVT share | at most 35% of cells | 7.9% synthesized; 23.0% (19,632 of 85,504 cells) routed | `make check-targets`, r13 |
-| Starting utilization | 63% | 62.99% (core 336.312 x 170.640 um, die 343.440 x 171.720 um) | `make check-targets`, r13 |
-| Placed setup slack | -42 ps or better | +22.3 ps | flow of r13 |
-| Core clock 1.2 GHz, setup | slack not negative | -12.7 ps on 8 of 33,854 ends (successor loop into the data macros), open; +110.2 ps at TT | sign-off, r13 |
-| Hold, both modes | slack not negative | +12.7 ps at FF in func, +2.1 ps at FF in shift | sign-off, r13 |
-| Slew | at most 320 ps | 74 pins over at SS, worst 576 ps, open | sign-off, r13 |
-| Port budgets | 375, 415, 335, 335 ps, AHB 1.0 ns, scan 2.0 ns in shift | met by the slack check; the constraint audit of the routed design stops on its time-out (tool row), and passes on the placed design | sign-off, r13; `signoff --early` in CI |
-| Port register skew | reported | clk 32.1 ps over 1,077 port register pins, hclk 0.6 ps over 59 | `make check-targets`, r13 |
-| Macro clock lead | balanced, or leading by at most 70 ps at SS | -15.1 to +20.1 ps against the register mean | `make check-targets`, r13 |
-| Static IR drop | 3% per rail | VDD 2.09%, VSS 2.65%, at the macros' Liberty power (3.37 mW each) | sign-off, r13 |
-| Power | reported | 164.0 mW at TT on the workload, 134.7 mW of it in the macros | sign-off, r13 |
-| Equivalence | routed netlist equal to the RTL | sign-off proved 15,367 of 15,367 registers and 574 outputs equal to the synthesized netlist; `make equiv` proves the routed netlist of r13 equal to the RTL with `scan_en` held at 0 (EQUIVALENT) | sign-off, r13; `make equiv` on r13, and in CI |
-| Line and branch coverage | 90% | 99.46% of lines, 98.87% of branches | sign-off, r13 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 17 of 20 | sign-off, r13 |
-| Router violations | none | 0, and 0 opens and shorts in sign-off's own trace | sign-off, r13 |
-| DRC and LVS | no marker beyond a stock block's | both pass | sign-off, r13 |
+| Throughput in and out | 1 cell per cycle each way | 1.000 and 1.000 | sign-off bench, workload run, r14 |
+| Slot request to response | fixed, at most 7 cycles | 7 cycles, spread 0, in every run | sign-off bench, all nine runs, r14 |
+| Synthesized size | about 82,000 cells, `NUM_CLIENTS` 16 to 80 | 64,713 cells, 15,367 flops at 80 clients | `make synth`, r14 |
+| SLVT share | at most 35% of cells | 7.9% synthesized; 26.8% (23,502 of 87,584 cells) routed | `make check-targets`, r14 |
+| Starting utilization | 63% | 62.99% (core 336.312 x 170.640 um, die 343.440 x 171.720 um) | `make check-targets`, r14 |
+| Outline | frozen: 343.44 x 171.72 um, 58,975.52 um2 | 343.44 x 171.72 um, 58,975.52 um2, all three goals met | sign-off goals, r14 |
+| Placed setup slack | -42 ps or better | +20.0 ps | flow of r14 |
+| Core clock 1.2 GHz, setup | slack not negative | +5.0 ps at SS (``u_free_map.free_count[17]`` to ``u_credits.pending_slack[9]``), +118.3 ps at TT; successor loop met | sign-off, r14 |
+| Hold, both modes | slack not negative | +5.5 ps at FF in func and in shift | sign-off, r14 |
+| Slew | at most 320 ps | 9 pins over at SS (worst 356 ps, three SE pins of bank 2's read register on the scan enable tree, six long data nets), none at TT or FF; open | sign-off, r14 |
+| Port budgets | 375, 415, 335, 335 ps, AHB 1.0 ns, scan 2.0 ns in shift | met by the slack check; the constraint audit passed on r13 at patience 12 (10,846 s) and stopped at the default time-out in r14, open | sign-off, r14; audit alone on r13 |
+| Port register skew | reported | clk 24.1 ps over 1,077 port register pins, hclk 0.6 ps over 59 | `make check-targets`, r14 |
+| Macro clock lead | balanced, or leading by at most 70 ps at SS | -19.4 to +15.4 ps against the register mean | `make check-targets`, r14 |
+| Static IR drop | 3% per rail | VDD 2.10%, VSS 2.64%, at the macros' Liberty power (3.37 mW each) | sign-off, r14 |
+| Power | reported | 164.3 mW at TT on the workload, 134.7 mW of it in the macros | sign-off, r14 |
+| Equivalence | routed netlist equal to the RTL | sign-off proved every register and output equal to the synthesized netlist; `make equiv` proves the routed netlist equal to the RTL with `scan_en` held at 0 in CI | sign-off, r14; CI |
+| Line and branch coverage | 90% | 99.46% of lines, 98.87% of branches | sign-off, r14 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 | sign-off, r14 |
+| Router violations | none | 0, and 0 opens and shorts in sign-off's own trace | sign-off, r14 |
+| DRC and LVS | no marker beyond a stock block's | both pass | sign-off, r14 |
 
 
 ## What is closed and what is open
 
-The design is not signed off. The whole sign-off of r13, run by `make
-signoff` from a clean checkout, ends SIGNOFF OPEN: 22 checks pass and six
-stand open on the rows of `signoff/pending`.
+The design is not signed off. The whole sign-off of r14, run by `make
+signoff` from a clean checkout, ends SIGNOFF OPEN: 23 checks pass and five stand open on the rows of `signoff/pending`.
 
-Closed:
+Closed since r13:
 
-- The specification, the interface description with the outcome of every
-  collision, the integration notes and the review table (rows R1 to R8 of the
-  first review and S1 to S4 of the second) are in `doc/`.
-- The queue pipeline and the register bridge are model-checked (`make
-  model`): the queue model explores 14.2 million states in about 200 s and
-  the bridge model 1.85 million in about 20 s, with no error. The queue
-  model's drain check runs at a smaller size, which the specification states.
-  Every counterexample that the models found is a bench case.
-- The RTL passes all nine bench runs, which are written from the
-  specification, with the figures of the locked goals met, and the coverage
-  and mutant bars. It is frozen (below).
-- `make signoff` takes the netlist through floorplan, scan, placement, clock
-  tree, routing, the ECO stage, GDS and hand-off views, and sign-off passes
-  lock, design, bench, coverage, mutants, size, structure, crossings,
-  equivalence, rtl, gate-level simulation, placement, macros, grid, routing,
-  parasitics, power, IR drop, DRC, LVS, corners and goals on it.
-- The project's own checks pass on the r13 layout, each with a bad input that
-  it refuses: scan shift through all 16 chains, the four-state reset check,
-  and the target checks.
+- Setup at SS: the ECO stage repairs the routed design on its extracted wires
+  and routes only the nets that changed; the successor loop, -12.7 ps in r13,
+  meets (`runs/r14_routed_repair.rst`). A clock tree of the macros' own was
+  tried and did not route (`runs/r14_macro_tree.rst`).
+- Slew at TT and FF, and all but nine pins at SS: 74 pins in r13.
+- The constraint audit: given the time (patience 12, alone on the r13
+  layout), sign-off's audit of the routed design passes sdc, constrained,
+  exceptions and clocks; the configuration now sets patience 4.
+- Mutants: the ECC run stores single errors at every bit of every lane and
+  double errors in every lane through the testbench's macro model, and the
+  collisions run has one-cell queues whose successor is candidate B.
+- Hand-off views of each level (GDS, abstract LEF, Liberty at SS, TT and FF,
+  netlist, SPEF per corner, the SDC of each mode written out in full, and the
+  pin order table), read back and held to each other by `make check-views`.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup at SS misses by 12.7 ps on the successor loop, from the link macros'
-  read data to the data macros' address inputs. The two macros hang on
-  branches of the clock tree that part at the root, so the derate falls on
-  their whole insertion delay.
-- Slew is over 320 ps on 74 pins at SS: long nets behind repair buffers and
-  flop outputs on the gather, and leaves of the scan enable tree. The flow
-  repairs slew on global routes only, and a tighter margin there overflowed
-  the global route.
-- sdc, constrained, exceptions and clocks: sign-off's audit of the
-  constraints on the routed design walks the paths of every port with
-  parasitics and stops on its 60-minute time-out. This is a limit of the
-  command at this size (a `tool:` row); its early run on the placed design,
-  which CI runs, passes the same audit.
-- Mutant survivors with no test that can reach them from the ports: the
-  correction of data bit 60 of lane 7 (injection reaches bits 0 and 1 only),
-  the reset of one client's tail register (its reset value is never read),
-  and the no-buffer drop, which the credit cap makes unreachable. Select-flag
-  writes of single cells survive in some draws.
+- Slew: nine pins over 320 ps at SS, three of them SE pins on a leaf of the
+  scan enable tree, which only the shift mode times, and six long data nets.
+- sdc, constrained, exceptions and clocks in the whole sign-off: r14's
+  checkout ran the audit at the default 60-minute time-out, which it needs
+  three times over.
+
+Also open, outside sign-off's rows:
+
+- Mutant survivors that no port can show: the reset of the tail register and
+  the no-buffer drop (the specification gives the reason), and select-flag
+  writes of rows above about 192, which the credit cap and the lowest-free-row
+  rule never use.
+- With quotas above the credit cap, the per-client credits after settling
+  differed from the reference model by up to 9 while the totals matched; the
+  bench keeps quotas below the cap, and this was not followed further.
 - The queue model's drain check runs at quota 2 for client 0, not at the full
   model size, where its liveness pass does not finish.
+- The late change (link parity, `suriname_tm_eco`): specified, reviewed
+  (rows E1 to E7), patched and passing its twelve bench runs on the patched
+  RTL (`make eco-bench`); its layout stages are being brought up and it has
+  no sign-off yet.
 
 The sign-off command is the project's sign-off and stands outside the
 repository; nothing here copies or wraps its checks. Commands, options and
@@ -104,13 +101,13 @@ messages of the implementation tools are kept in `tools/` (see
 
 ## RTL freeze
 
-The RTL is frozen at commit 2d5358a, the last change to `rtl/`. The layout
-runs since then, r10 to r12, called for no RTL change: the gather's setup
-miss was taken up by the layout and its ECO stage. From the freeze on, an RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit message, and coverage runs in CI with the other function checks.
+The RTL is frozen at commit 2d5358a, the last change to `rtl/`. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message; the late change is a patch in `eco/` that
+make applies to a copy.
 
-The outline was frozen with it, for the specification's limits:
+The outline was frozen with it, and the specification's limits hold it as
+goals:
 
 | Figure | Value |
 | --- | --- |
@@ -136,9 +133,13 @@ SIGNOFF PASS counts as signed off.
 | `make model` | runs the Murphi models of the queue pipeline and the register bridge |
 | `make cases` | regenerates the directed cases in `tests/cases/` from the reference model |
 | `make layout` | takes the netlist through floorplan, scan, placement, clock tree, routing and ECO to GDS and hand-off views in `build/flow/` |
-| `make signoff` | rebuilds every stage from a clean build folder and runs `signoff run signoff/suriname_tm.toml` with every check, then the project's own checks |
+| `make views`, `make check-views` | builds the hand-off views of a level (`LEVEL`, `LEVEL_OUT`) and holds them to each other; `check-views-case` shows the check refusing bad views |
+| `make signoff` | rebuilds every stage from a clean build folder and runs `signoff run signoff/suriname_tm.toml` with every check, then the project's own checks and the views check |
+| `make eco-bench` | applies the late change's patches in `eco/` to copies and runs the testbench on them |
 | `make check-floorplan`, `make check-scan`, `make check-reset-x`, `make check-targets` | the project's own checks; each has a `-case` target that shows it refusing a bad input |
 | `bash .ci/run` | what CI runs |
 
+A whole sign-off takes about three hours of its own at patience 4, on top of
+the flow's hour and a half, so `make signoff` is best started early.
 `build/` is a working folder and is never committed. Open items stand in
 `signoff/pending`.
