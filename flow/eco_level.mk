@@ -2,17 +2,16 @@ ifndef ECO_NETLIST
 include tools/eco.mk
 endif
 
-# the ECO level: the patched RTL's changed cones brought into the base level's routed database.
-# ECO_BASE holds the base's final.odb and final.v; ECO_BASE_NETLIST is the netlist they were built from.
+# the ECO level: the patched RTL's changed cones brought into the base level's routed database, which
+# ECO_BASE holds with its netlist (final.odb, final.v)
 ECO_BASE ?= build/flow
-ECO_BASE_NETLIST ?= $(SYNTH_NETLIST)
 ECO_OUT ?= build/flow_eco
 ECO_PATCH = $(ECO_OUT)/eco.patch
-ECO_SCRIPTS = flow/eco_procs.tcl flow/platform.tcl flow/report_timing.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+ECO_SCRIPTS = flow/eco_procs.tcl flow/platform.tcl flow/report_timing.tcl $(wildcard $(FLOW_HOOKS)/settings.tcl)
 ECO_LIBS = $(filter-out %/fakeram_256x64.lib %/fakeram7_256x32.lib,$(SS_LIBS))
 
-# ECO_ROUTE=all routes every signal net again in place of the changed ones
-ECO_ROUTE ?= changed
+# route of the changed nets: auto, changed or all (flow/eco_procs.tcl)
+ECO_ROUTE ?= auto
 ECO_ROUTE_SECONDS ?= 1800
 
 define eco_stage
@@ -21,11 +20,12 @@ define eco_stage
 	@grep -E '^(patch|place|stitch|route|repair|shift|extract|timing):' $(ECO_OUT)/$(1).log || true
 endef
 
-# cells and connections of the changed cones, from the two netlists
-$(ECO_PATCH): scripts/eco_patch.py $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(ECO_BASE)/final.odb
+# cells and connections of the changed cones, from the patched netlist and the base layout's, compared in
+# the functional mode
+$(ECO_PATCH): scripts/eco_patch.py $(ECO_NETLIST) $(ECO_BASE)/final.odb
 	@mkdir -p $(ECO_OUT)/reports
-	$(PYTHON) scripts/eco_patch.py $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(ECO_BASE)/final.v $@ \
-	  --lef $(FLOW_LEFS) --lib $(ECO_LIBS) > $(ECO_OUT)/eco_patch.log 2>&1 || (cat $(ECO_OUT)/eco_patch.log; rm -f $@; false)
+	$(PYTHON) scripts/eco_patch.py $(ECO_BASE)/final.v $(ECO_NETLIST) $@ --lef $(FLOW_LEFS) --lib $(ECO_LIBS) \
+	  --hold scan_en=0 scan_mode=0 > $(ECO_OUT)/eco_patch.log 2>&1 || (cat $(ECO_OUT)/eco_patch.log; rm -f $@; false)
 	@head -1 $(ECO_OUT)/eco_patch.log
 
 # stages, each on the database of the one before

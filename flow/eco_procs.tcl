@@ -50,14 +50,20 @@ proc violation_nets {drc_report} {
   dict values $nets
 }
 
-# the nets of each violation that the router leaves lose their wires and are routed again, up to three times
+# the nets of each violation that the router leaves lose their wires and are routed again, up to three
+# times and while that lowers the count
 proc cut_knots {drc_report} {
-  for {set round 0} {$round < 3 && [router_violations $drc_report] > 0} {incr round} {
+  set left [router_violations $drc_report]
+  for {set round 0} {$round < 3 && $left > 0} {incr round} {
     global_route -start_incremental
     set count [destroy_wires [violation_nets $drc_report]]
     global_route -end_incremental
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
     puts "route: $count nets of violations routed again, [router_violations $drc_report] router violations"
+    if {[router_violations $drc_report] >= $left} {
+      break
+    }
+    set left [router_violations $drc_report]
   }
 }
 
@@ -70,15 +76,19 @@ proc route_calls {drc_report calls} {
 
 # The marked nets get new guides within the session that global_route -start_incremental opened, and the
 # detailed router routes them between the wires that stay. Over the macros M6 is the only horizontal layer
-# and the base leaves little room there, so a route that does not close within ECO_ROUTE_SECONDS is
-# dropped and every signal net is routed again, as the base level's own ECO stage does; ECO_ROUTE=all
-# goes there at once. Either way the knots that the router leaves are cut open. A repair's own nets
-# (fallback 0) are only routed as changed nets.
+# and the base leaves little room there. With ECO_ROUTE=auto a route that does not close within
+# ECO_ROUTE_SECONDS is dropped and every signal net but the clocks is routed again, as the base level's
+# own ECO stage does; ECO_ROUTE=all goes there at once, and ECO_ROUTE=changed never. Either way the knots
+# that the router leaves are cut open. A repair's own nets (fallback 0) are only routed as changed nets.
 proc route_marked {drc_report {fallback 1}} {
   set block [ord::get_db_block]
   set nets [route_nets]
   set ripped [destroy_wires [lmap net $nets { expr {[odb::dbBoolProperty_find $net eco_rip] ne "NULL" ? $net : [continue]} }]]
-  set all [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"}]
+  set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "auto"}]
+  set all [expr {$mode eq "all"}]
+  if {$mode eq "changed"} {
+    set fallback 0
+  }
   if {!$all} {
     global_route -end_incremental
     set limit [expr {[info exists ::env(ECO_ROUTE_SECONDS)] ? $::env(ECO_ROUTE_SECONDS) : 1800}]
@@ -92,16 +102,18 @@ proc route_marked {drc_report {fallback 1}} {
     }
   }
   if {$all} {
+    # the clock tree keeps its wires and their non-default rules, which the global router drops where
+    # it is crowded; a clock net that gained sinks is extended
     set signal {}
     foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
         lappend signal $net
       }
     }
     set ripped [destroy_wires $signal]
     global_route -end_incremental
     route_calls $drc_report 3
-    puts "route: every signal net routed again ($ripped wires), [router_violations $drc_report] router violations"
+    puts "route: every signal net but the clocks routed again ($ripped wires), [router_violations $drc_report] router violations"
     cut_knots $drc_report
   }
   foreach net $nets {

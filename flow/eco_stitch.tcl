@@ -84,55 +84,75 @@ proc nearest {x y flops} {
   return $best
 }
 
-# the first pin on the way from a flop to the next stop of its scan chain: the next flop's SI or a scan
-# output gate, or the first repeater of the hold cells in between
+# the pin at which a flop's scan chain leaves the flop's functional loads: the next flop's SI or a scan
+# output gate, or the first repeater of hold cells that carry the chain alone. A repeater that also
+# drives functional loads stays where it is, and the split is looked for behind it.
 proc scan_stop {iterm} {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
   expr {$pin eq "SI" || ([regexp {^scan_out_gate_} [$inst getName]] && $pin eq "B")}
 }
 
-proc leads_to_stop {iterm} {
-  set nets [list [[[$iterm getInst] findITerm Y] getNet]]
-  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        if {[scan_stop $load]} {
-          return 1
-        }
-        if {[repeater [$load getInst]] && [[$load getMTerm] getName] eq "A"} {
-          lappend next [[[$load getInst] findITerm Y] getNet]
+proc chain_repeater {iterm} {
+  expr {[repeater [$iterm getInst]] && [[$iterm getMTerm] getName] eq "A"}
+}
+
+# 2 for a repeater that carries only the chain, 1 for one that carries the chain and functional loads,
+# 0 for one that does not reach the chain
+proc chain_share {iterm {depth 0}} {
+  set chain 0
+  set other 0
+  foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    if {[scan_stop $load]} {
+      set chain 1
+    } elseif {[chain_repeater $load] && $depth < 16} {
+      switch [chain_share $load [expr {$depth + 1}]] {
+        2 { set chain 1 }
+        1 { set chain 1; set other 1 }
+        0 { set other 1 }
+      }
+    } else {
+      set other 1
+    }
+  }
+  expr {$chain ? ($other ? 1 : 2) : 0}
+}
+
+proc chain_split {flop} {
+  set net [[$flop findITerm QN] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set found {}
+    set shared {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[scan_stop $iterm]} {
+        lappend found $iterm
+      } elseif {[chain_repeater $iterm]} {
+        switch [chain_share $iterm] {
+          2 { lappend found $iterm }
+          1 { lappend shared $iterm }
         }
       }
     }
-    set nets $next
-  }
-  return 0
-}
-
-proc chain_successor {flop} {
-  set found {}
-  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+    if {[llength $found] + [llength $shared] != 1} {
+      error "stitch: [$flop getName] has [expr {[llength $found] + [llength $shared]}] ways into its chain"
     }
-    if {[scan_stop $iterm] || ([repeater [$iterm getInst]] && [[$iterm getMTerm] getName] eq "A" && [leads_to_stop $iterm])} {
-      lappend found $iterm
+    if {[llength $found]} {
+      return [lindex $found 0]
     }
+    set net [[[[lindex $shared 0] getInst] findITerm Y] getNet]
   }
-  if {[llength $found] != 1} {
-    error "stitch: [$flop getName] has [llength $found] successors in its chain"
-  }
-  return [lindex $found 0]
+  error "stitch: no split of the chain behind [$flop getName]"
 }
 
 # each new flop takes the clock leaf of the nearest base flop on the same clock root, edge and polarity,
-# and follows that flop in its scan chain: it takes the flop's output straight, and drives what the flop
-# drove, hold cells included, so that both links keep the skew and delay of the base's link
+# and follows that flop in its scan chain where the chain leaves the flop's functional loads, so that
+# the hold cells of the base's link come after the new flop and both links keep the base's skew
 dict for {name entry} $new {
   lassign $entry inst pin source
   lassign [centre $inst] x y
@@ -155,8 +175,8 @@ dict for {name entry} $new {
   [$inst findITerm SE] connect $enable
   mark_route $enable
 
-  set successor [chain_successor $neighbour]
-  set output [[$neighbour findITerm QN] getNet]
+  set successor [chain_split $neighbour]
+  set output [$successor getNet]
   $successor disconnect
   [$inst findITerm SI] connect $output
   set chain [[$inst findITerm QN] getNet]

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""usage: eco_patch.py BASE.v PATCHED.v LAYOUT.v PATCH --lef LEF... --lib LIBERTY...
+"""usage: eco_patch.py BASE.v PATCHED.v PATCH --lef LEF... --lib LIBERTY... [--hold PORT=VALUE...]
 
-Compares the netlist synthesized from the patched RTL with the one synthesized from the base RTL and
-writes PATCH, the cells and connections that bring every changed cone into the base layout, whose own
-netlist is LAYOUT.v. Registers, macros and ports are matched by name. Gates and nets are matched by their
-response to the same random patterns on registers, macros and ports; the equivalence check of the result
-proves what that matching assumes."""
+Compares the netlist synthesized from the patched RTL with the netlist of the base layout and writes
+PATCH, the cells and connections that bring every changed cone into the layout. Registers, macros and
+ports are matched by name. An input of a register, clock gate, macro or output port has changed where its
+response to random patterns on registers, macros and ports differs, with the --hold ports at their values,
+or where its fan-in holds a new register; the equivalence check of the result proves that nothing else
+changed. A changed cone is copied whole, back to registers, macros and ports: the layout's gates are not
+taken over, since random patterns alone cannot show two of them equal and the layout's repair renames,
+inverts and splits them."""
 
 import gzip
 import hashlib
@@ -128,7 +131,7 @@ class Netlist:
             return
         if len(tokens) < 3 or tokens[0][0] != "name" or tokens[1][0] != "name" or tokens[2] != ("mark", "("):
             raise ValueError("%s: cannot read the statement %s" % (self.path, " ".join(v for _, v in tokens[:8])))
-        master, name = tokens[0][1], tokens[1][1]
+        master, name = tokens[0][1], tokens[1][1].replace("\\[", "[").replace("\\]", "]")
         pins = {}
         at = 3
         while at < len(tokens):
@@ -287,17 +290,16 @@ def read_liberty(paths):
     return functions
 
 
-# patterns in segments of rising and falling density, so that wide AND and OR terms are taken both ways
+# patterns in segments of rising and falling density, so that wide AND and OR terms are taken both ways.
+# A second set, drawn apart with other densities, confirms each match that the first one finds.
 SEGMENT = 512
-DENSITIES = (0, 0, 1, -1, 2, -2, 4, -4)
-WIDTH = SEGMENT * len(DENSITIES)
-MASK = (1 << WIDTH) - 1
+PATTERNS = {"first": (0, 0, 1, -1, 2, -2, 4, -4), "second": (0, 3, -3, 5, -5, 6, -6, 1, -1, 2, -2, 0)}
 
 
-def leaf_pattern(key):
+def leaf_pattern(key, densities):
     random_bits = random.Random(hashlib.sha256(key.encode()).digest())
     value = 0
-    for index, density in enumerate(DENSITIES):
+    for index, density in enumerate(densities):
         bits = random_bits.getrandbits(SEGMENT)
         for _ in range(abs(density)):
             other = random_bits.getrandbits(SEGMENT)
@@ -309,8 +311,13 @@ def leaf_pattern(key):
 class Design:
     """A netlist with its drivers and the response of every net to patterns on registers, macros and ports."""
 
-    def __init__(self, netlist, directions, blocks, functions):
+    def __init__(self, netlist, directions, blocks, functions, held=None, patterns="first"):
         self.netlist = netlist
+        self.held = held or {}
+        self.densities = PATTERNS[patterns]
+        self.salt = patterns
+        self.width = SEGMENT * len(self.densities)
+        self.mask = (1 << self.width) - 1
         self.directions = directions
         self.blocks = blocks
         self.functions = functions
@@ -362,12 +369,14 @@ class Design:
         """The pattern of a net that no gate drives, or None."""
         driver = self.driver.get(net)
         if net.startswith("1'b"):
-            return MASK if net[3:] == "1" else 0
+            return self.mask if net[3:] == "1" else 0
         if driver is None:
-            return leaf_pattern("port " + net)
+            if net in self.held:
+                return self.mask if self.held[net] else 0
+            return leaf_pattern("%s port %s" % (self.salt, net), self.densities)
         name, pin = driver
         if self.boundary(name):
-            return leaf_pattern("pin %s %s" % (register_key(name), pin))
+            return leaf_pattern("%s pin %s %s" % (self.salt, register_key(name), pin), self.densities)
         return None
 
     def value(self, net):
@@ -396,19 +405,10 @@ class Design:
                 stack += waiting
                 continue
             values = {input_pin: self.values[each] if each is not None else 0 for input_pin, each in nets.items()}
-            self.values[current] = evaluate(self.functions[self.master(name)][pin], values, MASK)
+            self.values[current] = evaluate(self.functions[self.master(name)][pin], values, self.mask)
             visiting.discard(current)
             stack.pop()
         return self.values[net]
-
-
-# a match is taken only where both values occur often enough to tell functions apart
-LEAST_COUNT = 8
-
-
-def active(value):
-    ones = bin(value).count("1")
-    return ones >= LEAST_COUNT and WIDTH - ones >= LEAST_COUNT
 
 
 def quoted(*words):
@@ -416,33 +416,20 @@ def quoted(*words):
 
 
 class Patch:
-    def __init__(self, base, patched, layout):
+    def __init__(self, base, patched):
         self.base = base
         self.patched = patched
-        self.layout = layout
         self.lines = []
         self.copies = {}
         self.outputs = {}
         self.resolved = {}
         self.constants = {}
         self.count = 0
-        self.reused = 0
         self.new_flops = []
-        self.inverted = {}
-        self.candidates = defaultdict(list)
-        for net, (name, pin) in base.driver.items():
-            if not base.boundary(name) and not BUFFER.match(function(base.master(name))) and active(base.value(net)):
-                self.candidates[base.value(net)].append((name, pin))
 
     def name(self, kind):
         self.count += 1
         return "eco_%s_%d" % (kind, self.count)
-
-    def in_layout(self, name, pin, master):
-        if name not in self.layout.insts:
-            return False
-        layout_master, pins = self.layout.insts[name]
-        return function(layout_master) == function(master) and bool(pins.get(pin))
 
     def constant(self, value):
         if value not in self.constants:
@@ -477,41 +464,17 @@ class Patch:
                 key = register_key(name)
                 base_name = self.base.by_key.get(key)
                 if base_name is not None:
-                    if not self.layout.insts.get(base_name, (None, {}))[1].get(pin):
-                        raise ValueError("the layout has no %s/%s" % (base_name, pin))
+                    if self.base.net_of(base_name, pin) is None:
+                        raise ValueError("the layout has no net on %s/%s" % (base_name, pin))
                     reference = "pin %s %s" % (base_name, pin)
                 else:
                     reference = "net %s" % self.output_net(name, pin)
             elif BUFFER.match(function(master)) and SYNTHESIZED.match(name):
                 reference = self.resolve(patched.net_of(name, patched.inputs(name)[0]))
             else:
-                reference = self.match(patched.value(net))
-                if reference is None:
-                    reference = "net %s" % self.output_net(name, pin)
+                reference = "net %s" % self.output_net(name, pin)
         self.resolved[net] = reference
         return reference
-
-    def match(self, value):
-        """A net of the layout with the same response, or an inverter on one with the opposite response."""
-        if not active(value):
-            return None
-        for base_name, base_pin in self.candidates.get(value, []):
-            if self.in_layout(base_name, base_pin, self.base.master(base_name)):
-                self.reused += 1
-                return "pin %s %s" % (base_name, base_pin)
-        for base_name, base_pin in self.candidates.get(MASK ^ value, []):
-            if self.in_layout(base_name, base_pin, self.base.master(base_name)):
-                if (base_name, base_pin) not in self.inverted:
-                    cell = self.name("cell")
-                    net = self.name("net")
-                    self.lines.append("cell " + quoted(cell, "INVx1_ASAP7_75t_R"))
-                    self.lines.append("connect " + quoted(cell, "A") + " {pin %s %s}" % (base_name, base_pin))
-                    self.lines.append("net " + quoted(net))
-                    self.lines.append("connect " + quoted(cell, "Y") + " {net %s}" % net)
-                    self.inverted[(base_name, base_pin)] = "net %s" % net
-                self.reused += 1
-                return self.inverted[(base_name, base_pin)]
-        return None
 
     def copy(self, name):
         """A new cell for an instance of the patched netlist, with its inputs resolved."""
@@ -542,11 +505,32 @@ class Patch:
     def output_net(self, name, pin):
         if (name, pin) not in self.outputs:
             cell = self.copy(name)
+            # a register in a loop of its own meets its output while its inputs are resolved
+            if (name, pin) in self.outputs:
+                return self.outputs[(name, pin)]
             net = self.name("net")
             self.outputs[(name, pin)] = net
             self.lines.append("net " + quoted(net))
             self.lines.append("connect " + quoted(cell, pin) + " {net %s}" % net)
         return self.outputs[(name, pin)]
+
+
+def reaches(design, net, registers):
+    """Whether the combinational fan-in of a net holds one of the registers."""
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current is None or current in seen or current not in design.driver:
+            continue
+        seen.add(current)
+        name, pin = design.driver[current]
+        if design.boundary(name):
+            if name in registers:
+                return True
+            continue
+        stack += [design.net_of(name, input_pin) for input_pin in design.inputs(name)]
+    return False
 
 
 def clock_source(design, name):
@@ -562,7 +546,7 @@ def clock_source(design, name):
 
 
 def split_arguments(arguments):
-    lists = {"--lef": [], "--lib": []}
+    lists = {"--lef": [], "--lib": [], "--hold": []}
     plain = []
     target = plain
     for argument in arguments:
@@ -570,21 +554,25 @@ def split_arguments(arguments):
             target = lists[argument]
         else:
             target.append(argument)
-    return plain, lists["--lef"], lists["--lib"]
+    return plain, lists["--lef"], lists["--lib"], lists["--hold"]
 
 
 def main(arguments):
-    plain, lefs, libs = split_arguments(arguments)
-    if len(plain) != 4 or not lefs or not libs:
+    plain, lefs, libs, holds = split_arguments(arguments)
+    if len(plain) != 3 or not lefs or not libs:
         print(__doc__.strip())
         return 2
-    base_path, patched_path, layout_path, patch_path = plain
+    base_path, patched_path, patch_path = plain
     try:
+        held = {port: int(value) for port, value in (hold.split("=") for hold in holds)}
         directions, blocks = read_lef(lefs)
         functions = read_liberty(libs)
-        base = Design(Netlist(base_path), directions, blocks, functions)
-        patched = Design(Netlist(patched_path), directions, blocks, functions)
-        layout = Netlist(layout_path)
+        base_netlist = Netlist(base_path)
+        patched_netlist = Netlist(patched_path)
+        base = Design(base_netlist, directions, blocks, functions, held)
+        patched = Design(patched_netlist, directions, blocks, functions, held)
+        base_check = Design(base_netlist, directions, blocks, functions, held, "second")
+        patched_check = Design(patched_netlist, directions, blocks, functions, held, "second")
     except (OSError, ValueError) as error:
         print("ERROR: %s" % error)
         return 1
@@ -594,7 +582,8 @@ def main(arguments):
             print("ERROR: port %s differs from the base netlist" % port)
             return 1
 
-    patch = Patch(base, patched, layout)
+    patch = Patch(base, patched)
+    fresh = set(name for name in patched.netlist.insts if patched.boundary(name) and register_key(name) not in base.by_key)
     changed = []
     clocks = []
     try:
@@ -612,16 +601,19 @@ def main(arguments):
                         clocks.append("clock " + quoted(name, pin) + " {%s}" % clock_source(patched, name))
                 changed.append(name)
                 continue
-            if function(base.master(base_name)) != function(patched.master(name)):
+            # the layout's flops are the scan twins of the synthesized ones
+            kinds = [re.sub(r"^SDF([HL])$", r"DFF\1QN", function(design.master(each)))
+                     for design, each in ((base, base_name), (patched, name))]
+            if kinds[0] != kinds[1]:
                 raise ValueError("%s changes from %s to %s" % (name, base.master(base_name), patched.master(name)))
             for pin in patched.inputs(name):
-                before = base.value(base.net_of(base_name, pin))
-                after = patched.value(patched.net_of(name, pin))
+                before = (base.value(base.net_of(base_name, pin)), base_check.value(base_check.net_of(base_name, pin)))
+                after = (patched.value(patched.net_of(name, pin)), patched_check.value(patched_check.net_of(name, pin)))
                 if pin in CLOCK_PINS:
                     if clock_source(base, base_name) != clock_source(patched, name):
                         raise ValueError("the clock of %s changes" % name)
                     continue
-                if before != after:
+                if before != after or reaches(patched, patched.net_of(name, pin), fresh):
                     reference = patch.resolve(patched.net_of(name, pin))
                     patch.lines.append("connect " + quoted(base_name, pin) + " {%s}" % reference)
                     changed.append("%s/%s" % (base_name, pin))
@@ -633,7 +625,9 @@ def main(arguments):
             high_low = patched.netlist.ranges.get(name)
             bits = [name] if not high_low else ["%s[%d]" % (name, bit) for bit in range(min(high_low), max(high_low) + 1)]
             for bit in bits:
-                if base.value(base.alias(bit)) != patched.value(patched.alias(bit)):
+                if (base.value(base.alias(bit)), base_check.value(base.alias(bit))) != \
+                        (patched.value(patched.alias(bit)), patched_check.value(patched.alias(bit))) \
+                        or reaches(patched, patched.alias(bit), fresh):
                     reference = patch.resolve(patched.alias(bit))
                     patch.lines.append("drive " + quoted(bit) + " {%s}" % reference)
                     changed.append(bit)
@@ -641,8 +635,6 @@ def main(arguments):
         # registers that the patched design no longer has
         removed = sorted(name for key, name in base.by_key.items() if key not in patched.by_key)
         for name in removed:
-            if name not in layout.insts:
-                raise ValueError("the layout has no %s to remove" % name)
             patch.lines.append("remove " + quoted(name))
     except ValueError as error:
         print("ERROR: %s" % error)
@@ -651,8 +643,8 @@ def main(arguments):
     cells = sum(1 for line in patch.lines if line.startswith("cell "))
     with open(patch_path, "w") as file:
         file.write("\n".join(patch.lines + clocks) + "\n")
-    print("eco patch: %d changed inputs and ports, %d new registers, %d new cells, %d nets taken from the layout, "
-          "%d registers removed" % (len(changed), len(patch.new_flops), cells, patch.reused, len(removed)))
+    print("eco patch: %d changed inputs and ports, %d new registers, %d new cells, %d registers removed"
+          % (len(changed), len(patch.new_flops), cells, len(removed)))
     for name in changed:
         print("  changed %s" % name)
     return 0
