@@ -60,7 +60,11 @@ $(ECO_OUT)/design.json: scripts/eco_design.py $(DESIGN) $(ECO_RTL_FILES)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_design.py $(DESIGN) $(ECO_SRC) $@
 
-eco-layout: $(ECO_OUT)/final.gds $(ECO_OUT)/design.json
+# what the frozen check of the ECO's sign-off lets change: its new flops and the cells it swept
+$(ECO_OUT)/frozen.toml: scripts/eco_frozen.py $(ECO_OUT)/patched.odb
+	$(PYTHON) scripts/eco_frozen.py $(ECO_PATCH) $(ECO_OUT)/reports/eco_removed.txt $@
+
+eco-layout: $(ECO_OUT)/final.gds $(ECO_OUT)/design.json $(ECO_OUT)/frozen.toml
 
 # macros and pins of the two levels at the same places, and a layout with one macro moved that the check must refuse
 check-eco-place: $(ECO_BASE)/final.odb $(ECO_OUT)/final.odb
