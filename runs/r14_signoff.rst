@@ -25,7 +25,9 @@ what was done:
   (3241e06). The cause was not found.
 
 The rest of ``make signoff`` (GDS, views, sign-off, own checks, views check)
-was then run from the same checkout with the fixed rule.
+was then run from the same checkout with the fixed rule. Before the sign-off
+step, ``signoff/pending`` was taken from 16f9471, which changes the open items
+alone.
 
 The flow
 --------
