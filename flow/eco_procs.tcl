@@ -51,14 +51,16 @@ proc violation_nets {drc_report} {
 }
 
 # the nets of each violation that the router leaves lose their wires and are routed again, up to three
-# times and while that lowers the count
+# times, each within ECO_ROUTE_SECONDS, and while that lowers the count
 proc cut_knots {drc_report} {
   set left [router_violations $drc_report]
+  set limit [expr {[info exists ::env(ECO_ROUTE_SECONDS)] ? $::env(ECO_ROUTE_SECONDS) : 1800}]
   for {set round 0} {$round < 3 && $left > 0} {incr round} {
     global_route -start_incremental
     set count [destroy_wires [violation_nets $drc_report]]
     global_route -end_incremental
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1 \
+      -droute_time_limit $limit
     puts "route: $count nets of violations routed again, [router_violations $drc_report] router violations"
     if {[router_violations $drc_report] >= $left} {
       break
@@ -159,16 +161,20 @@ proc cell_state {} {
   return $state
 }
 
-# only the cells that a repair added move while the others are legal again; resized cells keep their
-# footprint, so they stay where they are too
-proc hold_in_place {before} {
+# the placed cells are locked while a repair runs and its new cells are legalized, so that the repair
+# moves no cell of the base; the frozen placement counts every move
+proc lock_cells {} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
   }
+  return $held
+}
+
+proc place_new_cells {held} {
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED

@@ -14,15 +14,16 @@ set hold [worst_slack min]
 puts [format "repair: before, setup %.1f ps, hold %.1f ps" $setup $hold]
 
 # slew, load, setup and hold on the extracted wires. The repair keeps every cell of the base in its place:
-# it takes out no buffer, rebuilds no logic, moves no cell and resizes only within a footprint, since the
-# frozen placement counts each of those.
+# it takes out no buffer, rebuilds no logic and moves no cell, since the frozen placement counts each of
+# those.
 set before [cell_state]
 global_route -start_incremental
+set held [lock_cells]
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
-repair_timing -setup -skip_buffer_removal -skip_remap -skip_cell_moves -match_cell_footprint
+repair_timing -setup -skip_buffer_removal -skip_remap -skip_cell_moves -skip_placing_again -match_cell_footprint
 unset_dont_use {HB*}
-repair_timing -hold -hold_margin 5 -skip_cell_moves -match_cell_footprint
-hold_in_place $before
+repair_timing -hold -hold_margin 5 -skip_cell_moves -skip_placing_again -match_cell_footprint
+place_new_cells $held
 mark_changed $before
 route_marked $reports/eco_repair_drc.rpt 0
 

@@ -16,9 +16,10 @@ puts [format "shift: hold %.1f ps before repair" $hold]
 
 if {$hold < 0} {
   set before [cell_state]
+  set held [lock_cells]
   unset_dont_use {HB*}
-  repair_timing -hold -hold_margin 5 -skip_cell_moves -match_cell_footprint
-  hold_in_place $before
+  repair_timing -hold -hold_margin 5 -skip_cell_moves -skip_placing_again -match_cell_footprint
+  place_new_cells $held
   mark_changed $before
   estimate_parasitics -placement
 }
