@@ -4,20 +4,13 @@ source [file dirname [info script]]/report_timing.tcl
 load_stage $::env(FLOW_OUT)/routed.odb {SS FF}
 set reports $::env(FLOW_OUT)/reports
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set block [ord::get_db_block]
 
-# the timer of the flow gives no slew to a net that case analysis holds constant, and both modes hold
-# scan_en so, while sign-off checks the slew of every net: in r14 the repairs had taken a leaf buffer of
-# the scan enable tree down to BUFx2 and sign-off read 356 ps at its loads. The routed repairs run with
-# scan_en free; its port has no delay, so this adds only the short scan paths between neighbours
-unset_case_analysis [get_ports scan_en]
-
-# on the r14 layout with scan_en free, the flow's extraction read 1 to 7% more slew than sign-off's on
-# every cell pin over 300 ps, so the routed repairs aim at 300 ps, under the library's 320 ps. At 256 ps
-# they chased 1,373 pins, took back the rounds that the router could not close, and left four data pins
-# over 320 ps (runs/r15_slew.rst)
-set_max_transition 300 [current_design]
+# the routed repairs aim at 80% of the library's 320 ps. A round whose route the router cannot close
+# is taken back whole, so a few long nets stay over the aim, and the pass at the end of this stage
+# takes them under the limit without moving a wire
+set_max_transition 256 [current_design]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
