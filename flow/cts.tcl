@@ -12,7 +12,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 
 # port budgets follow the tree, so the constraints are read again with the tree in place
 set ::clock_tree_built 1
-read_flow_sdc
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_latencies $reports/cts_latency.rpt
 

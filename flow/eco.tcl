@@ -4,12 +4,12 @@ source [file dirname [info script]]/report_timing.tcl
 load_stage $::env(FLOW_OUT)/routed.odb {SS FF}
 set reports $::env(FLOW_OUT)/reports
 set ::clock_tree_built 1
-read_flow_sdc
+read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 
 # the routed repairs aim at 80% of the library's 320 ps. A round whose route the router cannot close
-# is taken back whole, so a few long nets stay over the aim, and the pass at the end of this stage
-# takes them under the limit without moving a wire
+# is taken back whole, so a few long nets stay over the aim; the slew stage after this one takes
+# them under the limit
 set_max_transition 256 [current_design]
 
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -59,18 +59,16 @@ proc set_parasitics {} {
 # repairs keep to plain cells: no scan flops or clock gates, and the weak xp sizes only as hold delays.
 # Settings that only the place-and-route tool in use knows come from its own folder (FLOW_HOOKS).
 # the timer gives no slew to a net that case analysis holds constant, and both modes hold scan_en so,
-# while sign-off checks the slew of every net. The repairs of r14 took a third of the scan enable
-# tree's buffers out or down, and sign-off read 356 ps at one leaf. The flow reads the functional
-# constraints with scan_en free; its port has no delay, so this adds only the short scan paths.
-proc read_flow_sdc {} {
-  read_sdc $::env(FLOW_SDC)
+# while sign-off checks the slew of every net. Where slew is checked, the stage frees scan_en; its
+# port has no delay, so this adds only the short scan paths.
+proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
 proc load_stage {db corners} {
   read_timing $corners
   read_db $db
-  read_flow_sdc
+  read_sdc $::env(FLOW_SDC)
   set_parasitics
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
   flow_hook settings

@@ -4,7 +4,7 @@ source [file dirname [info script]]/report_timing.tcl
 load_stage $::env(FLOW_OUT)/route_global.odb {SS FF}
 set reports $::env(FLOW_OUT)/reports
 set ::clock_tree_built 1
-read_flow_sdc
+read_sdc $::env(FLOW_SDC)
 
 # filler goes in before the wires, so that the router sees its rails; the taps stay where they are
 filler_placement $fill_masters

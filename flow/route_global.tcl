@@ -4,7 +4,7 @@ source [file dirname [info script]]/report_timing.tcl
 load_stage $::env(FLOW_OUT)/cts_shift.odb {SS FF}
 set reports $::env(FLOW_OUT)/reports
 set ::clock_tree_built 1
-read_flow_sdc
+read_sdc $::env(FLOW_SDC)
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 # M2 and M3 keep room for pin access, so the long buses climb to M4 and above. Over the macros M6 is
