@@ -145,12 +145,15 @@ ci-flow: check-flow-case check-floorplan-case check-floorplan check-bumps check-
 # renews the figures in runs/signoff.csv after a change that moves them
 SIGNOFF_OUT ?= build/signoff/suriname_tm
 
+# both levels: the base to GDS and its sign-off, then the ECO level on the base's final database
 signoff:
-	rm -rf $(FLOW_OUT) $(SYNTH_NETLIST)
+	rm -rf $(FLOW_OUT) $(SYNTH_NETLIST) $(ECO_OUT)
 	$(MAKE) layout check-bumps
 	status=0; $(SIGNOFF) run signoff/suriname_tm.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	$(MAKE) check-views check-views-case || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) check-views LEVEL=suriname_tm_eco LEVEL_OUT=$(ECO_OUT) || status=1; \
 	exit $$status
 
 .PHONY: floorplan scan place_global place cts route_global route eco gds views layout picture signoff \
