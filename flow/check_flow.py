@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""usage: check_flow.py GLOBAL_ROUTE_SUMMARY ROUTE_SUMMARY PENDING
+"""usage: check_flow.py [--design NAME] [--without FIGURE] SUMMARY... PENDING
 
-Holds the figures of a routed layout to the open items of sign-off."""
+Holds the figures of a routed layout, read from its route summaries, to the open items of sign-off.
+The ECO level routes incrementally and has no global route of its own, so it goes --without overflow."""
 
 import fnmatch
 import sys
 
-DESIGN = "suriname_tm"
 
 # figure, the pending keys that may cover a miss, and what counts as a miss
 FIGURES = [
@@ -42,10 +42,10 @@ def read_pending(path):
     return keys
 
 
-def covered(keys, wanted):
+def covered(design, keys, wanted):
     for key in keys:
         name, _, rest = key.partition(":")
-        if not fnmatch.fnmatchcase(DESIGN, name):
+        if not fnmatch.fnmatchcase(design, name):
             continue
         for target in wanted:
             check = target.split(":")[0]
@@ -55,17 +55,33 @@ def covered(keys, wanted):
 
 
 def main(arguments):
-    if len(arguments) != 3:
+    design = "suriname_tm"
+    without = set()
+    plain = []
+    words = list(arguments)
+    while words:
+        word = words.pop(0)
+        if word in ("--design", "--without") and words:
+            if word == "--design":
+                design = words.pop(0)
+            else:
+                without.add(words.pop(0))
+        else:
+            plain.append(word)
+    if len(plain) < 2 or without - set(entry[0] for entry in FIGURES):
         print(__doc__.strip())
         return 2
     try:
-        figures = read_summary(arguments[:2])
-        keys = read_pending(arguments[2])
+        figures = read_summary(plain[:-1])
+        keys = read_pending(plain[-1])
     except (OSError, ValueError) as error:
         print("FAIL reports: %s" % error)
         return 1
     failed = []
     for name, figure, wanted, missed in FIGURES:
+        if name in without:
+            print("SKIP %s: left out by --without" % name)
+            continue
         if figure not in figures:
             print("FAIL %s: %s is not in the reports" % (name, figure))
             failed.append(name)
@@ -74,7 +90,7 @@ def main(arguments):
         if not missed(value):
             print("PASS %s: %s %g" % (name, figure, value))
             continue
-        key = covered(keys, wanted)
+        key = covered(design, keys, wanted)
         if key:
             print("PASS %s: %s %g, listed as %s" % (name, figure, value, key))
         else:
