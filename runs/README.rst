@@ -11,7 +11,7 @@ Overflow counts gcell edges over the real routing capacity. Cell area is that
 of the standard cells after the last repair, without macros, taps and fill.
 
 signoff.csv is generated: the sign-off command wrote it with ``--record``
-during the r14 run (``make signoff SIGNOFF_FLAGS=--record``), and its record
+during the r19 run (``make signoff SIGNOFF_FLAGS=--record``), and its record
 check holds later runs within 2% of these figures.
 
 .. list-table::
@@ -206,3 +206,21 @@ check holds later runs within 2% of these figures.
      - 0 (deck)
      - 12,622
      - r14_signoff.rst
+   * - r15 to r17, slew
+     - sign-off groups (r15), stopped runs (r16, r17)
+     - +5.0 (sign-off, r15)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     -
+     - r15_slew.rst
+   * - r19, make signoff
+     - sign-off, clean checkout, SIGNOFF PASS
+     - +5.0 (sign-off)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 (deck)
+     - 12,622
+     - r19_signoff.rst

@@ -8,7 +8,7 @@ head cell of the client that the calendar assigns to the slot. It is one flat
 block, `suriname_tm`, in ASAP7 at 1.2 GHz, with 80 clients, 40 SRAM macros
 and about 65,000 synthesized standard cells.
 
-![Layout of suriname_tm, run r14: macro outlines over the cells, M6 in orange and M7 in blue](runs/r14_buses.png)
+![Layout of suriname_tm, run r19: macro outlines over the cells, M6 in orange and M7 in blue](runs/r19_buses.png)
 
 The specification, interface description, integration notes, pin order and
 review table are in `doc/`. Run records are in `runs/` (the routed picture of
@@ -16,8 +16,8 @@ r14 is `runs/r14_routed.png`).
 
 ## Targets and results
 
-Figures come from run r14, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-from a clean checkout of 4ea047c (`runs/r14_signoff.rst`), unless the row
+Figures come from run r19, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+from a clean checkout of 49beb72 (`runs/r19_signoff.rst`), unless the row
 names another run. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty, hold at every corner. Every figure that rests on
 the fakeram macros' timing is an estimate, because they have only a typical
@@ -25,57 +25,58 @@ view.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput in and out | 1 cell per cycle each way | 1.000 and 1.000 | sign-off bench, workload run, r14 |
-| Slot request to response | fixed, at most 7 cycles | 7 cycles, spread 0, in every run | sign-off bench, all nine runs, r14 |
-| Synthesized size | about 82,000 cells, `NUM_CLIENTS` 16 to 80 | 64,713 cells, 15,367 flops at 80 clients | `make synth`, r14 |
-| SLVT share | at most 35% of cells | 7.9% synthesized; 26.8% (23,502 of 87,584 cells) routed | `make check-targets`, r14 |
-| Starting utilization | 63% | 62.99% (core 336.312 x 170.640 um, die 343.440 x 171.720 um) | `make check-targets`, r14 |
-| Outline | frozen: 343.44 x 171.72 um, 58,975.52 um2 | 343.44 x 171.72 um, 58,975.52 um2, all three goals met | sign-off goals, r14 |
-| Placed setup slack | -42 ps or better | +20.0 ps | flow of r14 |
-| Core clock 1.2 GHz, setup | slack not negative | +5.0 ps at SS (``u_free_map.free_count[17]`` to ``u_credits.pending_slack[9]``), +118.3 ps at TT; successor loop met | sign-off, r14 |
-| Hold, both modes | slack not negative | +5.5 ps at FF in func and in shift | sign-off, r14 |
-| Slew | at most 320 ps | 9 pins over at SS (worst 356 ps, three SE pins of bank 2's read register on the scan enable tree, six long data nets), none at TT or FF; open | sign-off, r14 |
-| Port budgets | 375, 415, 335, 335 ps, AHB 1.0 ns, scan 2.0 ns in shift | met by the slack check; the constraint audit passed on r13 at patience 12 (10,846 s) and stopped at the default time-out in r14, open | sign-off, r14; audit alone on r13 |
-| Port register skew | reported | clk 24.1 ps over 1,077 port register pins, hclk 0.6 ps over 59 | `make check-targets`, r14 |
-| Macro clock lead | balanced, or leading by at most 70 ps at SS | -19.4 to +15.4 ps against the register mean | `make check-targets`, r14 |
-| Static IR drop | 3% per rail | VDD 2.10%, VSS 2.64%, at the macros' Liberty power (3.37 mW each) | sign-off, r14 |
-| Power | reported | 164.3 mW at TT on the workload, 134.7 mW of it in the macros | sign-off, r14 |
-| Equivalence | routed netlist equal to the RTL | sign-off proved every register and output equal to the synthesized netlist; `make equiv` proves the routed netlist equal to the RTL with `scan_en` held at 0 in CI | sign-off, r14; CI |
-| Line and branch coverage | 90% | 99.46% of lines, 98.87% of branches | sign-off, r14 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 | sign-off, r14 |
-| Router violations | none | 0, and 0 opens and shorts in sign-off's own trace | sign-off, r14 |
-| DRC and LVS | no marker beyond a stock block's | both pass | sign-off, r14 |
+| Throughput in and out | 1 cell per cycle each way | 1.000 and 1.000 | sign-off bench, workload run, r19 |
+| Slot request to response | fixed, at most 7 cycles | 7 cycles, spread 0, in every run | sign-off bench, all nine runs, r19 |
+| Synthesized size | about 82,000 cells, `NUM_CLIENTS` 16 to 80 | 64,713 cells, 15,367 flops at 80 clients | `make synth`, r19 |
+| SLVT share | at most 35% of cells | 7.9% synthesized; 26.8% (23,514 of 87,592 cells) in the layout | `make check-targets`, r19 |
+| Starting utilization | 63% | 62.99% (core 336.312 x 170.640 um, die 343.440 x 171.720 um) | `make check-targets`, r19 |
+| Outline | frozen: 343.44 x 171.72 um, 58,975.52 um2 | 343.44 x 171.72 um, all six outline goals met | sign-off goals, r19 |
+| Placed setup slack | -42 ps or better | +20.0 ps | flow of r19 (equal to r14's) |
+| Core clock 1.2 GHz, setup | slack not negative | +5.0 ps at SS (`u_free_map.free_count[17]` to `u_credits.pending_slack[9]`), +118.3 ps at TT, +177.7 ps at FF; successor loop met | sign-off, r19 |
+| Hold, both modes | slack not negative | +5.5 ps at FF in func and in shift | sign-off, r19 |
+| Slew and capacitance | at most 320 ps, Liberty's capacitance | 0 pins over at any corner in either mode; worst 294.2 ps at SS | sign-off, r19 |
+| Port budgets | 375, 415, 335, 335 ps, AHB 1.0 ns, scan 2.0 ns in shift | met: the slack check, and the constraint audit (sdc, constrained, exceptions, clocks) passed at patience 4 in 6,407 s | sign-off, r19 |
+| Port register skew | reported | clk 24.1 ps over 1,077 port register pins (sign-off: 16.4 of 41.65 ps at SS), hclk 0.6 ps over 59 | `make check-targets` and sign-off, r19 |
+| Macro clock lead | balanced, or leading by at most 70 ps at SS | -19.4 to +15.4 ps against the register mean | `make check-targets`, r19 |
+| Static IR drop | 3% per rail | VDD 2.10%, VSS 2.64%, at the macros' Liberty power (3.37 mW each) | sign-off, r19 |
+| Power | reported | 164.3 mW at TT on the workload, 134.7 mW of it in the macros | sign-off, r19 |
+| Equivalence | routed netlist equal to the RTL | sign-off proved every register and output equal to the synthesized netlist; `make equiv` proves the routed netlist equal to the RTL with `scan_en` held at 0 in CI | sign-off, r19; CI |
+| Line and branch coverage | 90% | 99.46% of lines, 98.87% of branches | sign-off, r19 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 | sign-off, r19 |
+| Router violations | none | 0, and 0 opens and shorts in sign-off's own trace | sign-off, r19 |
+| DRC and LVS | no marker beyond a stock block's | both pass | sign-off, r19 |
+| Sign-off verdict | SIGNOFF PASS | `suriname_tm`: SIGNOFF PASS, 28 checks passed; `suriname_tm_eco`: not signed off | sign-off, r19 |
 
 
 ## What is closed and what is open
 
-The design is not signed off. The whole sign-off of r14, run by `make
-signoff` from a clean checkout, ends SIGNOFF OPEN: 23 checks pass and five stand open on the rows of `signoff/pending`.
+`suriname_tm` is signed off: the whole sign-off of r19, run by `make
+signoff` from a clean checkout of 49beb72, ends `SIGNOFF PASS suriname_tm: 28
+passed`, with `signoff/pending` holding no row of that level, and the
+project's own checks and the views check pass on it (`runs/r19_signoff.rst`).
+`signoff run ... --release` has not been run on it yet.
 
-Closed since r13:
+The late change, `suriname_tm_eco`, is not signed off. Its rows in
+`signoff/pending` give the misses of r19's ECO stages on the signed-off
+database: 3,790 router violations left, setup -980.5 ps and hold -64.7 ps
+before the repair, 2,267 cells added against at most 1,500, and every signal
+net routed again against at most 5,000. Its whole sign-off was not run to its
+end, CI does not run the ECO level, and release 1.0 is not made.
 
-- Setup at SS: the ECO stage repairs the routed design on its extracted wires
-  and routes only the nets that changed; the successor loop, -12.7 ps in r13,
-  meets (`runs/r14_routed_repair.rst`). A clock tree of the macros' own was
-  tried and did not route (`runs/r14_macro_tree.rst`).
-- Slew at TT and FF, and all but nine pins at SS: 74 pins in r13.
-- The constraint audit: given the time (patience 12, alone on the r13
-  layout), sign-off's audit of the routed design passes sdc, constrained,
-  exceptions and clocks; the configuration now sets patience 4.
-- Mutants: the ECC run stores single errors at every bit of every lane and
-  double errors in every lane through the testbench's macro model, and the
-  collisions run has one-cell queues whose successor is candidate B.
-- Hand-off views of each level (GDS, abstract LEF, Liberty at SS, TT and FF,
-  netlist, SPEF per corner, the SDC of each mode written out in full, and the
-  pin order table), read back and held to each other by `make check-views`.
+Closed since r14:
 
-Open, each listed in `signoff/pending` with its figure:
+- Slew: the slew stage after the routed repair swaps the drivers of the pins
+  over 300 ps to SLVT and repairs the rest with the placed cells held, with
+  `scan_en` free so that the scan enable tree is seen (`runs/r15_slew.rst`);
+  sign-off reads no pin over 320 ps at any corner.
+- The constraint audit: at patience 4 it passed in the whole sign-off.
 
-- Slew: nine pins over 320 ps at SS, three of them SE pins on a leaf of the
-  scan enable tree, which only the shift mode times, and six long data nets.
-- sdc, constrained, exceptions and clocks in the whole sign-off: r14's
-  checkout ran the audit at the default 60-minute time-out, which it needs
-  three times over.
+Closed before (r14 and earlier): setup at SS by the ECO stage's routed
+repair on extracted wires (`runs/r14_routed_repair.rst`), the mutants of the
+ECC run and the one-cell queues, and the hand-off views of each level (GDS,
+abstract LEF, Liberty at SS, TT and FF written one corner a session, netlist,
+SPEF per corner, the SDC of each mode written out in full, the pin order
+table), read back and held to each other by `make check-views`.
 
 Also open, outside sign-off's rows:
 
@@ -88,10 +89,19 @@ Also open, outside sign-off's rows:
   bench keeps quotas below the cap, and this was not followed further.
 - The queue model's drain check runs at quota 2 for client 0, not at the full
   model size, where its liveness pass does not finish.
-- The late change (link parity, `suriname_tm_eco`): specified, reviewed
-  (rows E1 to E7), patched and passing its twelve bench runs on the patched
-  RTL (`make eco-bench`); its layout stages are being brought up and it has
-  no sign-off yet.
+- The data macros' `wd_in` pins carry no Liberty slew limit, so neither the
+  flow nor sign-off checks their slew; the flow's extraction reads up to
+  about 850 ps there.
+- The placement and routed repairs still take the scan enable tree apart in
+  part; only the slew stage mends what they leave.
+- The late change: specified, reviewed (rows E1 to E7), patched and passing
+  its twelve bench runs on the patched RTL (`make eco-bench`); its layout
+  stages run in `make signoff` but miss as listed above. A patch that shares
+  proven nets with the base took the change to 935 cells on r14's design, but
+  the equivalence check refused its final netlist and the cause is not found,
+  so it is not in the flow; its worst new path (the client registers to the
+  enqueue's parity register in one cycle across the die) needs a change of the
+  patch's RTL.
 
 The sign-off command is the project's sign-off and stands outside the
 repository; nothing here copies or wraps its checks. Commands, options and
