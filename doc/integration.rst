@@ -276,8 +276,8 @@ floorplan.
 
 The static IR drop limit of 3% per rail belongs to the block alone, counted
 from its bumps. The chip's own drop down to the bumps comes on top of it, so
-the chip must budget that drop separately. Sign-off of r13 read 2.09% on VDD
-and 2.65% on VSS at the macros' Liberty power. M8 and M9 over the block are
+the chip must budget that drop separately. Sign-off of r19 read 2.10% on VDD
+and 2.64% on VSS at the macros' Liberty power. M8 and M9 over the block are
 taken by its mesh. Signals of the chip may not cross the block on M1 to M7.
 
 ECO level
@@ -333,8 +333,9 @@ clock gate at 1, and OpenROAD's timer then passes no clock through the gates.
 Read back by OpenROAD at FF, the ``shift`` views of r13 left 12,953 endpoints
 unconstrained, and the check failed on them.
 
-The worst slacks of the read-back on r13 are given below beside those of the
-sign-off of r13, which extracts its own parasitics.
+The worst slacks of the read-back on r19 (``make check-views`` in ``make
+signoff``) are given below beside those of the sign-off of r19, which
+extracts its own parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -346,31 +347,32 @@ sign-off of r13, which extracts its own parasitics.
      - Hold, views
      - Hold, sign-off
    * - ``func`` SS
-     - -24.4 ps
-     - -12.7 ps
-     - 25.4 ps
-     - 27.2 ps
+     - 0.3 ps
+     - 5.0 ps
+     - 34.4 ps
+     - 34.2 ps
    * - ``func`` TT
-     - 102.1 ps
-     - 110.2 ps
-     - 18.5 ps
-     - 19.9 ps
+     - 115.1 ps
+     - 118.3 ps
+     - 22.9 ps
+     - 20.7 ps
    * - ``func`` FF
-     - 168.9 ps
-     - 174.1 ps
-     - 12.7 ps
-     - 12.7 ps
+     - 176.1 ps
+     - 177.7 ps
+     - 6.3 ps
+     - 5.5 ps
    * - ``shift`` FF
-     - 7,820.9 ps
-     - 7,828.4 ps
-     - 2.6 ps
-     - 2.1 ps
+     - 7,823.5 ps
+     - 7,842.6 ps
+     - 6.4 ps
+     - 5.5 ps
 
 A read-back of ``func`` at SS with the SPEF that sign-off extracted from r13,
 in place of the views' own, gave -12.7 ps and 27.2 ps, the sign-off figures,
-so the difference comes from the extraction alone. The views' SPEF is the
-more pessimistic in ``func``, and gives 0.5 ps more hold slack than sign-off
-in ``shift`` at FF.
+so the difference comes from the extraction alone. On r19 the views' SPEF is
+the more pessimistic for setup, and gives 0.8 to 0.9 ps more hold slack than
+sign-off at FF in both modes; the chip should keep that much hold margin at
+the block's pins.
 
 Not checked
 ~~~~~~~~~~~
