@@ -58,8 +58,8 @@ project's own checks and the views check pass on it (`runs/r19_signoff.rst`).
 
 The late change, `suriname_tm_eco`, is not signed off. Its rows in
 `signoff/pending` give the misses of r19's ECO stages on the signed-off
-database: 3,790 router violations left, setup -980.5 ps and hold -64.7 ps
-before the repair, 2,267 cells added against at most 1,500, and every signal
+database: 4,588 router violations left, setup -277.8 ps and hold -9.6 ps
+after the repair (-980.5 and -64.7 ps before it), 2,267 cells added against at most 1,500, and every signal
 net routed again against at most 5,000. Its whole sign-off was not run to its
 end, CI does not run the ECO level, and release 1.0 is not made.
 
