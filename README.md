@@ -62,7 +62,7 @@ database: 4,588 router violations left, setup -277.8 ps and hold -9.6 ps
 after the repair (-980.5 and -64.7 ps before it), 2,267 cells added against at most 1,500, and every signal
 net routed again against at most 5,000. Its whole sign-off was not run to its
 end: as far as it ran on r19, equivalence, the frozen check (pins, pin order,
-outline, placement and clock tree against the base) and 12 other checks
+outline, placement and clock tree against the base) and 10 other checks
 passed, and electrical (7 of 13 items), slack (39 of 42) and LVS (6 of 7)
 failed. CI does not run the ECO level, and release 1.0 is not made.
 
