@@ -7,11 +7,12 @@ endif
 ECO_BASE ?= build/flow
 ECO_OUT ?= build/flow_eco
 ECO_PATCH = $(ECO_OUT)/eco.patch
-ECO_SCRIPTS = flow/eco_procs.tcl flow/platform.tcl flow/report_timing.tcl $(wildcard $(FLOW_HOOKS)/settings.tcl)
+ECO_SCRIPTS = flow/eco_procs.tcl flow/platform.tcl flow/report_timing.tcl $(wildcard $(FLOW_HOOKS)/settings.tcl) \
+              $(wildcard $(FLOW_HOOKS)/eco_level/*.tcl)
 ECO_LIBS = $(filter-out %/fakeram_256x64.lib %/fakeram7_256x32.lib,$(SS_LIBS))
 
 # route of the changed nets: auto, changed or all (flow/eco_procs.tcl)
-ECO_ROUTE ?= auto
+ECO_ROUTE ?= changed
 ECO_ROUTE_SECONDS ?= 1800
 
 define eco_stage

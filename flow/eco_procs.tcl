@@ -69,6 +69,16 @@ proc cut_knots {drc_report} {
   }
 }
 
+# where the tool in use mends the violations of a routed design in place, it does so before any new route;
+# its hook writes the router's report again
+proc mend_knots {drc_report} {
+  set left [router_violations $drc_report]
+  set ::mend_report $drc_report
+  if {$left > 0 && [flow_hook eco_level/route_mend]} {
+    puts "route: violations mended in place, $left before, [router_violations $drc_report] after"
+  }
+}
+
 proc route_calls {drc_report calls} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
   for {set call 1} {$call < $calls && [router_violations $drc_report] > 0} {incr call} {
@@ -78,15 +88,16 @@ proc route_calls {drc_report calls} {
 
 # The marked nets get new guides within the session that global_route -start_incremental opened, and the
 # detailed router routes them between the wires that stay. Over the macros M6 is the only horizontal layer
-# and the base leaves little room there. With ECO_ROUTE=auto a route that does not close within
-# ECO_ROUTE_SECONDS is dropped and every signal net but the clocks is routed again, as the base level's
-# own ECO stage does; ECO_ROUTE=all goes there at once, and ECO_ROUTE=changed never. Either way the knots
-# that the router leaves are cut open. A repair's own nets (fallback 0) are only routed as changed nets.
+# and the base leaves little room there. The knots that the router leaves are cut open, and then mended in
+# place where the tool in use can. With ECO_ROUTE=auto a route that still does not close is dropped and
+# every signal net but the clocks is routed again; ECO_ROUTE=all goes there at once, and ECO_ROUTE=changed
+# (the default) never, since a new route of the block is not a local change. A repair's own nets
+# (fallback 0) are only routed as changed nets.
 proc route_marked {drc_report {fallback 1}} {
   set block [ord::get_db_block]
   set nets [route_nets]
   set ripped [destroy_wires [lmap net $nets { expr {[odb::dbBoolProperty_find $net eco_rip] ne "NULL" ? $net : [continue]} }]]
-  set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "auto"}]
+  set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
   set all [expr {$mode eq "all"}]
   if {$mode eq "changed"} {
     set fallback 0
@@ -98,6 +109,7 @@ proc route_marked {drc_report {fallback 1}} {
       -droute_time_limit $limit
     puts "route: [llength $nets] changed nets routed, $ripped of them from scratch, [router_violations $drc_report] router violations"
     cut_knots $drc_report
+    mend_knots $drc_report
     if {$fallback && [router_violations $drc_report] > 0} {
       set all 1
       global_route -start_incremental
@@ -117,6 +129,7 @@ proc route_marked {drc_report {fallback 1}} {
     route_calls $drc_report 3
     puts "route: every signal net but the clocks routed again ($ripped wires), [router_violations $drc_report] router violations"
     cut_knots $drc_report
+    mend_knots $drc_report
   }
   foreach net $nets {
     foreach name {eco_route eco_rip} {

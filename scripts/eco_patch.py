@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
-"""usage: eco_patch.py BASE.v PATCHED.v PATCH --lef LEF... --lib LIBERTY... [--hold PORT=VALUE...]
+"""usage: eco_patch.py BASE.v PATCHED.v PATCH [--copy] --lef LEF... --lib LIBERTY... [--hold PORT=VALUE...]
 
 Compares the netlist synthesized from the patched RTL with the netlist of the base layout and writes
 PATCH, the cells and connections that bring every changed cone into the layout. Registers, macros and
 ports are matched by name. An input of a register, clock gate, macro or output port has changed where its
 response to random patterns on registers, macros and ports differs, with the --hold ports at their values,
 or where its fan-in holds a new register; the equivalence check of the result proves that nothing else
-changed. A changed cone is copied whole, back to registers, macros and ports: the layout's gates are not
-taken over, since random patterns alone cannot show two of them equal and the layout's repair renames,
-inverts and splits them."""
+changed. A changed cone is copied back to registers, macros and ports, but where a net of the cone has
+the same response as a net of the layout under both sets of patterns, the layout's net is taken instead
+and the cone stops there. Random patterns alone cannot show two nets equal, so a net is taken over only
+where its response holds at least MIXED ones and zeros in each set (a rare term, such as a wide AND, is
+copied), and the equivalence check of the ECO netlist against the patched RTL is the proof. --copy
+turns the take-over off."""
 
 import gzip
 import hashlib
@@ -293,6 +296,8 @@ def read_liberty(paths):
 # patterns in segments of rising and falling density, so that wide AND and OR terms are taken both ways.
 # A second set, drawn apart with other densities, confirms each match that the first one finds.
 SEGMENT = 512
+# least count of ones and of zeros in each set of patterns for a net that is taken over from the layout
+MIXED = 64
 PATTERNS = {"first": (0, 0, 1, -1, 2, -2, 4, -4), "second": (0, 3, -3, 5, -5, 6, -6, 1, -1, 2, -2, 0)}
 
 
@@ -416,9 +421,13 @@ def quoted(*words):
 
 
 class Patch:
-    def __init__(self, base, patched):
+    def __init__(self, base, patched, base_check=None, patched_check=None):
         self.base = base
         self.patched = patched
+        self.base_check = base_check
+        self.patched_check = patched_check
+        self.signatures = None
+        self.taken = 0
         self.lines = []
         self.copies = {}
         self.outputs = {}
@@ -441,6 +450,31 @@ class Patch:
             self.lines.append("connect " + quoted(cell, pin) + " {net %s}" % net)
             self.constants[value] = "net %s" % net
         return self.constants[value]
+
+    def mixed(self, value, width):
+        ones = value.bit_count()
+        return ones >= MIXED and width - ones >= MIXED
+
+    def layout_net(self, net):
+        """A pin of the layout whose net answers both sets of patterns as the patched net does, or None.
+        Of several such nets, one driven by a gate that is not a buffer is taken first, then by name."""
+        if self.base_check is None:
+            return None
+        if self.signatures is None:
+            self.signatures = {}
+            for each in sorted(self.base.driver):
+                name, pin = self.base.driver[each]
+                key = (self.base.value(each), self.base_check.value(each))
+                if not (self.mixed(key[0], self.base.width) and self.mixed(key[1], self.base_check.width)):
+                    continue
+                rank = 1 if BUFFER.match(function(self.base.master(name))) else 0
+                if key not in self.signatures or rank < self.signatures[key][0]:
+                    self.signatures[key] = (rank, name, pin)
+        key = (self.patched.value(net), self.patched_check.value(net))
+        found = self.signatures.get(key)
+        if found is None:
+            return None
+        return "pin %s %s" % (found[1], found[2])
 
     def resolve(self, net):
         """The layout's net for a net of the patched netlist, made of new cells where the layout has none."""
@@ -472,7 +506,11 @@ class Patch:
             elif BUFFER.match(function(master)) and SYNTHESIZED.match(name):
                 reference = self.resolve(patched.net_of(name, patched.inputs(name)[0]))
             else:
-                reference = "net %s" % self.output_net(name, pin)
+                reference = self.layout_net(net)
+                if reference is None:
+                    reference = "net %s" % self.output_net(name, pin)
+                else:
+                    self.taken += 1
         self.resolved[net] = reference
         return reference
 
@@ -559,6 +597,8 @@ def split_arguments(arguments):
 
 def main(arguments):
     plain, lefs, libs, holds = split_arguments(arguments)
+    take_over = "--copy" not in plain
+    plain = [each for each in plain if each != "--copy"]
     if len(plain) != 3 or not lefs or not libs:
         print(__doc__.strip())
         return 2
@@ -582,7 +622,7 @@ def main(arguments):
             print("ERROR: port %s differs from the base netlist" % port)
             return 1
 
-    patch = Patch(base, patched)
+    patch = Patch(base, patched, base_check, patched_check) if take_over else Patch(base, patched)
     fresh = set(name for name in patched.netlist.insts if patched.boundary(name) and register_key(name) not in base.by_key)
     changed = []
     clocks = []
@@ -643,8 +683,8 @@ def main(arguments):
     cells = sum(1 for line in patch.lines if line.startswith("cell "))
     with open(patch_path, "w") as file:
         file.write("\n".join(patch.lines + clocks) + "\n")
-    print("eco patch: %d changed inputs and ports, %d new registers, %d new cells, %d registers removed"
-          % (len(changed), len(patch.new_flops), cells, len(removed)))
+    print("eco patch: %d changed inputs and ports, %d new registers, %d new cells, %d registers removed, "
+          "%d nets of the layout taken over" % (len(changed), len(patch.new_flops), cells, len(removed), patch.taken))
     for name in changed:
         print("  changed %s" % name)
     return 0
