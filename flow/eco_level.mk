@@ -11,9 +11,10 @@ ECO_SCRIPTS = flow/eco_procs.tcl flow/platform.tcl flow/report_timing.tcl $(wild
               $(wildcard $(FLOW_HOOKS)/eco_level/*.tcl)
 ECO_LIBS = $(filter-out %/fakeram_256x64.lib %/fakeram7_256x32.lib,$(SS_LIBS))
 
-# route of the changed nets: auto, changed or all (flow/eco_procs.tcl)
+# route of the changed nets: auto, changed or all (flow/eco_procs.tcl); each call of the detailed router
+# ends after ECO_ROUTE_SECONDS, since in this session's runs a call past 15 minutes no longer converged
 ECO_ROUTE ?= changed
-ECO_ROUTE_SECONDS ?= 1800
+ECO_ROUTE_SECONDS ?= 900
 
 define eco_stage
 	ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_OUT) ECO_PATCH=$(ECO_PATCH) ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_SECONDS=$(ECO_ROUTE_SECONDS) \
@@ -22,11 +23,12 @@ define eco_stage
 endef
 
 # cells and connections of the changed cones, from the patched netlist and the base layout's, compared in
-# the functional mode
+# the functional mode as the equivalence check compares them: scan_en held at 0, scan_mode free, and the
+# scan outputs, which the layout gates with scan_mode, left out
 $(ECO_PATCH): scripts/eco_patch.py $(ECO_NETLIST) $(ECO_BASE)/final.odb
 	@mkdir -p $(ECO_OUT)/reports
 	$(PYTHON) scripts/eco_patch.py $(ECO_BASE)/final.v $(ECO_NETLIST) $@ --lef $(FLOW_LEFS) --lib $(ECO_LIBS) \
-	  --hold scan_en=0 scan_mode=0 > $(ECO_OUT)/eco_patch.log 2>&1 || (cat $(ECO_OUT)/eco_patch.log; rm -f $@; false)
+	  --hold scan_en=0 --inserted scan_out > $(ECO_OUT)/eco_patch.log 2>&1 || (cat $(ECO_OUT)/eco_patch.log; rm -f $@; false)
 	@head -1 $(ECO_OUT)/eco_patch.log
 
 # stages, each on the database of the one before
@@ -79,6 +81,14 @@ check-eco-place-case: $(ECO_BASE)/final.odb
 	  || { echo "the same-place check missed the moved macro"; exit 1; }
 	@echo "the same-place check refused the layout with a moved macro"
 
+# the routed ECO level against the open items of sign-off (no global route of its own, so no overflow),
+# after the route and after the repair
+check-eco-route: $(ECO_OUT)/routed.odb
+	$(PYTHON) flow/check_flow.py --design suriname_tm_eco --without overflow $(ECO_OUT)/reports/eco_routed.route.rpt signoff/pending
+
+check-eco-flow: $(ECO_OUT)/final.odb
+	$(PYTHON) flow/check_flow.py --design suriname_tm_eco --without overflow $(ECO_OUT)/reports/eco_final.route.rpt signoff/pending
+
 # sign-off of the ECO level, then the project's own checks on its netlist
 ECO_SIGNOFF_OUT ?= build/signoff/suriname_tm_eco
 ECO_CHECK_DIR ?= $(ECO_OUT)/checks
@@ -93,4 +103,4 @@ eco-signoff: eco-layout
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-.PHONY: eco-layout eco-checks eco-signoff check-eco-place check-eco-place-case
+.PHONY: eco-layout eco-checks eco-signoff check-eco-place check-eco-place-case check-eco-route check-eco-flow

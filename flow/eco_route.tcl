@@ -15,3 +15,5 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_rout
 report_route_summary $reports/eco_routed.route.rpt $reports/eco_route_drc.rpt
 
 write_db $::env(ECO_OUT)/routed.odb
+# the routed netlist, for the equivalence check that CI runs at this stage
+write_verilog -remove_cells [concat $fill_masters $tap_master] $::env(ECO_OUT)/routed.v

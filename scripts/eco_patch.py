@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """usage: eco_patch.py BASE.v PATCHED.v PATCH [--copy] --lef LEF... --lib LIBERTY... [--hold PORT=VALUE...]
+                    [--inserted PORT...]
 
 Compares the netlist synthesized from the patched RTL with the netlist of the base layout and writes
 PATCH, the cells and connections that bring every changed cone into the layout. Registers, macros and
@@ -11,7 +12,9 @@ the same response as a net of the layout under both sets of patterns, the layout
 and the cone stops there. Random patterns alone cannot show two nets equal, so a net is taken over only
 where its response holds at least MIXED ones and zeros in each set (a rare term, such as a wide AND, is
 copied), and the equivalence check of the ECO netlist against the patched RTL is the proof. --copy
-turns the take-over off."""
+turns the take-over off. Hold only the ports that the equivalence check holds: a net taken over under a
+port held here that the check leaves free (scan_mode, say) differs there. --inserted names output ports
+that the layout adds or rewires (the scan outputs), which are not compared."""
 
 import gzip
 import hashlib
@@ -584,7 +587,7 @@ def clock_source(design, name):
 
 
 def split_arguments(arguments):
-    lists = {"--lef": [], "--lib": [], "--hold": []}
+    lists = {"--lef": [], "--lib": [], "--hold": [], "--inserted": []}
     plain = []
     target = plain
     for argument in arguments:
@@ -592,11 +595,11 @@ def split_arguments(arguments):
             target = lists[argument]
         else:
             target.append(argument)
-    return plain, lists["--lef"], lists["--lib"], lists["--hold"]
+    return plain, lists["--lef"], lists["--lib"], lists["--hold"], lists["--inserted"]
 
 
 def main(arguments):
-    plain, lefs, libs, holds = split_arguments(arguments)
+    plain, lefs, libs, holds, inserted = split_arguments(arguments)
     take_over = "--copy" not in plain
     plain = [each for each in plain if each != "--copy"]
     if len(plain) != 3 or not lefs or not libs:
@@ -660,7 +663,7 @@ def main(arguments):
 
         # output ports
         for name, direction in sorted(patched.netlist.ports.items()):
-            if direction != "output":
+            if direction != "output" or name in inserted:
                 continue
             high_low = patched.netlist.ranges.get(name)
             bits = [name] if not high_low else ["%s[%d]" % (name, bit) for bit in range(min(high_low), max(high_low) + 1)]
