@@ -30,4 +30,9 @@ eco-equiv: $(ECO_OUT)/final.odb $(ECO_NETLIST)
 	$(MAKE) --no-print-directory equiv RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  EQUIV_NETLIST=$(ECO_OUT)/final.v EQUIV_DIR=$(ECO_OUT)/equiv EQUIV_SCAN=1
 
-.PHONY: eco-synth eco-equiv
+# the same on the netlist of the ECO route, before the repair, which CI checks
+eco-equiv-routed: $(ECO_OUT)/routed.odb $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equiv RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  EQUIV_NETLIST=$(ECO_OUT)/routed.v EQUIV_DIR=$(ECO_OUT)/equiv_routed EQUIV_SCAN=1
+
+.PHONY: eco-synth eco-equiv eco-equiv-routed
