@@ -316,3 +316,28 @@ macro model like that of the data macros.
      - ``link_resets`` of the ECO level, which checks ``resp_valid`` while
        ``resp_init`` is high and the other ``resp_*`` outputs whenever
        ``resp_init`` and ``resp_valid`` are low
+   * - E8
+     - The pair parity read of cycle 1 in the layout of the ECO level. The
+       client of cycle 1 comes from the client pin registers in the west
+       strip, selects one of 80 pair parity bits for each candidate, and the
+       bypass of a cell of the same client ahead of it chooses between that
+       bit and the new pair's parity before the enqueue's two parity
+       registers, all in one cycle. The specification's timing table gives
+       this path only "ends in a register". In the ECO level of r19 it is
+       the worst new path at SS (about 200 um from the client registers to
+       the enqueue's parity register, setup -277.8 ps after the ECO's
+       repair with router violations still in the wires), and the kept and
+       fresh parity selects that feed the 160 pair parity registers are
+       nets of 41 loads spread over about 240 um of the block's width in the
+       ECO placement of this session. The base layout has no room to spare
+       on M6 over the upper macro rows, where those nets cross.
+     - serious
+     - Not fixed. The change needs either a pair parity read built into the
+       descriptors' own 80-way read, whose registers and placement the base
+       already closes in cycle 1, or a register stage of its own for the
+       selects. Either is a change of the RTL patch and of the
+       specification's timing table, and neither has been made; the miss
+       stays in the open items of the ECO level.
+     - setup at SS in the ECO level's sign-off, on the paths into
+       ``u_enqueue.e2_parity_a`` and ``u_enqueue.e2_parity_b`` and into the
+       pair parity registers
