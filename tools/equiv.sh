@@ -42,6 +42,14 @@ fi
 # x in the reference is listed; golden_x stays free, so the netlist must agree for every value it holds
 grep -E '^(x|undriven|full_case|parallel_case|z) ' "$folder/in/ref.findings" | sed 's/^/reference finding: /' || true
 
+# a reset named for the comparison, held for RESET_CYCLES ticks (four: the core reset passes two
+# synchronizer flops): both designs start from the state that it sets
+reset=""
+if [ -n "$RESET" ]; then
+    reset="reset: {$(echo $RESET | sed 's/=/: /g; s/ \([^ :]*:\)/, \1/g')}
+reset_cycles: ${RESET_CYCLES:-4}"
+fi
+
 hints=""
 if [ -d "$STAGES" ]; then
     cp -r "$STAGES" "$folder/in/stages"
@@ -62,6 +70,7 @@ coarse_cells: true
 clock: ['clk', 'hclk']
 control_rule: off
 $constants
+$reset
 $hints
 threads: $THREADS
 budget_wall_s: $WALL_S

@@ -53,12 +53,14 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 EQUIV_SCAN ?= 0
 EQUIV_WALL_S ?= 3600
+# inputs held for the reset at the start of the comparison, as NAME=VALUE words; none by default
+EQUIV_RESET ?=
 
 equiv: $(EQUIV_NETLIST)
 	@echo "equivalence of $(EQUIV_NETLIST) with the RTL, log in $(EQUIV_DIR)/equiv.log"
 	@TOP=$(TOP) NUM_CLIENTS=$(NUM_CLIENTS) THREADS=$(THREADS) LIBS="$(SS_LIBS)" RTL_FILES="$(RTL_FILES)" \
 	RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" STAGES=$(SYNTH_DIR)/stages \
-	SCAN=$(EQUIV_SCAN) WALL_S=$(EQUIV_WALL_S) SYNTH=$(SYNTH) EQUIV=$(EQUIV) PYTHON=$(PYTHON) \
+	SCAN=$(EQUIV_SCAN) RESET="$(EQUIV_RESET)" WALL_S=$(EQUIV_WALL_S) SYNTH=$(SYNTH) EQUIV=$(EQUIV) PYTHON=$(PYTHON) \
 	sh tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_DIR)
 
 FORCE:
