@@ -224,3 +224,30 @@ check holds later runs within 2% of these figures.
      - 0 (deck)
      - 12,622
      - r19_signoff.rst
+   * - r20, base rebuilt
+     - final database and GDS; release sign-off started (see the record)
+     - +0.4 (flow, after the ECO stage)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     -
+     - r20_eco.rst
+   * - r21, ECO level
+     - ECO route, stopped as not converging
+     -
+     -
+     -
+     -
+     - 16,884 at the stop
+     -
+     - r20_eco.rst
+   * - r22, ECO level
+     - ECO repair (final database with violations)
+     - -1,456.5
+     - -2,057.1
+     - -20.0 (FF)
+     -
+     - 2,135
+     -
+     - r20_eco.rst

@@ -1,0 +1,95 @@
+r20 to r22: base rebuilt, its release sign-off, and two more ECO attempts
+==========================================================================
+
+r20 is the base level rebuilt from the committed sources (``make gds
+THREADS=8`` on 2026-12-22, the flow unchanged since r19's 49beb72). It
+reached the same figures as r14 and r19 at every stage: setup -38.8 ps and
+hold +12.8 ps after detailed routing with 0 router violations, +0.4 ps and
++6.4 ps after the ECO stage's routed repair. The rebuild of the base was run
+twice in this session (the first one's ECO stage was stopped when a make rule
+saw new hook files as inputs of every base stage; those hooks now lie in a
+folder of their own), with the same figures both times.
+
+The ECO level ran twice more on r20's final database, each time with a change
+at the cause that r19's ECO run had shown (2,267 cells copied, a route of
+every signal net, setup -277.8 ps and 4,588 router violations after repair).
+
+r21: nets of the layout taken over, changed nets routed alone
+-------------------------------------------------------------
+
+Commits 016ff84 and 1efc3a3. ``scripts/eco_patch.py`` stops a copied cone at
+a net of the layout whose response to both sets of random patterns equals the
+patched net's; the route of the changed nets no longer falls back to a route
+of every signal net; the repair is the tool's routed repair with the base's
+cells locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r19 (whole cones copied)
+     - r21
+   * - cells added by the patch
+     - 2,267
+     - 808 (158 nets of the layout taken over)
+   * - nets to route after the patch
+     - 4,471
+     - 1,366
+   * - first detailed route of the changed nets
+     - 9,230 violations left
+     - 14,067 after its first pass, 4,854 at its tenth, 16,884 at its
+       fourteenth; stopped after 13 minutes as not converging
+
+The equivalence check of r21's stitched netlist (placed, clocked and chained,
+before routing) against the patched RTL, with ``scan_en`` held at 0, ended
+``NOT-EQUIVALENT``: "the designs differ at u_bank1.u_link.u_macro.wd_in[31]
+in frame 1984". The cause: the patch compared the netlists with ``scan_mode``
+held at 0 as well, so for the reset of the new pair parity registers it took
+over the output of the reset synchronizer's second flop, which equals the
+synchronized reset only while ``scan_mode`` is 0; the check leaves
+``scan_mode`` free. A third set of sparse patterns (densities down to 1 in
+4,096) agreed with all 158 nets taken over, so nothing else was found wrong.
+
+The same stitched database, routed instead by the tool's own step for small
+edits (it places and routes the changed nets with congestion allowed), left
+4,084 router violations, an overflow of 4,743 on the global routes and setup
+-1,011 ps after 24 minutes at 4 threads, with the violations in x 125 to 225
+um, y 75 to 175 um, 3,058 of 4,084 on M6. That try is not part of the flow.
+
+r22: patch compared with scan_mode free
+---------------------------------------
+
+Commit 9a09b8a. The patch holds ``scan_en`` alone, as the equivalence check
+does, and leaves the scan outputs out (the layout gates them with
+``scan_mode``). ``make build/flow_eco/final.odb THREADS=8`` on r20's base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - patch
+     - 1,096 cells added, 255 swept, 183 nets of the layout taken over,
+       2,147 nets to route
+   * - place
+     - 1,096 new cells placed with 87,337 base cells held, largest move
+       34.9 um
+   * - route of the changed nets (2,384 nets, 803 from scratch)
+     - 7,642 violations after the first call (15 minutes); 1,891 after a
+       new route of the nets of those violations; 3,504 after a second
+       such round, which the stage keeps; 3,411 after the tool's mend in
+       place
+   * - route, timing on the flow's extraction
+     - setup -1,448.4 ps at SS, hold -16.6 ps at FF, 0 unrouted nets
+   * - shift-mode hold repair
+     - 497 cells new or resized
+   * - repair, before
+     - setup -1,447.6 ps, hold -105.3 ps
+
+Of the 3,411 violations after the route, 2,623 are on M6 and 1,511 are
+shorts; they lie over the upper macro rows, x 125 to 250 um and y 125 to
+175 um, and at the bottom edge at x 200 to 250 um. The router's own
+diagnosis during the repair: "the count falls too slowly to reach 0 ...
+fewer wires over blocks (most over u_bank0.u_link.u_macro)". Over the
+macros M6 is the only horizontal routing layer, the base already fills it
+there, and the outline and macro places are frozen for the ECO level.
