@@ -87,9 +87,67 @@ does, and leaves the scan outputs out (the layout gates them with
      - setup -1,447.6 ps, hold -105.3 ps
 
 Of the 3,411 violations after the route, 2,623 are on M6 and 1,511 are
-shorts; they lie over the upper macro rows, x 125 to 250 um and y 125 to
-175 um, and at the bottom edge at x 200 to 250 um. The router's own
+shorts; they lie over and between the four link macros along the north
+edge, x 125 to 250 um and y 125 to 175 um, and at the south edge at x 200 to
+250 um. The router's own
 diagnosis during the repair: "the count falls too slowly to reach 0 ...
 fewer wires over blocks (most over u_bank0.u_link.u_macro)". Over the
 macros M6 is the only horizontal routing layer, the base already fills it
 there, and the outline and macro places are frozen for the ECO level.
+
+The repair stage routed the shift repair's nets first (942 nets; 2,769
+violations, then 1,790, 1,700 and 2,205 after rounds on the nets of the
+violations, 2,135 after the mend in place). The tool's routed repair then
+took back every round, since each left router violations: 0 cells new or
+resized, 0 moved. Final figures on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r19
+     - r22
+   * - setup at SS
+     - -277.8 ps
+     - -1,456.5 ps (TNS -2,057.1 ns)
+   * - hold at FF
+     - -9.6 ps
+     - -20.0 ps
+   * - successor loop at SS
+     - -77.3 ps
+     - -18.5 ps
+   * - router violations
+     - 4,588
+     - 2,135
+   * - cells added (sign-off's frozen check)
+     - 2,267 by the patch
+     - 1,593 (1,096 patch, 497 shift hold repair)
+   * - nets rerouted (sign-off's frozen check)
+     - every signal net (91,550 wires)
+     - 12,817
+
+The worst path of r22 is the parity check of bank 0: ``u_bank0.link_q[19]``
+to ``u_bank0.link_error`` through three FAx1 full adders used as XOR3 by
+synthesis, 443, 557 and 723 ps on loads of 13.6, 9.6 and 18.1 fF, which no
+repair round kept. Next come the pair parity selects into the pair parity
+registers (-1,009.9 ps into ``u_descriptors.g_client[31].parity_a_q``,
+review row E8).
+
+``signoff run signoff/suriname_tm_eco.toml --only frozen`` on r22: PASS,
+7 of 7 items (pins, pin order, outline, placement and clock tree kept; the
+exceptions allow the 255 swept cells and the 271 new clock sinks), with the
+figures above. The rest of the ECO level's sign-off was not run on r22.
+
+Equivalence with the patched RTL, ``scan_en`` held at 0: r22's stitched
+netlist (before routing), compared from any power-up, ended ``INCONCLUSIVE
+(exit 2): no-proof no relation between the registers was found``, with the
+check's advice to name the reset; r22's routed netlist (``make
+eco-equiv-routed EQUIV_RESET="rst_n=0 hresetn=0"``, four ticks of reset)
+ended ``INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
+used up its share at 2670 s; no-proof``. Neither found a difference. That is not a pass, and CI does
+not run the check on the ECO level for that reason.
+
+Layout picture of r22's ECO level, macro outlines over the cells with M6 in
+orange and M7 in blue (``flow/picture_buses.py``):
+
+.. image:: r22_eco_buses.png
