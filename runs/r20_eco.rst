@@ -151,3 +151,11 @@ Layout picture of r22's ECO level, macro outlines over the cells with M6 in
 orange and M7 in blue (``flow/picture_buses.py``):
 
 .. image:: r22_eco_buses.png
+
+The project's own checks on r22's ECO level: ``make check-eco-place`` passed
+("SAME PLACE PASS: die, 40 macros and 1231 pins at the same places") and its
+case refused the layout with ``u_bank2.u_lane4.u_macro`` moved; the scan
+shift check on r22's final netlist passed (15,630 scan flops on 16 chains, 0
+wrong bits) and the four-state reset check passed (``RESET-X PASS``), run as
+``make check-scan check-reset-x CHECK_DEF=build/flow_eco/final.def
+CHECK_NETLIST=build/flow_eco/final.v CHECK_DIR=build/flow_eco/checks``.
