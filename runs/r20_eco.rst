@@ -159,3 +159,8 @@ shift check on r22's final netlist passed (15,630 scan flops on 16 chains, 0
 wrong bits) and the four-state reset check passed (``RESET-X PASS``), run as
 ``make check-scan check-reset-x CHECK_DEF=build/flow_eco/final.def
 CHECK_NETLIST=build/flow_eco/final.v CHECK_DIR=build/flow_eco/checks``.
+
+``make views check-views LEVEL=suriname_tm_eco LEVEL_OUT=build/flow_eco`` on
+r22 stopped at the first Liberty view: ``[ERROR RCX-0577] 1299 faults of the
+layout; no parasitics are kept``. The ECO level's hand-off views were not
+built.
