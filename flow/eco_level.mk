@@ -25,9 +25,17 @@ endef
 # cells and connections of the changed cones, from the patched netlist and the base layout's, compared in
 # the functional mode as the equivalence check compares them: scan_en held at 0, scan_mode free, and the
 # scan outputs, which the layout gates with scan_mode, left out
+#
+# ECO_PATCH_FLAGS=--copy copies every changed cone whole. Without it the patch takes over nets of the
+# layout that answer the random patterns as the patched ones do (r21, r22): 1,096 cells against 2,267,
+# but on r22 sign-off's equivalence found the next states of u_enqueue.e2_parity_a and e2_parity_b
+# differing from the synthesized netlist, a difference that the patterns had not shown. The whole-cone
+# copy, whose netlist passed that check on r19, stays the default.
+ECO_PATCH_FLAGS ?= --copy
+
 $(ECO_PATCH): scripts/eco_patch.py $(ECO_NETLIST) $(ECO_BASE)/final.odb
 	@mkdir -p $(ECO_OUT)/reports
-	$(PYTHON) scripts/eco_patch.py $(ECO_BASE)/final.v $(ECO_NETLIST) $@ --lef $(FLOW_LEFS) --lib $(ECO_LIBS) \
+	$(PYTHON) scripts/eco_patch.py $(ECO_BASE)/final.v $(ECO_NETLIST) $@ $(ECO_PATCH_FLAGS) --lef $(FLOW_LEFS) --lib $(ECO_LIBS) \
 	  --hold scan_en=0 --inserted scan_out > $(ECO_OUT)/eco_patch.log 2>&1 || (cat $(ECO_OUT)/eco_patch.log; rm -f $@; false)
 	@head -1 $(ECO_OUT)/eco_patch.log
 

@@ -164,3 +164,22 @@ CHECK_NETLIST=build/flow_eco/final.v CHECK_DIR=build/flow_eco/checks``.
 r22 stopped at the first Liberty view: ``[ERROR RCX-0577] 1299 faults of the
 layout; no parasitics are kept``. The ECO level's hand-off views were not
 built.
+
+Sign-off's own equivalence check of the ECO level (``signoff run
+signoff/suriname_tm_eco.toml --only equiv``), which compares the final
+netlist with the patched synthesis register by register:
+
+* r22's final netlist: OPEN, 5 of 6 items; "2 of 15638 registers' next
+  states differ from the synthesised netlist: u_enqueue.e2_parity_a,
+  u_enqueue.e2_parity_b". The patch's random patterns (including a third,
+  sparse set run afterwards on the final netlist) had shown no difference at
+  those registers' inputs, so the difference lies on input values that the
+  patterns do not reach. The take-over of layout nets is therefore not the
+  flow's default any more (``ECO_PATCH_FLAGS ?= --copy`` in
+  ``flow/eco_level.mk``).
+* The whole-cone copy on r20's base, placed, clocked and chained
+  (``ECO_OUT=build/flow_eco_copy``, 2,267 cells added, 472 swept, 4,334 nets
+  to route; its DEF written from the stitched database, not routed): every
+  item of the check passed, and the check failed only on the pending row
+  that then listed equivalence as open ("nothing fails under the pending row
+  suriname_tm_eco:equiv: remove the row"), which was removed.
