@@ -225,7 +225,7 @@ check holds later runs within 2% of these figures.
      - 12,622
      - r19_signoff.rst
    * - r20, base rebuilt
-     - final database and GDS; release sign-off started (see the record)
+     - final database and GDS; release sign-off not ended (see the record)
      - +0.4 (flow, after the ECO stage)
      - 0
      - +6.4 (FF)

@@ -10,6 +10,16 @@ twice in this session (the first one's ECO stage was stopped when a make rule
 saw new hook files as inputs of every base stage; those hooks now lie in a
 folder of their own), with the same figures both times.
 
+``signoff run signoff/suriname_tm.toml --release -j 8`` on r20, started at
+22:13, passed every check that it had finished by 00:00: lock, size,
+placement, design, structure, grid, crossings, bench, coverage, macros,
+equiv, lvs, parasitics, electrical, slack, corners, power, rtl, routing,
+gatesim, ir, drc and mutants, with frozen, rebuilt and antenna not
+applicable. The constraint audit (sdc, constrained, exceptions, clocks) was
+still running then and the run was ended with the session, so it has no
+verdict. An earlier start of the same run at 20:19 had stopped after lvs,
+ended by mistake with the process group of an ECO run.
+
 The ECO level ran twice more on r20's final database, each time with a change
 at the cause that r19's ECO run had shown (2,267 cells copied, a route of
 every signal net, setup -277.8 ps and 4,588 router violations after repair).

@@ -12,7 +12,8 @@ and about 65,000 synthesized standard cells.
 
 The specification, interface description, integration notes, pin order and
 review table are in `doc/`. Run records are in `runs/` (the routed picture of
-r14 is `runs/r14_routed.png`).
+r14 is `runs/r14_routed.png`, the late change's layout of r22
+`runs/r22_eco_buses.png`).
 
 ## Targets and results
 
@@ -47,6 +48,24 @@ view.
 | DRC and LVS | no marker beyond a stock block's | both pass | sign-off, r19 |
 | Sign-off verdict | SIGNOFF PASS | `suriname_tm`: SIGNOFF PASS, 28 checks passed; `suriname_tm_eco`: not signed off | sign-off, r19 |
 
+The late change, `suriname_tm_eco`, against the same targets. Its figures
+come from r22, the ECO stages (`make build/flow_eco/final.odb THREADS=8`) on
+r20's rebuild of the base at commit 9a09b8a, and `signoff run
+signoff/suriname_tm_eco.toml --only frozen` on its result
+(`runs/r20_eco.rst`); its whole sign-off was not run on r22.
+
+| Target | Specification or plan | Measured | Run |
+| --- | --- | --- | --- |
+| Outline, pins, pin order, macro places, placement, clock tree | unchanged from `suriname_tm` | kept: the frozen check passed 7 of 7 items | sign-off frozen, r22 |
+| Cells added | at most 1,500 | 1,593 (1,096 by the patch, 497 by the shift mode's hold repair) | sign-off frozen, r22 |
+| Nets rerouted | at most 5,000 | 12,817 | sign-off frozen, r22 |
+| Router violations | none | 2,135 | flow, r22 |
+| Setup at SS | slack not negative | -1,456.5 ps (flow's extraction) | flow, r22 |
+| Hold at FF | slack not negative | -20.0 ps (flow's extraction) | flow, r22 |
+| Equivalence with the patched synthesis | every register's next state equal, `scan_en` held at 0 | r22 (nets of the layout taken over): 2 registers differ (`u_enqueue.e2_parity_a`, `e2_parity_b`), and eqcheck against the RTL undecided after 2,670 s; the default whole-cone copy on r20's base, before routing: every item passed | sign-off equiv, r22 and r20 |
+| Bench on the patched RTL | all runs pass, workload goals met | 12 of 12 runs pass | `make eco-bench`, this session |
+| Sign-off verdict | SIGNOFF PASS | not signed off | |
+
 
 ## What is closed and what is open
 
@@ -54,17 +73,29 @@ view.
 signoff` from a clean checkout of 49beb72, ends `SIGNOFF PASS suriname_tm: 28
 passed`, with `signoff/pending` holding no row of that level, and the
 project's own checks and the views check pass on it (`runs/r19_signoff.rst`).
-`signoff run ... --release` has not been run on it yet.
+`signoff run ... --release` on r20's rebuild of it had not ended when the
+release was recorded (see Release 1.0).
 
 The late change, `suriname_tm_eco`, is not signed off. Its rows in
-`signoff/pending` give the misses of r19's ECO stages on the signed-off
-database: 4,588 router violations left, setup -277.8 ps and hold -9.6 ps
-after the repair (-980.5 and -64.7 ps before it), 2,267 cells added against at most 1,500, and every signal
-net routed again against at most 5,000. Its whole sign-off was not run to its
-end: as far as it ran on r19, equivalence, the frozen check (pins, pin order,
-outline, placement and clock tree against the base) and 10 other checks
-passed, and electrical (7 of 13 items), slack (39 of 42) and LVS (6 of 7)
-failed. CI does not run the ECO level, and release 1.0 is not made.
+`signoff/pending` give the misses of r22, its third ECO attempt on the
+signed-off design: 2,135 router violations over and between the four link
+macros along the north edge, where M6 is the only horizontal layer over the
+macros and the base already fills it; setup -1,456.5 ps and hold -20.0 ps;
+1,593 cells added against at most 1,500 and 12,817 nets rerouted against at
+most 5,000. r22's patch took over nets of the layout, and sign-off's
+equivalence found two registers of its netlist (`u_enqueue.e2_parity_a` and
+`e2_parity_b`) with next states that differ from the patched synthesis, so
+the flow's default went back to copying each changed cone whole (2,267
+cells, whose netlist passes that check); that default was not routed in this
+session. r19 (whole cones copied, every signal net routed again)
+and r21 (stopped in its route) missed as well. The frozen check passes:
+outline, pins, pin order, macro places, placement and clock tree are those
+of the base, and the project's own checks pass on r22: the same-place check
+(die, 40 macros, 1,231 pins), the scan shift through all 16 chains (15,630
+flops) and the four-state reset check. Closing the level needs room that the frozen floorplan does not
+give, or a change of the patch's RTL (review row E8); neither is made. CI
+runs the ECO level through its route and holds it to these rows, but does
+not run eqcheck on it: on r22 that proof was undecided after 2,670 s.
 
 Closed since r14:
 
@@ -97,20 +128,57 @@ Also open, outside sign-off's rows:
   about 850 ps there.
 - The placement and routed repairs still take the scan enable tree apart in
   part; only the slew stage mends what they leave.
-- The late change: specified, reviewed (rows E1 to E7), patched and passing
-  its twelve bench runs on the patched RTL (`make eco-bench`); its layout
-  stages run in `make signoff` but miss as listed above. A patch that shares
-  proven nets with the base took the change to 935 cells on r14's design, but
-  the equivalence check refused its final netlist and the cause is not found,
-  so it is not in the flow; its worst new path (the client registers to the
-  enqueue's parity register in one cycle across the die) needs a change of the
-  patch's RTL.
+- The late change: specified, reviewed (rows E1 to E8; E8, the pair parity
+  read and selects, is not fixed), patched and passing its twelve bench runs
+  on the patched RTL (`make eco-bench`); its layout stages run in `make
+  signoff` but miss as listed above. The patch now takes over nets of the
+  layout whose response to random patterns equals the patched ones'
+  (`scripts/eco_patch.py`); the cause of the earlier refusal by the
+  equivalence check was found (the patch held `scan_mode` at 0, the check
+  does not) and fixed in r22, whose netlist the check then left undecided.
+  The parity check's XOR tree, synthesized from FAx1 full adders, is the
+  worst path of r22 and was not repaired.
 
 The sign-off command is the project's sign-off and stands outside the
 repository; nothing here copies or wraps its checks. Commands, options and
 messages of the implementation tools are kept in `tools/` (see
 `tools/README.rst`).
 
+
+## Release 1.0
+
+Release 1.0 is the base level `suriname_tm` as signed off, with the late
+change recorded as not signed off. It is the commit that adds this section,
+named in the line below once it is made.
+
+- `suriname_tm`: signed off. `make signoff` from a clean checkout of 49beb72
+  (r19) ends `SIGNOFF PASS suriname_tm: 28 passed`; its record is
+  `runs/r19_signoff.rst`, its figures `runs/signoff.csv`. The layout,
+  constraints and flow of the base have not changed since 49beb72: r20
+  rebuilt it from the committed sources with the same figures at every
+  stage. `signoff run signoff/suriname_tm.toml --release -j 8` on r20,
+  started at 22:13, had passed every check that it had finished when this
+  release was recorded at 00:00 (lock, size, placement, design, structure,
+  grid, crossings, bench, coverage, macros, equiv, lvs, parasitics,
+  electrical, slack, corners, power, rtl, routing, gatesim, ir, drc,
+  mutants; frozen, rebuilt and antenna not applicable), but the constraint
+  audit (sdc, constrained, exceptions, clocks; 6,407 s in r19) had not
+  ended, so that run gave no verdict and is not part of the record: the
+  release bars are not shown as met.
+- `suriname_tm_eco`: not signed off; every miss stands in `signoff/pending`
+  with its figure (r22, `runs/r20_eco.rst`), and its layout picture is
+  `runs/r22_eco_buses.png`. Its hand-off views could not be built: `make
+  views LEVEL=suriname_tm_eco LEVEL_OUT=build/flow_eco` stopped at the first
+  Liberty view, whose extraction refuses the layout's 1,299 faults (the
+  router violations left in r22's wires).
+- Hand-off views of the base (GDS, abstract LEF, Liberty at SS, TT and FF,
+  routed netlist, SPEF per corner, the SDC of each mode in full, the pin
+  order) are built by `make views` and held to each other by `make
+  check-views`; `doc/integration.rst` tells how to read them.
+- Not done for this release: a `make signoff` of both levels from one clean
+  checkout started in the same session as the release (the base's record is
+  r19's, the ECO level's figures are r22's stages), and the ECO level's
+  sign-off beyond its frozen check.
 
 ## RTL freeze
 
@@ -147,8 +215,11 @@ SIGNOFF PASS counts as signed off.
 | `make cases` | regenerates the directed cases in `tests/cases/` from the reference model |
 | `make layout` | takes the netlist through floorplan, scan, placement, clock tree, routing and ECO to GDS and hand-off views in `build/flow/` |
 | `make views`, `make check-views` | builds the hand-off views of a level (`LEVEL`, `LEVEL_OUT`) and holds them to each other; `check-views-case` shows the check refusing bad views |
-| `make signoff` | rebuilds every stage from a clean build folder and runs `signoff run signoff/suriname_tm.toml` with every check, then the project's own checks and the views check |
+| `make signoff` | rebuilds every stage of both levels from a clean build folder: the base to GDS, `signoff run signoff/suriname_tm.toml` with every check, the project's own checks and the views check, then the ECO level on the base's final database, its sign-off and its own checks |
 | `make eco-bench` | applies the late change's patches in `eco/` to copies and runs the testbench on them |
+| `make eco-layout` | builds the ECO level on the base's final database into `build/flow_eco/`: patched synthesis, patch, placement of the new cells, clocks and chains, route of the changed nets, shift-mode hold, repair, GDS |
+| `make check-eco-route`, `make check-eco-flow` | hold the ECO level's route and final figures to `signoff/pending`; `make check-eco-place` holds its macros and pins to the base's |
+| `make eco-equiv`, `make eco-equiv-routed` | eqcheck of the ECO level's final or routed netlist against the patched RTL, `scan_en` held at 0 (`EQUIV_RESET` names a reset to start from) |
 | `make check-floorplan`, `make check-scan`, `make check-reset-x`, `make check-targets` | the project's own checks; each has a `-case` target that shows it refusing a bad input |
 | `bash .ci/run` | what CI runs |
 
