@@ -148,8 +148,8 @@ messages of the implementation tools are kept in `tools/` (see
 ## Release 1.0
 
 Release 1.0 is the base level `suriname_tm` as signed off, with the late
-change recorded as not signed off. It is the commit that adds this section,
-named in the line below once it is made.
+change recorded as not signed off. It is commit aee5210, which added this
+section.
 
 - `suriname_tm`: signed off. `make signoff` from a clean checkout of 49beb72
   (r19) ends `SIGNOFF PASS suriname_tm: 28 passed`; its record is
