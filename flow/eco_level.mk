@@ -105,10 +105,14 @@ eco-checks: check-eco-place check-eco-place-case eco-equiv
 	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_DEF=$(ECO_OUT)/final.def \
 	  CHECK_NETLIST=$(ECO_OUT)/final.v CHECK_DIR=$(ECO_CHECK_DIR)
 
+# the own checks (eqcheck first) run beside the sign-off command, their output in $(ECO_OUT)/eco_checks.log
 eco-signoff: eco-layout
-	status=0; $(SIGNOFF) run signoff/suriname_tm_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) \
+	status=0; \
+	$(MAKE) --no-print-directory eco-checks > $(ECO_OUT)/eco_checks.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) run signoff/suriname_tm_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) \
 	  -D base=$(ECO_BASE) -D eco=$(ECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	wait $$checks || status=1; \
+	cat $(ECO_OUT)/eco_checks.log; \
 	exit $$status
 
 .PHONY: eco-layout eco-checks eco-signoff check-eco-place check-eco-place-case check-eco-route check-eco-flow

@@ -145,16 +145,27 @@ ci-flow: check-flow-case check-floorplan-case check-floorplan check-bumps check-
 # renews the figures in runs/signoff.csv after a change that moves them
 SIGNOFF_OUT ?= build/signoff/suriname_tm
 
-# both levels: the base to GDS and its sign-off, then the ECO level on the base's final database
+# both levels: the base to GDS, then side by side the base's sign-off with its own checks and the ECO
+# level on the base's final database with its sign-off (one after the other, the two took longer than a
+# working session); the ECO's output goes to $(ECO_OUT).signoff.log and is shown at the end
 signoff:
-	rm -rf $(FLOW_OUT) $(SYNTH_NETLIST) $(ECO_OUT)
+	rm -rf $(FLOW_OUT) $(SYNTH_NETLIST) $(ECO_OUT) $(ECO_OUT).signoff.log
 	$(MAKE) layout check-bumps
-	status=0; $(SIGNOFF) run signoff/suriname_tm.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; \
+	$(MAKE) --no-print-directory signoff-eco > $(ECO_OUT).signoff.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run signoff/suriname_tm.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	$(MAKE) check-views check-views-case || status=1; \
+	wait $$eco || status=1; \
+	echo "== ECO level ($(ECO_OUT).signoff.log)"; cat $(ECO_OUT).signoff.log; \
+	exit $$status
+
+# the ECO level's part of make signoff
+signoff-eco:
+	status=0; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) check-views LEVEL=suriname_tm_eco LEVEL_OUT=$(ECO_OUT) || status=1; \
 	exit $$status
 
-.PHONY: floorplan scan place_global place cts route_global route eco gds views layout picture signoff \
+.PHONY: floorplan scan place_global place cts route_global route eco gds views layout picture signoff signoff-eco \
         ir check-floorplan check-floorplan-case check-bumps check-flow check-flow-case ci-flow
