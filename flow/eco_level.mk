@@ -105,7 +105,7 @@ eco-checks: check-eco-place check-eco-place-case eco-equiv
 	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_DEF=$(ECO_OUT)/final.def \
 	  CHECK_NETLIST=$(ECO_OUT)/final.v CHECK_DIR=$(ECO_CHECK_DIR)
 
-# the own checks (eqcheck first) run beside the sign-off command, their output in $(ECO_OUT)/eco_checks.log
+# the own checks (the equivalence check first) run beside the sign-off command, their output in $(ECO_OUT)/eco_checks.log
 eco-signoff: eco-layout
 	status=0; \
 	$(MAKE) --no-print-directory eco-checks > $(ECO_OUT)/eco_checks.log 2>&1 & checks=$$!; \
