@@ -1,0 +1,2 @@
+# laypnr: keep what the newest trial did
+end_trial -keep
