@@ -51,11 +51,15 @@ proc violation_nets {drc_report} {
 }
 
 # the nets of each violation that the router leaves lose their wires and are routed again, up to three
-# times, each within ECO_ROUTE_SECONDS, and while that lowers the count
+# times, each within ECO_ROUTE_SECONDS, and while that lowers the count. Where the tool in use can take a
+# round back, a round that leaves more violations is taken back (in r24 the second round went from 1,587
+# to 1,881 and stayed).
 proc cut_knots {drc_report} {
   set left [router_violations $drc_report]
   set limit [expr {[info exists ::env(ECO_ROUTE_SECONDS)] ? $::env(ECO_ROUTE_SECONDS) : 1800}]
+  set ::trial_report $drc_report
   for {set round 0} {$round < 3 && $left > 0} {incr round} {
+    set trial [flow_hook eco_level/trial_begin]
     global_route -start_incremental
     set count [destroy_wires [violation_nets $drc_report]]
     global_route -end_incremental
@@ -63,7 +67,14 @@ proc cut_knots {drc_report} {
       -droute_time_limit $limit
     puts "route: $count nets of violations routed again, [router_violations $drc_report] router violations"
     if {[router_violations $drc_report] >= $left} {
+      if {$trial} {
+        flow_hook eco_level/trial_undo
+        puts "route: that round taken back, [router_violations $drc_report] router violations"
+      }
       break
+    }
+    if {$trial} {
+      flow_hook eco_level/trial_keep
     }
     set left [router_violations $drc_report]
   }
