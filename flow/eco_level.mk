@@ -18,8 +18,9 @@ ECO_ROUTE_SECONDS ?= 900
 
 define eco_stage
 	ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_OUT) ECO_PATCH=$(ECO_PATCH) ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_SECONDS=$(ECO_ROUTE_SECONDS) \
+	  ECO_PYTHON=$(PYTHON) \
 	  $(PNR_RUN) $< > $(ECO_OUT)/$(1).log 2>&1 || (tail -20 $(ECO_OUT)/$(1).log; false)
-	@grep -E '^(patch|place|stitch|route|repair|shift|extract|timing):' $(ECO_OUT)/$(1).log || true
+	@grep -E '^(patch|place|zones|stitch|route|repair|shift|extract|timing):' $(ECO_OUT)/$(1).log || true
 endef
 
 # cells and connections of the changed cones, from the patched netlist and the base layout's, compared in
@@ -43,7 +44,7 @@ $(ECO_PATCH): scripts/eco_patch.py $(ECO_NETLIST) $(ECO_BASE)/final.odb
 $(ECO_OUT)/patched.odb: flow/eco_patch.tcl $(ECO_SCRIPTS) $(ECO_PATCH) $(ECO_BASE)/final.odb
 	$(call eco_stage,patch)
 
-$(ECO_OUT)/placed.odb: flow/eco_place.tcl $(ECO_SCRIPTS) $(ECO_OUT)/patched.odb
+$(ECO_OUT)/placed.odb: flow/eco_place.tcl scripts/eco_zones.py $(ECO_SCRIPTS) $(ECO_OUT)/patched.odb
 	$(call eco_stage,place)
 
 $(ECO_OUT)/stitched.odb: flow/eco_stitch.tcl $(ECO_SCRIPTS) $(ECO_OUT)/placed.odb
