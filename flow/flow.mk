@@ -145,27 +145,23 @@ ci-flow: check-flow-case check-floorplan-case check-floorplan check-bumps check-
 # renews the figures in runs/signoff.csv after a change that moves them
 SIGNOFF_OUT ?= build/signoff/suriname_tm
 
-# both levels: the base to GDS, then side by side the base's sign-off with its own checks and the ECO
-# level on the base's final database with its sign-off (one after the other, the two took longer than a
-# working session); the ECO's output goes to $(ECO_OUT).signoff.log and is shown at the end
+# both levels: the base to GDS; then the base's sign-off and own checks while the ECO level is built on
+# the base's final database (its log in $(ECO_OUT).layout.log); then the ECO level's sign-off and own
+# checks. The two sign-off runs go one after the other: in r23, run side by side with their audits, they
+# took more than the machine's memory and one was ended for it
 signoff:
-	rm -rf $(FLOW_OUT) $(SYNTH_NETLIST) $(ECO_OUT) $(ECO_OUT).signoff.log
+	rm -rf $(FLOW_OUT) $(SYNTH_NETLIST) $(ECO_OUT) $(ECO_OUT).layout.log
 	$(MAKE) layout check-bumps
 	status=0; \
-	$(MAKE) --no-print-directory signoff-eco > $(ECO_OUT).signoff.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory eco-layout > $(ECO_OUT).layout.log 2>&1 & eco=$$!; \
 	$(SIGNOFF) run signoff/suriname_tm.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	$(MAKE) check-views check-views-case || status=1; \
 	wait $$eco || status=1; \
-	echo "== ECO level ($(ECO_OUT).signoff.log)"; cat $(ECO_OUT).signoff.log; \
-	exit $$status
-
-# the ECO level's part of make signoff
-signoff-eco:
-	status=0; \
+	echo "== ECO level layout ($(ECO_OUT).layout.log)"; cat $(ECO_OUT).layout.log; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) check-views LEVEL=suriname_tm_eco LEVEL_OUT=$(ECO_OUT) || status=1; \
 	exit $$status
 
-.PHONY: floorplan scan place_global place cts route_global route eco gds views layout picture signoff signoff-eco \
+.PHONY: floorplan scan place_global place cts route_global route eco gds views layout picture signoff \
         ir check-floorplan check-floorplan-case check-bumps check-flow check-flow-case ci-flow
