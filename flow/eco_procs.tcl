@@ -233,3 +233,61 @@ proc mark_changed {before} {
   puts "repair: $cells cells new, resized or moved"
   return $cells
 }
+
+# Repair before the route, on wires estimated from the placement: the new cells are sized and the nets
+# that touch them buffered, while every base cell and every net among base cells alone is held
+# (dont_touch), so that the base keeps its cells, sizes and wires. In r24 the parity check's first stage
+# was a base register of drive 1 loaded with 34 fF by the new branch (554 ps of slew), and the routed
+# repair took back each of its rounds because the route still had violations.
+proc repair_new_cells {patch} {
+  set block [ord::get_db_block]
+  set new {}
+  set file [open $patch]
+  foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq "cell"} {
+      dict set new [lindex $line 1] 1
+    }
+  }
+  close $file
+  set held_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $new $name] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set free 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $new [[$iterm getInst] getName]]} {
+        set free 1
+        break
+      }
+    }
+    if {!$free} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  set before [cell_state]
+  set held [lock_cells]
+  estimate_parasitics -placement
+  set_max_transition 256 [current_design]
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -skip_remap -skip_cell_moves -skip_placing_again
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  place_new_cells $held
+  set cells [mark_changed $before]
+  puts [format "prerepair: %d base cells and %d base nets held, %d cells new or resized, setup %.1f ps on estimates" \
+    [llength $held_insts] [llength $held_nets] $cells [worst_slack max]]
+}

@@ -5,6 +5,7 @@ set reports $::env(ECO_OUT)/reports
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 routing_settings
+repair_new_cells $::env(ECO_PATCH)
 
 global_route -start_incremental
 route_marked $reports/eco_route_drc.rpt
