@@ -337,7 +337,12 @@ macro model like that of the data macros.
        already closes in cycle 1, or a register stage of its own for the
        selects. Either is a change of the RTL patch and of the
        specification's timing table, and neither has been made; the miss
-       stays in the open items of the ECO level.
+       stays in the open items of the ECO level. Measured since: with new
+       cells placed in zones from minimum cuts (r24, r25), 135 new nets
+       still cross the centre of bank 3's link macro, where the base leaves
+       about 80 M6 tracks, and a minimum cut at that line still needs 120;
+       r25's 826 router violations lie mostly there, and its worst path is
+       this write parity (-137.6 ps at SS on the flow's extraction).
      - setup at SS in the ECO level's sign-off, on the paths into
        ``u_enqueue.e2_parity_a`` and ``u_enqueue.e2_parity_b`` and into the
        pair parity registers

@@ -385,5 +385,8 @@ Not checked
 * The GDS was compared with the DEF on its top cell, outline and labels
   only. Its layout is the flow's final GDS, which sign-off checks by DRC and
   LVS.
-* The views of the ECO level have not been built, since its layout does not
-  exist yet.
+* The views of the ECO level could not be built: its layout still holds
+  router violations (r23: 3,994, r25: 826), and extraction refuses a layout
+  with such faults (r23: "2,307 faults of the layout; no parasitics are
+  kept"), so ``make views LEVEL=suriname_tm_eco`` stops at the SS Liberty
+  view. The ECO level is not signed off.

@@ -251,3 +251,40 @@ check holds later runs within 2% of these figures.
      - 2,135
      -
      - r20_eco.rst
+   * - r23, make signoff, base
+     - final database, GDS, views; sign-off ended for memory, then its
+       release run (see the record)
+     - +0.4 (flow, after the ECO stage)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     -
+     - r23_signoff.rst
+   * - r23, make signoff, ECO level
+     - ECO repair; sign-off ended after 12 checks
+     - -1,046.9 (flow); -893.7 (sign-off)
+     -
+     - -13.3 (flow); -13.8 (sign-off)
+     -
+     - 3,994
+     -
+     - r23_signoff.rst
+   * - r24, ECO level
+     - ECO repair (zones placement)
+     - -666.0
+     -
+     - +4.2 (FF)
+     -
+     - 1,802
+     -
+     - r23_signoff.rst
+   * - r25, ECO level
+     - ECO repair (zones, repair before route)
+     - -137.6
+     -
+     - +11.9 (FF)
+     -
+     - 826
+     -
+     - r23_signoff.rst
