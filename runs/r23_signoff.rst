@@ -69,7 +69,8 @@ ECO level, sign-off (from 03:34, ended at 03:52 to leave the memory to the
 base level's release run): placement, design, size, structure, grid,
 crossings, macros, equiv, frozen (7 of 7: pins, pin order, outline,
 placement and clock tree kept, with the 472 swept cells and 271 new clock
-sinks allowed), parasitics and corners passed; electrical open (1 of 13
+sinks allowed; ``signoff run ... --only frozen -v`` on it afterwards gave
+2,773 cells added, 472 removed, 0 resized or moved, 15,017 nets rerouted), parasitics and corners passed; electrical open (1 of 13
 items: 1,761 pins over 320 ps at SS, worst the scan enable pins of the new
 pair parity registers at 1,098 ps, and 4 output pins over their Liberty
 capacitance); slack open (setup -893.7 ps at SS and -282.4 ps at TT, worst
@@ -182,6 +183,9 @@ the base locked. Same stitched database as r24, 4 threads:
    * - final, flow's extraction
      - setup -137.6 ps, hold +11.9 ps, 826 router violations, 0 unrouted
        nets; successor loop -22.0 ps
+   * - ``signoff run signoff/suriname_tm_eco.toml --only frozen,goals -v``
+     - frozen 7 of 7 items passed; cells added 3,204 (at most 1,500), 472
+       removed, 0 resized or moved, nets rerouted 13,190 (at most 5,000)
 
 Of r25's 826 violations 720 are on M6, and 701 lie at x 200 to 225 um: over
 the link macro of bank 3 and the data macros below it, where 135 new nets
@@ -197,7 +201,16 @@ Not done
 
 * r24 and r25 ran the ECO stages by hand on r20's base, at 4 threads, not in
   ``make signoff`` from a clean checkout; the defaults that they tried are
-  committed, but no clean run of them was made in this session.
+  committed, but no clean run of them was made in this session. The ECO
+  stages of r25's defaults were run again through make to the route
+  (``make check-eco-route THREADS=8 ECO_ROUTE_SECONDS=600``, as CI runs them)
+  on the same base: the same figures (1,010 violations, setup -134.9 ps,
+  hold -8.3 ps after the route stage), the route held to the pending rows,
+  and ``make eco-equiv-routed`` proved the routed netlist equal to the
+  patched RTL with ``scan_en`` held at 0.
+* The repair before the route raised the cells added from the patch's 2,267
+  to 3,204 with the later repairs; r25 misses the plan's 1,500 by more than
+  r23.
 * The remaining crossings come from the change's logic: the pair parity
   registers sit with their clients' clock gates on both sides of the link
   macros, and their select feeds the enqueue. Review row E8 gives the fix (a
