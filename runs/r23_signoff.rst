@@ -36,8 +36,29 @@ write; the views check passed on every view (LEF, GDS, Liberty at SS, TT
 and FF, netlist, SPEF, SDC of both modes, pin order, read-backs).
 
 Base level, release run: ``signoff run signoff/suriname_tm.toml --release -j
-8`` on r23's build, alone on the machine, from 03:53 (with the locked limits
-beside the clone): see the Release 1.0 section of the README for its verdict.
+8`` on r23's build, alone on the machine from 03:53 to 06:13, with the
+locked limits beside the clone. Excerpt of its output::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 411 s
+    PASS  lvs          7 of 7 items passed, 790 s
+    PASS  electrical   13 of 13 items passed, 878 s
+    PASS  slack        42 of 42 items passed, 886 s
+    PASS  routing      6 of 6 items passed, 1913 s
+    PASS  drc          3 of 3 items passed, 2438 s
+    PASS  mutants      2 of 2 items passed, 2610 s
+    PASS  exceptions   3 of 3 items passed, 8383 s
+    PASS  constrained  19 of 19 items passed, 8383 s
+    PASS  clocks       16 of 16 items passed, 8383 s
+    PASS  sdc          21 of 21 items passed, 8384 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS suriname_tm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal r19's: setup +5.0 ps at SS and +118.3 ps at TT in func,
+power 164.3 mW (134.7 mW in the macros), IR drop 2.64% (18.5 mV), 0 router
+and DRC violations, 99.45% of lines and 98.87% of branches covered, mutants
+100% and 90% in control logic.
 
 ECO level, flow (02:16 to 03:34, the defaults at 3b6b8e7: whole cones
 copied, new cells at the mean place of their neighbours, changed nets

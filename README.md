@@ -12,14 +12,17 @@ and about 65,000 synthesized standard cells.
 
 The specification, interface description, integration notes, pin order and
 review table are in `doc/`. Run records are in `runs/` (the routed picture of
-r14 is `runs/r14_routed.png`, the late change's layout of r22
-`runs/r22_eco_buses.png`).
+r14 is `runs/r14_routed.png`, the late change's layouts of r23 and r25
+`runs/r23_eco_buses.png` and `runs/r25_eco_buses.png`).
 
 ## Targets and results
 
 Figures come from run r19, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
 from a clean checkout of 49beb72 (`runs/r19_signoff.rst`), unless the row
-names another run. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
+names another run. r23, `make signoff` from a clean checkout of 3b6b8e7 in
+this session, rebuilt the base with the same figures at every stage and a
+final DEF and netlist that are byte for byte those of r19's sources
+(`runs/r23_signoff.rst`); its release run is in Release 1.0. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty, hold at every corner. Every figure that rests on
 the fakeram macros' timing is an estimate, because they have only a typical
 view.
@@ -46,26 +49,32 @@ view.
 | Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 | sign-off, r19 |
 | Router violations | none | 0, and 0 opens and shorts in sign-off's own trace | sign-off, r19 |
 | DRC and LVS | no marker beyond a stock block's | both pass | sign-off, r19 |
-| Sign-off verdict | SIGNOFF PASS | `suriname_tm`: SIGNOFF PASS, 28 checks passed; `suriname_tm_eco`: not signed off | sign-off, r19 |
+| Sign-off verdict | SIGNOFF PASS | `suriname_tm`: SIGNOFF PASS, 28 checks passed (r19); release run on r23: SIGNOFF PASS, 29 checks passed; `suriname_tm_eco`: not signed off | sign-off, r19 and r23 |
 
 The late change, `suriname_tm_eco`, against the same targets. Its figures
-come from r22, the ECO stages (`make build/flow_eco/final.odb THREADS=8`) on
-r20's rebuild of the base at commit 9a09b8a, and `signoff run
-signoff/suriname_tm_eco.toml --only frozen` on its result
-(`runs/r20_eco.rst`); its whole sign-off was not run on r22.
+come from r25, the ECO stages with the flow's current defaults (whole cones
+copied, new cells placed in zones from minimum cuts and repaired before
+their route, changed nets routed alone), run stage by stage at 4 threads on
+r20's base, which is byte for byte r23's; and from r23, whose ECO level used
+the earlier placement and whose ECO sign-off was ended after 12 of its
+checks to leave the machine's memory to the base's release run
+(`runs/r23_signoff.rst`).
 
 | Target | Specification or plan | Measured | Run |
 | --- | --- | --- | --- |
-| Outline, pins, pin order, macro places, placement, clock tree | unchanged from `suriname_tm` | kept: the frozen check passed 7 of 7 items | sign-off frozen, r22 |
-| Cells added | at most 1,500 | 1,593 (1,096 by the patch, 497 by the shift mode's hold repair) | sign-off frozen, r22 |
-| Nets rerouted | at most 5,000 | 12,817 | sign-off frozen, r22 |
-| Router violations | none | 2,135 | flow, r22 |
-| Setup at SS | slack not negative | -1,456.5 ps (flow's extraction) | flow, r22 |
-| Hold at FF | slack not negative | -20.0 ps (flow's extraction) | flow, r22 |
-| Equivalence with the patched synthesis | every register's next state equal, `scan_en` held at 0 | r22 (nets of the layout taken over): 2 registers differ (`u_enqueue.e2_parity_a`, `e2_parity_b`), and eqcheck against the RTL undecided after 2,670 s; the default whole-cone copy on r20's base, before routing: every item passed | sign-off equiv, r22 and r20 |
-| Bench on the patched RTL | all runs pass, workload goals met | 12 of 12 runs pass | `make eco-bench`, this session |
+| Outline, pins, pin order, macro places, placement, clock tree | unchanged from `suriname_tm` | kept: the frozen check passed 7 of 7 items (r23 and r25) | sign-off frozen, r23 and r25 |
+| Macro and pin places, own check | identical to the base's | die, 40 macros and 1,231 pins at the same places; a layout with one macro moved refused | `make check-eco-place`, r23 |
+| Cells added | at most 1,500 | r25: 3,204 (2,267 by the whole-cone patch, the rest by the repair before the route, the shift mode's hold repair and the final repair); r23: 2,773 | sign-off frozen |
+| Nets rerouted | at most 5,000 | r25: 13,190; r23: 15,017 | sign-off frozen |
+| Router violations | none | r25: 826 (720 on M6, 701 at x 200 to 225 um, over bank 3's link macro and the data macros below it); r23: 3,994 | flow, r25 and r23 |
+| Setup at SS | slack not negative | r25: -137.6 ps on the flow's extraction (the write parity, review row E8), successor loop -22.0 ps; r23: -893.7 ps in sign-off | flow, r25; sign-off, r23 |
+| Hold at FF | slack not negative | r25: +11.9 ps on the flow's extraction; r23: -13.8 ps in sign-off (7 endpoints) | flow, r25; sign-off, r23 |
+| Slew and capacitance | at most 320 ps, Liberty's capacitance | r23: 1,761 pins over 320 ps at SS (worst the new pair parity registers' scan enable pins, 1,098 ps) and 4 pins over their capacitance; r25 not yet checked by sign-off | sign-off electrical |
+| Equivalence | every register's next state equal, `scan_en` held at 0 | r23: sign-off's equiv passed 6 of 6 items, and the final ECO netlist was proved equal to the patched RTL in about 3 minutes | sign-off, `make eco-equiv`, r23 |
+| Scan shift and reset | every chain shifts, no X out of reset | r23: SCAN PASS (16 chains), RESET-X PASS | own checks, r23 |
+| Bench on the patched RTL | all runs pass, workload goals met | 12 of 12 runs pass | `make eco-bench` |
+| Hand-off views | built and checked | not built: extraction refuses the layout's faults (r23: 2,307) | `make check-views`, r23 |
 | Sign-off verdict | SIGNOFF PASS | not signed off | |
-
 
 ## What is closed and what is open
 
@@ -73,29 +82,30 @@ signoff/suriname_tm_eco.toml --only frozen` on its result
 signoff` from a clean checkout of 49beb72, ends `SIGNOFF PASS suriname_tm: 28
 passed`, with `signoff/pending` holding no row of that level, and the
 project's own checks and the views check pass on it (`runs/r19_signoff.rst`).
-`signoff run ... --release` on r20's rebuild of it had not ended when the
-release was recorded (see Release 1.0).
+`signoff run signoff/suriname_tm.toml --release -j 8` on r23's rebuild of
+it, alone on the machine from 03:53 to 06:13, ends `SIGNOFF PASS
+suriname_tm: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`: the release bars are met (see Release 1.0).
 
-The late change, `suriname_tm_eco`, is not signed off. Its rows in
-`signoff/pending` give the misses of r22, its third ECO attempt on the
-signed-off design: 2,135 router violations over and between the four link
-macros along the north edge, where M6 is the only horizontal layer over the
-macros and the base already fills it; setup -1,456.5 ps and hold -20.0 ps;
-1,593 cells added against at most 1,500 and 12,817 nets rerouted against at
-most 5,000. r22's patch took over nets of the layout, and sign-off's
-equivalence found two registers of its netlist (`u_enqueue.e2_parity_a` and
-`e2_parity_b`) with next states that differ from the patched synthesis, so
-the flow's default went back to copying each changed cone whole (2,267
-cells, whose netlist passes that check); that default was not routed in this
-session. r19 (whole cones copied, every signal net routed again)
-and r21 (stopped in its route) missed as well. The frozen check passes:
-outline, pins, pin order, macro places, placement and clock tree are those
-of the base, and the project's own checks pass on r22: the same-place check
-(die, 40 macros, 1,231 pins), the scan shift through all 16 chains (15,630
-flops) and the four-state reset check. Closing the level needs room that the frozen floorplan does not
-give, or a change of the patch's RTL (review row E8); neither is made. CI
-runs the ECO level through its route and holds it to these rows, but does
-not run eqcheck on it: on r22 that proof was undecided after 2,670 s.
+The late change, `suriname_tm_eco`, is not signed off. Six ECO runs have
+been made on the signed-off design, each at the cause that the
+one before showed (`runs/r20_eco.rst`, `runs/r23_signoff.rst`): r19 and r23
+copied whole cones and placed new cells at the mean of their neighbours
+(4,588 and 3,994 router violations left); r21 and r22 took over nets of the
+layout, which sign-off's equivalence refused; r24 and r25 place the new
+cells in zones from minimum cuts over the die's width, which cut the new
+nets across the link macros' centres from 469, 340, 332 and 180 to 108, 65,
+61 and 135, and r25 repairs the new cells before their route. r25 leaves
+826 router violations, setup -137.6 ps and hold +11.9 ps. What is left lies
+over bank 3's link macro, where 135 new nets still cross and the base leaves
+about 80 M6 tracks: the change's logic itself (the pair parity registers
+with their clients on both sides of the link macros, their select at the
+enqueue) needs at least 120 crossings there. Closing the level needs the
+change of review row E8 (a pair parity read within the descriptors' own
+read), a change of the patch's RTL that is not made. Every miss stands in
+`signoff/pending` with its figure. CI runs the ECO level through its route,
+holds it to those rows and proves its routed netlist equal to the patched
+RTL with `scan_en` held at 0.
 
 Closed since r14:
 
@@ -131,13 +141,12 @@ Also open, outside sign-off's rows:
 - The late change: specified, reviewed (rows E1 to E8; E8, the pair parity
   read and selects, is not fixed), patched and passing its twelve bench runs
   on the patched RTL (`make eco-bench`); its layout stages run in `make
-  signoff` but miss as listed above. The patch now takes over nets of the
-  layout whose response to random patterns equals the patched ones'
-  (`scripts/eco_patch.py`); the cause of the earlier refusal by the
-  equivalence check was found (the patch held `scan_mode` at 0, the check
-  does not) and fixed in r22, whose netlist the check then left undecided.
-  The parity check's XOR tree, synthesized from FAx1 full adders, is the
-  worst path of r22 and was not repaired.
+  signoff` but miss as listed above. The take-over of layout nets by random
+  patterns (`ECO_PATCH_FLAGS=` empty) is not the default, since on r22
+  sign-off's equivalence found two registers that its patterns had missed.
+- r24 and r25, which tried the current ECO defaults, were run stage by
+  stage on r20's base, not by `make signoff` from a clean checkout; r23's
+  ECO level is the earlier default's.
 
 The sign-off command is the project's sign-off and stands outside the
 repository; nothing here copies or wraps its checks. Commands, options and
@@ -148,37 +157,36 @@ messages of the implementation tools are kept in `tools/` (see
 ## Release 1.0
 
 Release 1.0 is the base level `suriname_tm` as signed off, with the late
-change recorded as not signed off. It is commit aee5210, which added this
-section.
+change recorded as not signed off. It is the commit that wrote this section in
+its present form (named below); the first record of it was aee5210.
 
 - `suriname_tm`: signed off. `make signoff` from a clean checkout of 49beb72
   (r19) ends `SIGNOFF PASS suriname_tm: 28 passed`; its record is
-  `runs/r19_signoff.rst`, its figures `runs/signoff.csv`. The layout,
-  constraints and flow of the base have not changed since 49beb72: r20
-  rebuilt it from the committed sources with the same figures at every
-  stage. `signoff run signoff/suriname_tm.toml --release -j 8` on r20,
-  started at 22:13, had passed every check that it had finished when this
-  release was recorded at 00:00 (lock, size, placement, design, structure,
-  grid, crossings, bench, coverage, macros, equiv, lvs, parasitics,
-  electrical, slack, corners, power, rtl, routing, gatesim, ir, drc,
-  mutants; frozen, rebuilt and antenna not applicable), but the constraint
-  audit (sdc, constrained, exceptions, clocks; 6,407 s in r19) had not
-  ended, so that run gave no verdict and is not part of the record: the
-  release bars are not shown as met.
+  `runs/r19_signoff.rst`, its figures `runs/signoff.csv`. r23 rebuilt it from
+  a clean checkout of 3b6b8e7 in this session: the same figures at every
+  stage and the same final DEF and netlist, byte for byte; its own checks
+  and the views check passed. `signoff run
+  signoff/suriname_tm.toml --release -j 8` on r23's build, alone on the
+  machine from 03:53 to 06:13 with the locked limits beside it, ends
+  `SIGNOFF PASS suriname_tm: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults`, the constraint audit included (8,384 s) and its
+  record check holding every figure to r19's: the release bars are met.
+  The release run on r20 begun earlier in this session was ended by the
+  kernel for lack of memory while other runs went beside it, and the one of
+  the session before had not ended when that session did; this one ran
+  alone.
 - `suriname_tm_eco`: not signed off; every miss stands in `signoff/pending`
-  with its figure (r22, `runs/r20_eco.rst`), and its layout picture is
-  `runs/r22_eco_buses.png`. Its hand-off views could not be built: `make
-  views LEVEL=suriname_tm_eco LEVEL_OUT=build/flow_eco` stopped at the first
-  Liberty view, whose extraction refuses the layout's 1,299 faults (the
-  router violations left in r22's wires).
+  with its figure (r25 and r23, `runs/r23_signoff.rst`), and its layout
+  pictures are `runs/r25_eco_buses.png` and `runs/r23_eco_buses.png`. Its
+  hand-off views could not be built: extraction refuses the faults that the
+  router leaves in its wires.
 - Hand-off views of the base (GDS, abstract LEF, Liberty at SS, TT and FF,
   routed netlist, SPEF per corner, the SDC of each mode in full, the pin
   order) are built by `make views` and held to each other by `make
   check-views`; `doc/integration.rst` tells how to read them.
-- Not done for this release: a `make signoff` of both levels from one clean
-  checkout started in the same session as the release (the base's record is
-  r19's, the ECO level's figures are r22's stages), and the ECO level's
-  sign-off beyond its frozen check.
+- Not done for this release: the ECO level's whole sign-off (r23's was
+  ended after 12 checks), and a `make signoff` from a clean checkout with the
+  ECO defaults of r25.
 
 ## RTL freeze
 
@@ -215,15 +223,17 @@ SIGNOFF PASS counts as signed off.
 | `make cases` | regenerates the directed cases in `tests/cases/` from the reference model |
 | `make layout` | takes the netlist through floorplan, scan, placement, clock tree, routing and ECO to GDS and hand-off views in `build/flow/` |
 | `make views`, `make check-views` | builds the hand-off views of a level (`LEVEL`, `LEVEL_OUT`) and holds them to each other; `check-views-case` shows the check refusing bad views |
-| `make signoff` | rebuilds every stage of both levels from a clean build folder: the base to GDS, `signoff run signoff/suriname_tm.toml` with every check, the project's own checks and the views check, then the ECO level on the base's final database, its sign-off and its own checks |
+| `make signoff` | rebuilds every stage of both levels from a clean build folder: the base to GDS; then `signoff run signoff/suriname_tm.toml` with every check, the project's own checks and the views check, while the ECO level is built on the base's final database; then the ECO level's sign-off with its own checks beside it |
 | `make eco-bench` | applies the late change's patches in `eco/` to copies and runs the testbench on them |
-| `make eco-layout` | builds the ECO level on the base's final database into `build/flow_eco/`: patched synthesis, patch, placement of the new cells, clocks and chains, route of the changed nets, shift-mode hold, repair, GDS |
+| `make eco-layout` | builds the ECO level on the base's final database into `build/flow_eco/`: patched synthesis, patch, placement of the new cells (zones from minimum cuts, `scripts/eco_zones.py`), clocks and chains, repair of the new cells and route of the changed nets, shift-mode hold, repair, GDS |
 | `make check-eco-route`, `make check-eco-flow` | hold the ECO level's route and final figures to `signoff/pending`; `make check-eco-place` holds its macros and pins to the base's |
-| `make eco-equiv`, `make eco-equiv-routed` | eqcheck of the ECO level's final or routed netlist against the patched RTL, `scan_en` held at 0 (`EQUIV_RESET` names a reset to start from) |
+| `make eco-equiv`, `make eco-equiv-routed` | the equivalence check of the ECO level's final or routed netlist against the patched RTL, `scan_en` held at 0 (`EQUIV_RESET` names a reset to start from) |
 | `make check-floorplan`, `make check-scan`, `make check-reset-x`, `make check-targets` | the project's own checks; each has a `-case` target that shows it refusing a bad input |
 | `bash .ci/run` | what CI runs |
 
-A whole sign-off takes about three hours of its own at patience 4, on top of
-the flow's hour and a half, so `make signoff` is best started early.
+A whole sign-off of one level takes about two hours at patience 4, and its
+process alone holds 12 to 15 GB of memory, with about 3 GB for each audit
+session: two sign-off runs side by side outgrew the machine's 48 GB in r23,
+so `make signoff` runs them one after the other, and is best started early.
 `build/` is a working folder and is never committed. Open items stand in
 `signoff/pending`.
