@@ -157,8 +157,8 @@ messages of the implementation tools are kept in `tools/` (see
 ## Release 1.0
 
 Release 1.0 is the base level `suriname_tm` as signed off, with the late
-change recorded as not signed off. It is the commit that wrote this section in
-its present form (named below); the first record of it was aee5210.
+change recorded as not signed off. It is commit 3d474a3, which wrote this section
+in its present form; the first record of it was aee5210.
 
 - `suriname_tm`: signed off. `make signoff` from a clean checkout of 49beb72
   (r19) ends `SIGNOFF PASS suriname_tm: 28 passed`; its record is
