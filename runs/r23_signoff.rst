@@ -32,7 +32,8 @@ Base level, own checks (the same ``make signoff``): scan shift through all
 16 chains (15,359 flops, 0 wrong bits) with both bad netlists refused;
 RESET-X PASS with its bad netlist refused; the target checks passed except
 the IR note, which reads the sign-off report that the ended run did not
-write; the views check passed on every view (LEF, GDS, Liberty at SS, TT
+write (``make check-targets`` run again in the clone on the release run's
+report: all passed, IR 2.10% on VDD and 2.64% on VSS); the views check passed on every view (LEF, GDS, Liberty at SS, TT
 and FF, netlist, SPEF, SDC of both modes, pin order, read-backs).
 
 Base level, release run: ``signoff run signoff/suriname_tm.toml --release -j

@@ -92,7 +92,7 @@ been made on the signed-off design, each at the cause that the
 one before showed (`runs/r20_eco.rst`, `runs/r23_signoff.rst`): r19 and r23
 copied whole cones and placed new cells at the mean of their neighbours
 (4,588 and 3,994 router violations left); r21 and r22 took over nets of the
-layout, which sign-off's equivalence refused; r24 and r25 place the new
+layout, which the equivalence checks refused (r21 the project's, r22 sign-off's); r24 and r25 place the new
 cells in zones from minimum cuts over the die's width, which cut the new
 nets across the link macros' centres from 469, 340, 332 and 180 to 108, 65,
 61 and 135, and r25 repairs the new cells before their route. r25 leaves
