@@ -584,15 +584,15 @@ The link word is built in the write cycle of the enqueue (cycle 2) from the
 client's reserved pair, which the 80-way descriptor read delivers, and from
 the fresh cell of the free map. The link macros' write data are among the
 latest signals of that cycle, so no parity tree may follow the descriptor
-read. Bit 31 is assembled instead from terms that are settled before the
-banks of the candidates are known:
+read. Bit 31 is assembled instead from three terms, none of which is a tree
+behind the read:
 
 * The parities of candidates A and B of the client. Two flops per client
-  beside the descriptor's pair hold them (the pair parity). They are read in
-  cycle 1 by the client on the west pin registers and registered. When the
-  cell ahead is of the same client and is written in that cycle, the parities
-  of its new pair are registered instead, because the pair changes at the end
-  of that cycle.
+  beside the descriptor's pair hold them (the pair parity). The descriptor
+  read of cycle 2 delivers them beside the pair, through the same 80-way
+  selection by the client of cycle 2, so they arrive with the candidates'
+  bank numbers. The pair parity of a client that was written by the cell
+  ahead is read after that write, like the pair itself.
 * The parity of each bank's fresh cell, formed in the free map from the ready
   rows and the bank numbers, for every bank that can be the kept one.
 * The parity of start, end and empty-byte count, from the registers of
@@ -600,14 +600,15 @@ banks of the candidates are known:
 
 A cell written into candidate A carries candidate B and the fresh cell outside
 B's bank in its link word, so bit 31 is the complement of the XOR of B's
-parity, that fresh cell's parity and the parity of the packet fields. It is
-formed for each of the four banks that B can be in and chosen by B's bank,
-and likewise for a cell written into B. Bit 31 thus passes the same bank
-selections as the fresh cell's bits of the word and adds no logic level to
-them. When the pair is replaced, the kept candidate's parity and the fresh
-cell's parity are written into the client's pair parity, chosen by the same
-candidate choice as the pair. A core reset loads the parities of the reset
-pairs.
+parity, that fresh cell's parity and the parity of the packet fields. The
+complement of the last two is formed for each of the four banks that B can be
+in, before the banks are known, and chosen by B's bank like the fresh cell's
+bits of the word; B's parity then follows in one XOR. Likewise for a cell
+written into B. Bit 31 thus passes the same bank selections as the fresh
+cell's bits of the word and adds one XOR level to them. When the pair is
+replaced, the kept candidate's parity and the fresh cell's parity are written
+into the client's pair parity, chosen by the same candidate choice as the
+pair. A core reset loads the parities of the reset pairs.
 
 Checking
 ~~~~~~~~
@@ -689,8 +690,7 @@ by well under 1 ps. The parity tree hangs on the outputs of these registers.
 
 The candidate choice, which comes out of the loop when stage 4 takes its
 address from a link macro, also selects the kept and fresh parities. They go
-into the 160 pair parity registers and, through the same-client bypass, into
-the enqueue's two pair parity registers. Both selects are driven through one
+into the 160 pair parity registers. Both selects are driven through one
 buffer of their own, so that the choice gains a single input.
 
 The base level is not signed off. In the sign-off of r13, setup at SS fails
@@ -715,13 +715,10 @@ OCV and uncertainty, and the ECO level's run record names the run.
      - one register input more on each read data pin, and the buffer of the
        parity selects on the candidate choice
      - to be taken on the routed ECO level
-   * - candidate choice into the enqueue's pair parity registers
-     - new: the kept or fresh parity and the same-client bypass, two mux
-       levels after the choice
-     - to be taken on the routed ECO level
    * - enqueue into the link macros' write data
      - bit 31 takes the bank selections of the fresh cell's bits, with
-       earlier data inputs
+       earlier data inputs, and one XOR with the candidate's parity from the
+       descriptor read
      - to be taken on the routed ECO level
    * - link read data into the link read register
      - unchanged, and the check follows in the next cycle
@@ -730,17 +727,16 @@ OCV and uncertainty, and the ECO level's run record names the run.
      - the pair parity takes the same candidate choice, through the buffer
        of the parity selects
      - to be taken on the routed ECO level
-   * - cycle 1 from the client pin register
-     - the pair parity read, two 80-way reads of one bit, ends in a
-       register
+   * - descriptor read of cycle 2
+     - two 80-way reads of one bit beside the pair's 20, by the same client
      - to be taken on the routed ECO level
    * - uncorrectable and link flags into ``STATUS``
      - the link flag starts at a register beside the link macros, nearer to
        ``STATUS`` than the east strip
      - to be taken on the routed ECO level
 
-The change adds 2 x ``NUM_CLIENTS`` + 15 flops to the RTL (175 at 80
-clients) and, with the 96 restored bits of the link read registers, 271 flops
+The change adds 2 x ``NUM_CLIENTS`` + 13 flops to the RTL (173 at 80
+clients) and, with the 96 restored bits of the link read registers, 269 flops
 to the base level's netlist. Nearly all of it lies in the spine.
 
 .. list-table::
@@ -752,11 +748,13 @@ to the base level's netlist. Nearly all of it lies in the spine.
      - Logic
    * - descriptors
      - 2 per client (160)
-     - read of both pair parity bits by the client of cycle 1
+     - read of both pair parity bits by the client of cycle 2, beside the
+       pair
    * - enqueue
-     - 2
-     - same-client compare and choice, bit 31 for each bank of B and of A,
-       kept and fresh parity selects behind their own buffer
+     - none
+     - the early term of bit 31 for each bank of B and of A, its choice by
+       bank and one XOR with the candidate's parity, kept and fresh parity
+       selects behind their own buffer
    * - free map
      - none
      - parity of each bank's fresh cell
@@ -767,16 +765,18 @@ to the base level's netlist. Nearly all of it lies in the spine.
      - 5
      - flag bits 7:4 and bit 7 of the held write data
 
-The four values of bit 31 for each candidate are kept as nets in the RTL, so
-that synthesis builds their XOR ahead of the choice by bank. Without them it
-moved the XOR behind the choice, where it adds a level to the late select.
+The four early terms of bit 31 are kept as nets in the RTL, so that synthesis
+builds them ahead of the choice by bank and leaves one XOR behind it.
 
 A synthesis of the patched RTL with the project's synthesis script and
-settings gives 65,263 cells and 15,638 flops, against 64,713 cells and
-15,367 flops for the frozen RTL in the same conditions: 550 cells more, 271 of
-them flops. In that netlist, timed at SS with ideal clocks and no wires, bit 31
-reaches the link macros at 644 to 659 ps, 60 to 69 ps before the last of the
-fresh cell's bits of the same bank (719 to 724 ps).
+settings (run r27) gives 65,075 cells and 15,636 flops, against 64,713 cells
+and 15,367 flops for the frozen RTL in the same conditions: 362 cells more,
+269 of them flops. In that netlist, timed at SS with ideal clocks and no
+wires, bit 31 reaches the link macros at 614 to 648 ps, against 637 to 647 ps
+for the latest of the other write data bits of the same bank. The earlier
+form of the change, which read the pair parity in cycle 1 and registered it
+with a bypass for a cell of the same client, gave 65,263 cells and 15,638
+flops, and its layout is described in the Suriname-TM design review, row E8.
 
 Clocking and test
 -----------------

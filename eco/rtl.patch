@@ -6,8 +6,8 @@
    logic [9:0]           enq_fresh;
 +  logic                 enq_kept_parity;
 +  logic                 enq_fresh_parity;
-+  logic                 next_parity_a;
-+  logic                 next_parity_b;
++  logic                 enq_parity_a;
++  logic                 enq_parity_b;
    logic [3:0][9:0]      fresh_cell;
    logic [3:0]           fresh_ok;
 +  logic [3:0]           fresh_parity;
@@ -28,8 +28,8 @@
      .enq_fresh          (enq_fresh),
 +    .enq_kept_parity    (enq_kept_parity),
 +    .enq_fresh_parity   (enq_fresh_parity),
-+    .next_parity_a      (next_parity_a),
-+    .next_parity_b      (next_parity_b),
++    .enq_parity_a       (enq_parity_a),
++    .enq_parity_b       (enq_parity_b),
      .read_hit           (read_hit),
      .fresh_cell         (fresh_cell),
      .fresh_ok           (fresh_ok),
@@ -37,7 +37,7 @@
      .alloc_en           (alloc_en),
      .alloc_bank         (alloc_bank),
      .sel_wr_en          (sel_wr_en),
-@@ -280,41 +291,47 @@
+@@ -280,41 +291,46 @@
    tm_descriptors #(
      .NUM_CLIENTS (NUM_CLIENTS)
    ) u_descriptors (
@@ -82,9 +82,8 @@
 +    .enq_fresh        (enq_fresh),
 +    .enq_kept_parity  (enq_kept_parity),
 +    .enq_fresh_parity (enq_fresh_parity),
-+    .next_client      (in_client),
-+    .next_parity_a    (next_parity_a),
-+    .next_parity_b    (next_parity_b),
++    .enq_parity_a     (enq_parity_a),
++    .enq_parity_b     (enq_parity_b),
 +    .wb_en            (wb_en),
 +    .wb_client        (wb_client),
 +    .wb_head          (wb_head),
@@ -115,7 +114,7 @@
    );
  
    // east: slot requests in, cells out
-@@ -375,63 +392,67 @@
+@@ -375,63 +391,67 @@
  
    // cell storage
    tm_bank u_bank0 (
@@ -231,7 +230,7 @@
    );
  
    tm_egress u_egress (
-@@ -494,6 +515,7 @@
+@@ -494,6 +514,7 @@
      .ev_bad_slot          (lk_bad_slot),
      .ev_ecc_corrected     (ecc_corrected),
      .ev_ecc_uncorrectable (ecc_uncorrectable),
@@ -277,20 +276,19 @@
  endmodule
 --- a/rtl/tm_descriptors.sv
 +++ b/rtl/tm_descriptors.sv
-@@ -20,6 +20,12 @@
+@@ -20,6 +20,11 @@
    input  logic [9:0]  enq_cell,
    input  logic [9:0]  enq_kept,
    input  logic [9:0]  enq_fresh,
 +  input  logic        enq_kept_parity,
 +  input  logic        enq_fresh_parity,
 +
-+  input  logic [6:0]  next_client,
-+  output logic        next_parity_a,
-+  output logic        next_parity_b,
++  output logic        enq_parity_a,
++  output logic        enq_parity_b,
  
    input  logic        wb_en,
    input  logic [6:0]  wb_client,
-@@ -34,6 +40,8 @@
+@@ -34,6 +39,8 @@
    logic [9:0]  tail  [NUM_CLIENTS];
    logic [9:0]  pair_a [NUM_CLIENTS];
    logic [9:0]  pair_b [NUM_CLIENTS];
@@ -299,25 +297,25 @@
  
    logic [NUM_CLIENTS-1:0] empty_after_claim;
    logic [10:0] enq_count;
-@@ -51,6 +59,8 @@
+@@ -51,6 +58,8 @@
      enq_b = '0;
      count_rd_value = '0;
      enq_empty = 1'b0;
-+    next_parity_a = 1'b0;
-+    next_parity_b = 1'b0;
++    enq_parity_a = 1'b0;
++    enq_parity_b = 1'b0;
      for (int c = 0; c < NUM_CLIENTS; c++) begin
        deq_count = deq_count | (count[c] & {11{deq_client == 7'(c)}});
        deq_head = deq_head | (head[c] & {10{deq_client == 7'(c)}});
-@@ -60,6 +70,8 @@
+@@ -60,6 +69,8 @@
        enq_b = enq_b | (pair_b[c] & {10{enq_client == 7'(c)}});
        count_rd_value = count_rd_value | (count[c] & {11{rd_client == 7'(c)}});
        enq_empty = enq_empty | (empty_after_claim[c] && enq_client == 7'(c));
-+      next_parity_a = next_parity_a | (parity_a[c] && next_client == 7'(c));
-+      next_parity_b = next_parity_b | (parity_b[c] && next_client == 7'(c));
++      enq_parity_a = enq_parity_a | (parity_a[c] && enq_client == 7'(c));
++      enq_parity_b = enq_parity_b | (parity_b[c] && enq_client == 7'(c));
      end
    end
  
-@@ -82,6 +94,8 @@
+@@ -82,6 +93,8 @@
      logic [9:0]  tail_q;
      logic [9:0]  pair_a_q;
      logic [9:0]  pair_b_q;
@@ -326,7 +324,7 @@
  
      // claims and the empty test from the client's own count, off the 80-way read
      assign count_zero = count_q == 11'd0;
-@@ -137,10 +151,14 @@
+@@ -137,10 +150,14 @@
        if (!rst_n) begin
          pair_a_q <= {2'(c % 4), 8'(c / 4)};
          pair_b_q <= {2'((c + 2) % 4), 8'(128 + c / 4)};
@@ -341,7 +339,7 @@
        end
      end
  
-@@ -149,6 +167,8 @@
+@@ -149,6 +166,8 @@
      assign tail[c] = tail_q;
      assign pair_a[c] = pair_a_q;
      assign pair_b[c] = pair_b_q;
@@ -359,8 +357,8 @@
 +  output logic            enq_kept_parity,
 +  output logic            enq_fresh_parity,
 +
-+  input  logic            next_parity_a,
-+  input  logic            next_parity_b,
++  input  logic            enq_parity_a,
++  input  logic            enq_parity_b,
  
    input  logic [3:0]      read_hit,
  
@@ -370,68 +368,49 @@
    output logic            alloc_en,
    output logic [1:0]      alloc_bank,
  
-@@ -50,12 +56,19 @@
-   logic        e2_sop;
-   logic        e2_eop;
-   logic [5:0]  e2_empty;
-+  logic        follows;
-+  logic        e2_parity_a;
-+  logic        e2_parity_b;
- 
-   logic [1:0]  bank_a;
-   logic [1:0]  bank_b;
+@@ -56,6 +62,12 @@
    logic [9:0]  fresh_keep_a;
    logic [9:0]  fresh_keep_b;
    logic        fresh_everywhere;
 +  logic        flag_parity;
-+  // kept, so that synthesis leaves the XOR ahead of the late choice by bank instead of behind it
-+  (* keep *) logic [3:0] parity_into_a;
-+  (* keep *) logic [3:0] parity_into_b;
++  // kept, so that synthesis forms the early terms ahead of the choice by bank, which then takes them
++  // like the fresh cell's bits, and the candidate's parity follows in one XOR
++  (* keep *) logic [3:0] fresh_term;
++  logic        parity_into_a;
++  logic        parity_into_b;
    logic [31:0] link_into_a;
    logic [31:0] link_into_b;
    logic        a_blocked;
-@@ -86,6 +99,14 @@
-     e2_empty <= in_empty;
-   end
- 
-+  // candidate parities, from the write ahead when it replaces this client's pair
-+  assign follows = enq_en && e2_client == in_client;
-+
-+  always_ff @(posedge clk) begin
-+    e2_parity_a <= follows ? enq_kept_parity : next_parity_a;
-+    e2_parity_b <= follows ? enq_fresh_parity : next_parity_b;
-+  end
-+
-   // cycle 2, early: both outcomes of the candidate choice
-   assign bank_a = enq_a[9:8];
-   assign bank_b = enq_b[9:8];
-@@ -97,9 +118,19 @@
+@@ -97,9 +109,22 @@
    assign enq_en = e2_valid && fresh_everywhere;
    assign no_buffer = e2_valid && !fresh_everywhere;
  
-+  // bit 31 for every bank the other candidate can be in, so that it is chosen like the fresh cell
++  // bit 31: for every bank the other candidate can be in, the packet fields' and that bank's fresh cell's
++  // terms, chosen like the fresh cell; the candidate's own parity comes with the pair from the 80-way read
 +  assign flag_parity = ^{e2_empty, e2_eop, e2_sop};
 +
 +  always_comb begin
 +    for (int k = 0; k < 4; k++) begin
-+      parity_into_a[k] = !(flag_parity ^ e2_parity_b ^ fresh_parity[k]);
-+      parity_into_b[k] = !(flag_parity ^ e2_parity_a ^ fresh_parity[k]);
++      fresh_term[k] = !(flag_parity ^ fresh_parity[k]);
 +    end
 +  end
++
++  assign parity_into_a = enq_parity_b ^ fresh_term[bank_b];
++  assign parity_into_b = enq_parity_a ^ fresh_term[bank_a];
 +
    // written into A, the successor pair is (B, fresh outside B), and the other way round
 -  assign link_into_a = {4'b0000, e2_empty, e2_eop, e2_sop, fresh_keep_b, enq_b};
 -  assign link_into_b = {4'b0000, e2_empty, e2_eop, e2_sop, fresh_keep_a, enq_a};
-+  assign link_into_a = {parity_into_a[bank_b], 3'b000, e2_empty, e2_eop, e2_sop, fresh_keep_b, enq_b};
-+  assign link_into_b = {parity_into_b[bank_a], 3'b000, e2_empty, e2_eop, e2_sop, fresh_keep_a, enq_a};
++  assign link_into_a = {parity_into_a, 3'b000, e2_empty, e2_eop, e2_sop, fresh_keep_b, enq_b};
++  assign link_into_b = {parity_into_b, 3'b000, e2_empty, e2_eop, e2_sop, fresh_keep_a, enq_a};
  
    always_comb begin
      for (int b = 0; b < 4; b++) begin
-@@ -125,6 +156,8 @@
+@@ -125,6 +150,8 @@
    assign enq_cell = a_blocked ? enq_b : enq_a;
    assign enq_kept = a_blocked ? enq_a : enq_b;
    assign enq_fresh = a_blocked ? fresh_keep_a : fresh_keep_b;
-+  assign enq_kept_parity = a_blocked ? e2_parity_a : e2_parity_b;
++  assign enq_kept_parity = a_blocked ? enq_parity_a : enq_parity_b;
 +  assign enq_fresh_parity = a_blocked ? fresh_parity[bank_a] : fresh_parity[bank_b];
    assign alloc_en = enq_en;
    assign alloc_bank = enq_fresh[9:8];

@@ -16,9 +16,9 @@ gds = "$eco/final.gds"
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The link parity adds 271 flops to the base netlist (two pair parity flops per client, two in the enqueue, the 24 restored bits of each bank's link read register, the check and error flops of each bank, STATUS bits 7:4 and bit 7 of the held write data). Each is clocked from a leaf of its own clock gate's tree, so each is a new sink of the clock tree. The cells that drove only the inputs that the change rewires (link word bit 31, the read data of STATUS and the old cones of the changed registers) are left without loads and are swept."
+reason = "The link parity adds 269 flops to the base netlist (two pair parity flops per client, the 24 restored bits of each bank's link read register, the check and error flops of each bank, STATUS bits 7:4 and bit 7 of the held write data). Each is clocked from a leaf of its own clock gate's tree, so each is a new sink of the clock tree. The cells that drove only the inputs that the change rewires (link word bit 31, the read data of STATUS and the old cones of the changed registers) are left without loads and are swept."
 
-# the change as planned: 550 cells and 271 flops more in synthesis, with room for the repair's hold and
+# the change as planned: 362 cells and 269 flops more in synthesis, with room for the repair's hold and
 # slew buffers
 [[goal]]
 figure = "cells_added"
