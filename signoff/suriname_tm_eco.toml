@@ -5,6 +5,8 @@ design = "$eco/design.json"
 [vars]
 base = "build/flow"
 eco = "build/flow_eco"
+# the patched copies of the sources, which the ECO's bench reads (its link macro model has the fault table)
+patched = "build/eco/src"
 
 [files]
 synth = "$eco/synth/suriname_tm.v"
@@ -38,14 +40,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# macros, with the testbench's own models
+# macros, with the testbench's own models as the patch leaves them
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["$patched/tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
+model = ["$patched/tb/models/fakeram7_256x32.sv"]
 
 # scan
 [[inserted]]
