@@ -1,6 +1,10 @@
 include = ["signoff/suriname_tm.limits.toml", "$eco/frozen.toml"]
 design = "$eco/design.json"
 
+# the constraint audit walks every port with parasitics, as at the base level, where it took 6,407 to
+# 8,384 s: its time-out of 60 minutes is taken four times, as there
+patience = 4
+
 # the base level's layout folder and the ECO level's, which make passes with -D
 [vars]
 base = "build/flow"
