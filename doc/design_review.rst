@@ -332,17 +332,24 @@ macro model like that of the data macros.
        ECO placement of this session. The base layout has no room to spare
        on M6 over the upper macro rows, where those nets cross.
      - serious
-     - Not fixed. The change needs either a pair parity read built into the
-       descriptors' own 80-way read, whose registers and placement the base
-       already closes in cycle 1, or a register stage of its own for the
-       selects. Either is a change of the RTL patch and of the
-       specification's timing table, and neither has been made; the miss
-       stays in the open items of the ECO level. Measured since: with new
-       cells placed in zones from minimum cuts (r24, r25), 135 new nets
-       still cross the centre of bank 3's link macro, where the base leaves
-       about 80 M6 tracks, and a minimum cut at that line still needs 120;
-       r25's 826 router violations lie mostly there, and its worst path is
-       this write parity (-137.6 ps at SS on the flow's extraction).
-     - setup at SS in the ECO level's sign-off, on the paths into
-       ``u_enqueue.e2_parity_a`` and ``u_enqueue.e2_parity_b`` and into the
-       pair parity registers
+     - Fixed in the RTL patch and the specification (Link parity, Writing;
+       Timing and size): the pair parity is read in cycle 2 beside the pair,
+       through the descriptors' own 80-way selection by the client of cycle
+       2, and the enqueue's two parity registers, their read in cycle 1 and
+       the same-client bypass are gone. Bit 31 takes the fresh cell's bank
+       selections of an early term and one XOR with the candidate's parity;
+       in the patched synthesis of r27 it reaches the link macros at 614 to
+       648 ps at SS with ideal clocks, against 637 to 647 ps for the latest
+       other write data bit. The crossings of the link macros' column were
+       not cured by it. With whole cones copied (the flow's default), the
+       patch still brings a decode of the client of its own to every pair
+       parity register, and r27 (the stages run one by one at 4 threads on
+       the same base as r25) ended with 1,002 router violations, 1,062 of
+       its 1,087 after the route stage at x 200 to 225 um, and setup
+       -156.6 ps at SS on the flow's extraction, from
+       ``u_enqueue.e2_client[2]`` through that decode and the kept parity
+       into ``u_descriptors.g_client[52].parity_a_q``; r25, with the earlier
+       patch, had ended with 826 and -137.6 ps. The miss stays in the open
+       items of the ECO level.
+     - setup at SS in the ECO level's sign-off, on the paths into the pair
+       parity registers and the link macros' write data

@@ -288,3 +288,31 @@ check holds later runs within 2% of these figures.
      - 826
      -
      - r23_signoff.rst
+   * - r26, make signoff, base
+     - final database and GDS; stopped (the sign-off command refused
+       ``--release`` with ``--record``)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - r26_signoff.rst
+   * - r27, ECO level (review row E8)
+     - ECO repair; whole sign-off
+     - -156.6 (flow); -126.1 (sign-off)
+     - -36.1 (sign-off)
+     - +5.7 (flow); +1.8 (sign-off, FF)
+     -
+     - 1,002 (flow); 1,130 (sign-off)
+     -
+     - r26_signoff.rst
+   * - r28, ECO level (E8, nets taken over)
+     - ECO repair; equivalence not decided
+     - -127.7
+     -
+     - +4.3 (FF)
+     -
+     - 386
+     -
+     - r26_signoff.rst

@@ -12,8 +12,9 @@ and about 65,000 synthesized standard cells.
 
 The specification, interface description, integration notes, pin order and
 review table are in `doc/`. Run records are in `runs/` (the routed picture of
-r14 is `runs/r14_routed.png`, the late change's layouts of r23 and r25
-`runs/r23_eco_buses.png` and `runs/r25_eco_buses.png`).
+r14 is `runs/r14_routed.png`, the late change's layouts of r23, r25, r27 and
+r28 `runs/r23_eco_buses.png`, `runs/r25_eco_buses.png`,
+`runs/r27_eco_buses.png` and `runs/r28_eco_buses.png`).
 
 ## Targets and results
 
@@ -52,29 +53,38 @@ view.
 | Sign-off verdict | SIGNOFF PASS | `suriname_tm`: SIGNOFF PASS, 28 checks passed (r19); release run on r23: SIGNOFF PASS, 29 checks passed; `suriname_tm_eco`: not signed off | sign-off, r19 and r23 |
 
 The late change, `suriname_tm_eco`, against the same targets. Its figures
-come from r25, the ECO stages with the flow's current defaults (whole cones
-copied, new cells placed in zones from minimum cuts and repaired before
-their route, changed nets routed alone), run stage by stage at 4 threads on
-r20's base, which is byte for byte r23's; and from r23, whose ECO level used
-the earlier placement and whose ECO sign-off was ended after 12 of its
-checks to leave the machine's memory to the base's release run
-(`runs/r23_signoff.rst`).
+come from r27, the ECO with review row E8's change of the patch (commit
+82db958) and the flow's defaults (whole cones copied, new cells placed in
+zones from minimum cuts and repaired before their route, changed nets routed
+alone), run stage by stage at 4 threads on r20's base, which is byte for byte
+r23's and r26's; its whole sign-off, `signoff run
+signoff/suriname_tm_eco.toml -j 8` on it, ran to its end on 2026-12-23
+(`runs/r26_signoff.rst`). r28 is the same change with nets of the layout
+taken over.
 
 | Target | Specification or plan | Measured | Run |
 | --- | --- | --- | --- |
-| Outline, pins, pin order, macro places, placement, clock tree | unchanged from `suriname_tm` | kept: the frozen check passed 7 of 7 items (r23 and r25) | sign-off frozen, r23 and r25 |
+| Outline, pins, pin order, macro places, placement, clock tree | unchanged from `suriname_tm` | kept: the frozen check passed 7 of 7 items | sign-off, r27 |
 | Macro and pin places, own check | identical to the base's | die, 40 macros and 1,231 pins at the same places; a layout with one macro moved refused | `make check-eco-place`, r23 |
-| Cells added | at most 1,500 | r25: 3,204 (2,267 by the whole-cone patch, the rest by the repair before the route, the shift mode's hold repair and the final repair); r23: 2,773 | sign-off frozen |
-| Nets rerouted | at most 5,000 | r25: 13,190; r23: 15,017 | sign-off frozen |
-| Router violations | none | r25: 826 (720 on M6, 701 at x 200 to 225 um, over bank 3's link macro and the data macros below it); r23: 3,994 | flow, r25 and r23 |
-| Setup at SS | slack not negative | r25: -137.6 ps on the flow's extraction (the write parity, review row E8), successor loop -22.0 ps; r23: -893.7 ps in sign-off | flow, r25; sign-off, r23 |
-| Hold at FF | slack not negative | r25: +11.9 ps on the flow's extraction; r23: -13.8 ps in sign-off (7 endpoints) | flow, r25; sign-off, r23 |
-| Slew and capacitance | at most 320 ps, Liberty's capacitance | r23: 1,761 pins over 320 ps at SS (worst the new pair parity registers' scan enable pins, 1,098 ps) and 4 pins over their capacitance; r25 not yet checked by sign-off | sign-off electrical |
-| Equivalence | every register's next state equal, `scan_en` held at 0 | r23: sign-off's equiv passed 6 of 6 items, and the final ECO netlist was proved equal to the patched RTL in about 3 minutes | sign-off, `make eco-equiv`, r23 |
+| Cells added | at most 1,500 | 2,385 (2,082 by the whole-cone patch); r28's patch alone 949 | sign-off goals, r27; flow, r28 |
+| Nets rerouted | at most 5,000 | 10,247 | sign-off goals, r27 |
+| Router violations | none | 1,130 in sign-off (1,002 after the flow), nearly all at x 200 to 225 um over bank 3's macro column; r28: 386 | sign-off routing, r27; flow, r28 |
+| DRC and LVS | no marker beyond a stock block's | 75 markers beyond a stock block's; 251 shorts | sign-off drc and lvs, r27 |
+| Setup at SS | slack not negative | -126.1 ps (the kept parity into the pair parity registers through the copied decode of the client), +97.9 ps at TT | sign-off slack, r27 |
+| Hold | slack not negative | met in both modes at every corner, worst +1.8 ps at FF | sign-off slack, r27 |
+| Slew and capacitance | at most 320 ps, Liberty's capacitance | 27 pins over at SS, 7 at TT, 5 at FF (worst 491.8 ps); none over capacitance | sign-off electrical, r27 |
+| Equivalence | every register's next state equal, `scan_en` held at 0 | sign-off's equiv passed 6 of 6 items; the routed netlist proved equal to the patched RTL | sign-off, r27; `make eco-equiv-routed`'s check on r27 |
+| Gate-level simulation | the bench on the netlists | 18 of 18 items passed | sign-off gatesim, r27 (run apart, see below) |
+| Bench, coverage and mutants on the patched RTL | all runs pass, 90% coverage, mutants as the base | bench 13 of 13, coverage 3 of 3, mutants 2 of 2 items passed | sign-off, r27 (run apart, see below) |
 | Scan shift and reset | every chain shifts, no X out of reset | r23: SCAN PASS (16 chains), RESET-X PASS | own checks, r23 |
-| Bench on the patched RTL | all runs pass, workload goals met | 12 of 12 runs pass | `make eco-bench` |
-| Hand-off views | built and checked | not built: extraction refuses the layout's faults (r23: 2,307) | `make check-views`, r23 |
-| Sign-off verdict | SIGNOFF PASS | not signed off | |
+| Hand-off views | built and checked | not built: extraction refuses the layout's faults | `make check-views`, r23 |
+| Sign-off verdict | SIGNOFF PASS | not signed off | sign-off, r27 |
+
+The whole sign-off of r27 named the frozen macro models, so its bench and
+the checks that rest on the bench (coverage, mutants, gatesim, power, ir)
+could not build, and its constraint audit stopped at the default time-out;
+both settings are mended (commits 92a06f4 and ee2b198) and those checks
+were run apart on the same layout, as `runs/r26_signoff.rst` records.
 
 ## What is closed and what is open
 
@@ -87,25 +97,25 @@ it, alone on the machine from 03:53 to 06:13, ends `SIGNOFF PASS
 suriname_tm: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults`: the release bars are met (see Release 1.0).
 
-The late change, `suriname_tm_eco`, is not signed off. Six ECO runs have
-been made on the signed-off design, each at the cause that the
-one before showed (`runs/r20_eco.rst`, `runs/r23_signoff.rst`): r19 and r23
-copied whole cones and placed new cells at the mean of their neighbours
-(4,588 and 3,994 router violations left); r21 and r22 took over nets of the
-layout, which the equivalence checks refused (r21 the project's, r22 sign-off's); r24 and r25 place the new
-cells in zones from minimum cuts over the die's width, which cut the new
-nets across the link macros' centres from 469, 340, 332 and 180 to 108, 65,
-61 and 135, and r25 repairs the new cells before their route. r25 leaves
-826 router violations, setup -137.6 ps and hold +11.9 ps. What is left lies
-over bank 3's link macro, where 135 new nets still cross and the base leaves
-about 80 M6 tracks: the change's logic itself (the pair parity registers
-with their clients on both sides of the link macros, their select at the
-enqueue) needs at least 120 crossings there. Closing the level needs the
-change of review row E8 (a pair parity read within the descriptors' own
-read), a change of the patch's RTL that is not made. Every miss stands in
-`signoff/pending` with its figure. CI runs the ECO level through its route,
-holds it to those rows and proves its routed netlist equal to the patched
-RTL with `scan_en` held at 0.
+The late change, `suriname_tm_eco`, is not signed off. Eight ECO runs
+have been made on the signed-off design, each at the cause that the one
+before showed (`runs/r20_eco.rst`, `runs/r23_signoff.rst`,
+`runs/r26_signoff.rst`): r19 and r23 copied whole cones and placed new
+cells at the mean of their neighbours (4,588 and 3,994 router violations
+left); r21 and r22 took over nets of the layout, which the equivalence
+checks refused (r21 the project's, r22 sign-off's); r24 and r25 place the
+new cells in zones from minimum cuts and r25 repairs them before their route
+(826 left); r27 makes review row E8's change of the patch (the pair parity
+read in cycle 2 beside the pair, no read in cycle 1 and no bypass), which
+leaves 1,002 with whole cones copied, since each pair parity register still
+brings a decode of the client of its own across bank 3's macro column; r28
+takes over the layout's own decode and leaves 386, but the project's
+equivalence check did not decide on it within its budget, so it is not the
+default. r27's whole sign-off ran to its end: routing, drc, lvs, slack
+(setup -126.1 ps) and electrical stay open and the goals of cells added
+and nets rerouted are missed, each in `signoff/pending` with its figure.
+CI runs the ECO level through its route, holds it to those rows and proves
+its routed netlist equal to the patched RTL with `scan_en` held at 0.
 
 Closed since r14:
 
@@ -138,15 +148,20 @@ Also open, outside sign-off's rows:
   about 850 ps there.
 - The placement and routed repairs still take the scan enable tree apart in
   part; only the slew stage mends what they leave.
-- The late change: specified, reviewed (rows E1 to E8; E8, the pair parity
-  read and selects, is not fixed), patched and passing its twelve bench runs
+- The late change: specified, reviewed (rows E1 to E8; E8's change is made,
+  and its miss stands in the routing row), patched and passing its twelve bench runs
   on the patched RTL (`make eco-bench`); its layout stages run in `make
   signoff` but miss as listed above. The take-over of layout nets by random
-  patterns (`ECO_PATCH_FLAGS=` empty) is not the default, since on r22
-  sign-off's equivalence found two registers that its patterns had missed.
-- r24 and r25, which tried the current ECO defaults, were run stage by
-  stage on r20's base, not by `make signoff` from a clean checkout; r23's
-  ECO level is the earlier default's.
+  patterns (`ECO_PATCH_FLAGS=` empty) is not the default: on r22 sign-off's
+  equivalence found two registers that its patterns had missed, and on r28
+  the project's check did not decide.
+- r24, r25, r27 and r28 ran the ECO stages on r20's base, not by `make
+  signoff` from a clean checkout; the clean run of this session, r26, was
+  stopped after its base layout (the sign-off command refuses `--release`
+  and `--record` in one run), and r23's ECO level is the earlier default's.
+- The ECO level's power and IR drop and its constraint audit with the
+  mended settings: see `signoff/pending` and `runs/r26_signoff.rst` for
+  whether they ran to their end.
 
 The sign-off command is the project's sign-off and stands outside the
 repository; nothing here copies or wraps its checks. Commands, options and
@@ -176,17 +191,19 @@ in its present form; the first record of it was aee5210.
   the session before had not ended when that session did; this one ran
   alone.
 - `suriname_tm_eco`: not signed off; every miss stands in `signoff/pending`
-  with its figure (r25 and r23, `runs/r23_signoff.rst`), and its layout
-  pictures are `runs/r25_eco_buses.png` and `runs/r23_eco_buses.png`. Its
-  hand-off views could not be built: extraction refuses the faults that the
-  router leaves in its wires.
+  with its figure (r27's whole sign-off, `runs/r26_signoff.rst`), and its
+  layout pictures are `runs/r27_eco_buses.png` and `runs/r28_eco_buses.png`.
+  Its hand-off views could not be built: extraction refuses the faults that
+  the router leaves in its wires.
 - Hand-off views of the base (GDS, abstract LEF, Liberty at SS, TT and FF,
   routed netlist, SPEF per corner, the SDC of each mode in full, the pin
   order) are built by `make views` and held to each other by `make
   check-views`; `doc/integration.rst` tells how to read them.
-- Not done for this release: the ECO level's whole sign-off (r23's was
-  ended after 12 checks), and a `make signoff` from a clean checkout with the
-  ECO defaults of r25.
+- Not done for this release: a `make signoff` from a clean checkout that
+  ran to its end on both levels (r23's base sign-off was ended for memory,
+  r26 was stopped after the base layout), and the ECO level's views. The
+  base level's files are unchanged since the release commit; the later
+  commits change the ECO patch, its configuration and the documents.
 
 ## RTL freeze
 
