@@ -162,10 +162,13 @@ outside the pending rows:
 * It had no ``patience``, so the constraint audit stopped at 60 minutes;
   the base level's takes 6,407 to 8,384 s at patience 4. Mended in ee2b198.
 
-With both settings mended, ``--only sdc,constrained,exceptions,clocks -j 8``
-(from 11:41) and ``--only bench,power,ir -j 3`` (from 11:56) were begun on
-r27's layout. Neither had ended when this record was written; their rows in
-``signoff/pending`` say so.
+With both settings mended, ``--only bench,power,ir -j 3`` on r27's layout
+(11:56 to about 13:00): bench 13 of 13, power 4 of 4 (164.7 mW at TT on the
+workload, 134.7 mW of it in the macros, as at the base level's 164.3 mW),
+ir 2 of 2 (VDD 2.10%, VSS 2.64%, at most 3%). ``--only
+sdc,constrained,exceptions,clocks -j 8`` on r27's layout was begun at 11:41;
+it had not ended when this record was written, and its rows stay in
+``signoff/pending``.
 
 Not done
 --------

@@ -76,6 +76,7 @@ taken over.
 | Equivalence | every register's next state equal, `scan_en` held at 0 | sign-off's equiv passed 6 of 6 items; the routed netlist proved equal to the patched RTL | sign-off, r27; `make eco-equiv-routed`'s check on r27 |
 | Gate-level simulation | the bench on the netlists | 18 of 18 items passed | sign-off gatesim, r27 (run apart, see below) |
 | Bench, coverage and mutants on the patched RTL | all runs pass, 90% coverage, mutants as the base | bench 13 of 13, coverage 3 of 3, mutants 2 of 2 items passed | sign-off, r27 (run apart, see below) |
+| Power and static IR drop | reported; 3% per rail | 164.7 mW at TT on the workload; VDD 2.10%, VSS 2.64% | sign-off power and ir, r27 (run apart) |
 | Scan shift and reset | every chain shifts, no X out of reset | r23: SCAN PASS (16 chains), RESET-X PASS | own checks, r23 |
 | Hand-off views | built and checked | not built: extraction refuses the layout's faults | `make check-views`, r23 |
 | Sign-off verdict | SIGNOFF PASS | not signed off | sign-off, r27 |
@@ -159,9 +160,9 @@ Also open, outside sign-off's rows:
   signoff` from a clean checkout; the clean run of this session, r26, was
   stopped after its base layout (the sign-off command refuses `--release`
   and `--record` in one run), and r23's ECO level is the earlier default's.
-- The ECO level's power and IR drop and its constraint audit with the
-  mended settings: see `signoff/pending` and `runs/r26_signoff.rst` for
-  whether they ran to their end.
+- The ECO level's constraint audit with the mended settings: see
+  `signoff/pending` and `runs/r26_signoff.rst` for whether it ran to its
+  end; its power and IR drop pass when run apart on r27.
 
 The sign-off command is the project's sign-off and stands outside the
 repository; nothing here copies or wraps its checks. Commands, options and
