@@ -166,9 +166,11 @@ With both settings mended, ``--only bench,power,ir -j 3`` on r27's layout
 (11:56 to about 13:00): bench 13 of 13, power 4 of 4 (164.7 mW at TT on the
 workload, 134.7 mW of it in the macros, as at the base level's 164.3 mW),
 ir 2 of 2 (VDD 2.10%, VSS 2.64%, at most 3%). ``--only
-sdc,constrained,exceptions,clocks -j 8`` on r27's layout was begun at 11:41;
-it had not ended when this record was written, and its rows stay in
-``signoff/pending``.
+sdc,constrained,exceptions,clocks -j 8`` on r27's layout, 11:41 to about
+13:33 (6,722 s): sdc 21 of 21, constrained 19 of 19 and exceptions 3 of 3
+passed; clocks failed 14 of 16: clock slew at TT in both modes 112.6 ps
+(at most 60) at ``u_descriptors.g_client[23].pair_b_q[9]``, 78 of 15,636
+clock pins over. That row is in ``signoff/pending``.
 
 Not done
 --------

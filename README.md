@@ -160,9 +160,10 @@ Also open, outside sign-off's rows:
   signoff` from a clean checkout; the clean run of this session, r26, was
   stopped after its base layout (the sign-off command refuses `--release`
   and `--record` in one run), and r23's ECO level is the earlier default's.
-- The ECO level's constraint audit with the mended settings: see
-  `signoff/pending` and `runs/r26_signoff.rst` for whether it ran to its
-  end; its power and IR drop pass when run apart on r27.
+- The ECO level's constraint audit, run apart on r27 at patience 4: sdc,
+  constrained and exceptions pass; clocks fails (78 clock pins over 60 ps at
+  TT, worst 112.6 ps), listed in `signoff/pending`. Its power and IR drop
+  pass when run apart on r27.
 
 The sign-off command is the project's sign-off and stands outside the
 repository; nothing here copies or wraps its checks. Commands, options and
