@@ -79,10 +79,10 @@ set_false_path -hold -from [get_cells {u_ahb_bridge.addr_hold* u_ahb_bridge.wdat
 set_max_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.ack_toggle*] -to [get_cells u_ahb_bridge.u_ack_sync.stage1_q*] $clk_period
 # hold has no meaning across unrelated clocks at a synchronizer's first stage
 set_false_path -hold -from [get_cells u_ahb_bridge.ack_toggle*] -to [get_cells u_ahb_bridge.u_ack_sync.stage1_q*]
-# the read data are held in clk registers and read only after the acknowledge toggle has passed the synchronizer
-set_max_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.rdata_hold*] -to [get_clocks hclk] $clk_period
+# the read data and the error flag are held in clk registers and read only after the acknowledge toggle has passed the synchronizer
+set_max_delay -ignore_clock_latency -from [get_cells {u_ahb_bridge.rdata_hold* u_ahb_bridge.error_hold*}] -to [get_clocks hclk] $clk_period
 # hold has no meaning for words that are stable while they are read
-set_false_path -hold -from [get_cells u_ahb_bridge.rdata_hold*] -to [get_clocks hclk]
+set_false_path -hold -from [get_cells {u_ahb_bridge.rdata_hold* u_ahb_bridge.error_hold*}] -to [get_clocks hclk]
 
 # scan ports, chain 15 on hclk
 set core_scan_inputs {scan_en scan_mode}

@@ -1,6 +1,6 @@
 --- a/rtl/suriname_tm.sv
 +++ b/rtl/suriname_tm.sv
-@@ -77,8 +77,13 @@
+@@ -78,8 +78,13 @@
    logic [9:0]           enq_cell;
    logic [9:0]           enq_kept;
    logic [9:0]           enq_fresh;
@@ -14,7 +14,7 @@
    logic                 alloc_en;
    logic [1:0]           alloc_bank;
    logic                 sel_wr_en;
-@@ -116,6 +121,7 @@
+@@ -117,6 +122,7 @@
  
    logic [3:0][575:0]    bank_word;
    logic [3:0][31:0]     bank_link;
@@ -22,7 +22,7 @@
  
    logic                 acc_start;
    logic                 acc_write;
-@@ -259,9 +265,14 @@
+@@ -271,9 +277,14 @@
      .enq_cell           (enq_cell),
      .enq_kept           (enq_kept),
      .enq_fresh          (enq_fresh),
@@ -37,7 +37,7 @@
      .alloc_en           (alloc_en),
      .alloc_bank         (alloc_bank),
      .sel_wr_en          (sel_wr_en),
-@@ -280,41 +291,46 @@
+@@ -292,41 +303,46 @@
    tm_descriptors #(
      .NUM_CLIENTS (NUM_CLIENTS)
    ) u_descriptors (
@@ -114,7 +114,7 @@
    );
  
    // east: slot requests in, cells out
-@@ -375,63 +391,67 @@
+@@ -387,63 +403,67 @@
  
    // cell storage
    tm_bank u_bank0 (
@@ -230,7 +230,7 @@
    );
  
    tm_egress u_egress (
-@@ -494,6 +514,7 @@
+@@ -507,6 +527,7 @@
      .ev_bad_slot          (lk_bad_slot),
      .ev_ecc_corrected     (ecc_corrected),
      .ev_ecc_uncorrectable (ecc_uncorrectable),
@@ -459,7 +459,7 @@
  
 --- a/rtl/tm_regs.sv
 +++ b/rtl/tm_regs.sv
-@@ -33,6 +33,7 @@
+@@ -34,6 +34,7 @@
    input  logic        ev_bad_slot,
    input  logic [3:0]  ev_ecc_corrected,
    input  logic [3:0]  ev_ecc_uncorrectable,
@@ -467,14 +467,16 @@
    output logic        inj_armed,
    output logic        inj_double,
    output logic [2:0]  inj_lane,
-@@ -49,13 +50,13 @@
+@@ -50,7 +51,7 @@
    logic        access_write;
    logic [2:0]  access_group;
    logic [4:0]  access_index;
 -  logic [6:0]  access_wdata;
 +  logic [7:0]  access_wdata;
-   logic        counter_write;
-   logic        status_write;
+   logic        quota_wr_high;
+   logic [9:0]  quota_sum;
+   logic [10:0] sum_after;
+@@ -61,7 +62,7 @@
    logic        inject_write;
    logic [COUNTERS-1:0] events;
    logic [15:0] counts [COUNTERS];
@@ -483,7 +485,7 @@
    logic [31:0] read_value;
  
    // cycle k: access from the bridge
-@@ -70,7 +71,7 @@
+@@ -77,7 +78,7 @@
        access_write <= reg_write;
        access_group <= group;
        access_index <= reg_addr[6:2];
@@ -492,7 +494,7 @@
      end
    end
  
-@@ -114,7 +115,7 @@
+@@ -125,7 +126,7 @@
            read_value[15:0] = counts[access_index[3:0]];
          end
          case (access_index)
@@ -501,7 +503,7 @@
            5'd17: read_value[6:0] = {inj_lane, 2'b00, inj_double, inj_armed};
            5'd18: begin
              read_value[7:0] = 8'(NUM_CLIENTS);
-@@ -161,9 +162,9 @@
+@@ -186,9 +187,9 @@
      if (!rst_n) begin
        status <= '0;
      end else if (status_write) begin

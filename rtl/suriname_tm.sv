@@ -123,12 +123,14 @@ module suriname_tm #(
   logic [31:0]          acc_wdata;
   logic                 acc_busy;
   logic                 acc_done;
+  logic                 acc_error;
   logic [31:0]          acc_rdata;
   logic                 reg_valid;
   logic                 reg_write;
   logic [11:2]          reg_addr;
   logic [31:0]          reg_wdata;
   logic                 reg_done;
+  logic                 reg_error;
   logic [31:0]          reg_rdata;
 
   logic                 cal_wr_en;
@@ -140,9 +142,9 @@ module suriname_tm #(
   logic [6:0]           cal_rd_client;
   logic                 quota_wr_en;
   logic [6:0]           quota_wr_client;
-  logic [10:0]          quota_wr_value;
+  logic [9:0]           quota_wr_value;
   logic [6:0]           rd_client;
-  logic [10:0]          quota_rd_value;
+  logic [9:0]           quota_rd_value;
   logic [10:0]          held_rd_value;
   logic [10:0]          count_rd_value;
   logic [10:0]          total_value;
@@ -472,6 +474,7 @@ module suriname_tm #(
     .reg_addr             (reg_addr),
     .reg_wdata            (reg_wdata),
     .reg_done             (reg_done),
+    .reg_error            (reg_error),
     .reg_rdata            (reg_rdata),
     .cal_wr_en            (cal_wr_en),
     .cal_wr_table         (cal_wr_table),
@@ -522,6 +525,7 @@ module suriname_tm #(
     .acc_wdata    (acc_wdata),
     .acc_busy     (acc_busy),
     .acc_done     (acc_done),
+    .acc_error    (acc_error),
     .acc_rdata    (acc_rdata)
   );
 
@@ -536,12 +540,14 @@ module suriname_tm #(
     .acc_wdata    (acc_wdata),
     .acc_busy     (acc_busy),
     .acc_done     (acc_done),
+    .acc_error    (acc_error),
     .acc_rdata    (acc_rdata),
     .reg_valid    (reg_valid),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
     .reg_wdata    (reg_wdata),
     .reg_done     (reg_done),
+    .reg_error    (reg_error),
     .reg_rdata    (reg_rdata)
   );
 

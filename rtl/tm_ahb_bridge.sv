@@ -9,12 +9,14 @@ module tm_ahb_bridge (
   input  logic [31:0] acc_wdata,
   output logic        acc_busy,
   output logic        acc_done,
+  output logic        acc_error,
   output logic [31:0] acc_rdata,
   output logic        reg_valid,
   output logic        reg_write,
   output logic [11:2] reg_addr,
   output logic [31:0] reg_wdata,
   input  logic        reg_done,
+  input  logic        reg_error,
   input  logic [31:0] reg_rdata
 );
 
@@ -33,6 +35,7 @@ module tm_ahb_bridge (
   logic        ack_toggle;
   logic        rdata_load;
   logic [31:0] rdata_hold;
+  logic        error_hold;
 
   // hclk half: request
   assign acc_busy = req_toggle != ack_seen;
@@ -78,6 +81,7 @@ module tm_ahb_bridge (
   always_ff @(posedge hclk) begin
     if (ack_arrived) begin
       acc_rdata <= rdata_hold;
+      acc_error <= error_hold;
     end
   end
 
@@ -123,6 +127,7 @@ module tm_ahb_bridge (
   always_ff @(posedge clk) begin
     if (rdata_load) begin
       rdata_hold <= reg_rdata;
+      error_hold <= reg_error;
     end
   end
 

@@ -23,6 +23,7 @@ module tm_ahb_slave #(
   output logic [31:0] acc_wdata,
   input  logic        acc_busy,
   input  logic        acc_done,
+  input  logic        acc_error,
   input  logic [31:0] acc_rdata
 );
 
@@ -96,6 +97,9 @@ module tm_ahb_slave #(
             hresp <= 1'b1;
           end else if (state == START && !acc_busy) begin
             state <= WAIT;
+          end else if (state == WAIT && acc_done && acc_error) begin
+            state <= ERROR_FIRST;
+            hresp <= 1'b1;
           end else if (state == WAIT && acc_done) begin
             state <= DONE;
             hreadyout <= 1'b1;

@@ -7,9 +7,9 @@ module tm_credits #(
 
   input  logic        quota_wr_en,
   input  logic [6:0]  quota_wr_client,
-  input  logic [10:0] quota_wr_value,
+  input  logic [9:0]  quota_wr_value,
   input  logic [6:0]  rd_client,
-  output logic [10:0] quota_rd_value,
+  output logic [9:0]  quota_rd_value,
   output logic [10:0] held_rd_value,
   output logic [10:0] total_value,
 
@@ -28,7 +28,7 @@ module tm_credits #(
 
   localparam int CREDIT_CAP = 1024 - 2 * NUM_CLIENTS - 256;
 
-  logic [10:0]            quota [NUM_CLIENTS];
+  logic [9:0]             quota [NUM_CLIENTS];
   logic [10:0]            held  [NUM_CLIENTS];
   // slack: quota less stored cells, cells in their write cycle and held credits
   logic signed [11:0]     slack [NUM_CLIENTS];
@@ -49,7 +49,7 @@ module tm_credits #(
   logic                   grant_any;
   logic [6:0]             grant_client;
 
-  logic [10:0]            quota_old;
+  logic [9:0]             quota_old;
   logic                   pending_valid;
   logic [6:0]             pending_client;
   logic [NUM_CLIENTS-1:0] pending_hit;
@@ -67,10 +67,10 @@ module tm_credits #(
     has_credit = 1'b0;
     quota_old = '0;
     for (int c = 0; c < NUM_CLIENTS; c++) begin
-      quota_rd_value = quota_rd_value | (quota[c] & {11{rd_client == 7'(c)}});
+      quota_rd_value = quota_rd_value | (quota[c] & {10{rd_client == 7'(c)}});
       held_rd_value = held_rd_value | (held[c] & {11{rd_client == 7'(c)}});
       has_credit = has_credit | (held_nonzero[c] && take_client == 7'(c));
-      quota_old = quota_old | (quota[c] & {11{quota_wr_client == 7'(c)}});
+      quota_old = quota_old | (quota[c] & {10{quota_wr_client == 7'(c)}});
     end
   end
 
@@ -149,7 +149,7 @@ module tm_credits #(
 
   always_ff @(posedge clk) begin
     pending_client <= quota_wr_client;
-    pending_slack <= slack_before + $signed({1'b0, quota_wr_value}) - $signed({1'b0, quota_old}) + 12'(early_old) + 12'(claim_old);
+    pending_slack <= slack_before + $signed({2'b00, quota_wr_value}) - $signed({2'b00, quota_old}) + 12'(early_old) + 12'(claim_old);
   end
 
   // owed flags from the slack of this cycle, less the credit on the credit port
@@ -167,7 +167,7 @@ module tm_credits #(
     logic              quota_hit;
     logic              quota_clk;
     logic              take_hit;
-    logic [10:0]       quota_q;
+    logic [9:0]        quota_q;
 
     assign quota_hit = quota_wr_en && quota_wr_client == 7'(c);
     assign take_hit = take_request && take_client == 7'(c) && held_nonzero[c];

@@ -11,6 +11,7 @@ module tm_regs #(
   input  logic [31:0] reg_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        reg_done,
+  output logic        reg_error,
   output logic [31:0] reg_rdata,
   output logic        cal_wr_en,
   output logic        cal_wr_table,
@@ -21,9 +22,9 @@ module tm_regs #(
   input  logic [6:0]  cal_rd_client,
   output logic        quota_wr_en,
   output logic [6:0]  quota_wr_client,
-  output logic [10:0] quota_wr_value,
+  output logic [9:0]  quota_wr_value,
   output logic [6:0]  rd_client,
-  input  logic [10:0] quota_rd_value,
+  input  logic [9:0]  quota_rd_value,
   input  logic [10:0] held_rd_value,
   input  logic [10:0] count_rd_value,
   input  logic [10:0] total_value,
@@ -50,6 +51,11 @@ module tm_regs #(
   logic [2:0]  access_group;
   logic [4:0]  access_index;
   logic [6:0]  access_wdata;
+  logic        quota_wr_high;
+  logic [9:0]  quota_sum;
+  logic [10:0] sum_after;
+  logic        quota_write;
+  logic        quota_refused;
   logic        counter_write;
   logic        status_write;
   logic        inject_write;
@@ -66,7 +72,8 @@ module tm_regs #(
       table_select <= reg_addr[9];
       index <= reg_addr[8:2];
       cal_wr_client <= reg_wdata[6:0];
-      quota_wr_value <= reg_wdata[10:0];
+      quota_wr_value <= reg_wdata[9:0];
+      quota_wr_high <= reg_wdata[10];
       access_write <= reg_write;
       access_group <= group;
       access_index <= reg_addr[6:2];
@@ -82,18 +89,22 @@ module tm_regs #(
   assign cal_rd_slot = index;
   assign rd_client = index;
 
-  // cycle k + 1: write strobes and read sample
+  // cycle k + 1: calendar write strobe, read sample and quota check
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
       cal_wr_en <= 1'b0;
-      quota_wr_en <= 1'b0;
     end else begin
       access_valid <= reg_valid;
       cal_wr_en <= reg_valid && reg_write && (group == 3'd0 || group == 3'd1);
-      quota_wr_en <= reg_valid && reg_write && group == 3'd2;
     end
   end
+
+  // a quota write is refused when the quotas would add up to more than the credit cap.
+  // the sum holds the client's own quota, so taking that out cannot wrap.
+  assign quota_write = access_valid && access_write && access_group == 3'd2;
+  assign sum_after = 11'(quota_sum - quota_rd_value) + 11'(quota_wr_value);
+  assign quota_refused = quota_wr_high || sum_after > 11'(CREDIT_CAP);
 
   assign counter_write = access_valid && access_write && access_group == 3'd4;
   assign status_write = counter_write && access_index == 5'd16;
@@ -104,7 +115,7 @@ module tm_regs #(
     case (access_group)
       3'd0,
       3'd1: read_value[6:0] = cal_rd_client;
-      3'd2: read_value[10:0] = quota_rd_value;
+      3'd2: read_value[9:0] = quota_rd_value;
       3'd3: begin
         read_value[10:0] = count_rd_value;
         read_value[26:16] = held_rd_value;
@@ -128,16 +139,30 @@ module tm_regs #(
     endcase
   end
 
-  // cycle k + 2: answer, held until the next access
+  // cycle k + 2: quota write strobe and answer, the read data held until the next access
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      quota_wr_en <= 1'b0;
       reg_done <= 1'b0;
+      reg_error <= 1'b0;
       reg_rdata <= '0;
     end else begin
+      quota_wr_en <= quota_write && !quota_refused;
       reg_done <= access_valid;
+      reg_error <= quota_write && quota_refused;
       if (access_valid) begin
         reg_rdata <= access_write ? '0 : read_value;
       end
+    end
+  end
+
+  // the sum follows the quota at the same edge, and the check's operands are unchanged since
+  // cycle k + 1, so its sum is the new one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quota_sum <= '0;
+    end else if (quota_wr_en) begin
+      quota_sum <= sum_after[9:0];
     end
   end
 

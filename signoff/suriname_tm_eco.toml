@@ -80,8 +80,8 @@ reason = "request and acknowledge toggles of the register bridge, each through a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_bridge.addr_hold", "u_ahb_bridge.wdata_hold", "u_ahb_bridge.write_hold", "u_ahb_bridge.rdata_hold"]
-reason = "address and write data held in hclk registers, and read data held in clk registers, stable while the toggles differ and read only once the toggle has passed its synchronizer"
+from = ["u_ahb_bridge.addr_hold", "u_ahb_bridge.wdata_hold", "u_ahb_bridge.write_hold", "u_ahb_bridge.rdata_hold", "u_ahb_bridge.error_hold"]
+reason = "address and write data held in hclk registers, and read data and error flag held in clk registers, stable while the toggles differ and read only once the toggle has passed its synchronizer"
 
 # structure
 [[allow]]
