@@ -8,6 +8,7 @@
     "rtl/tm_clock_gate.sv",
     "rtl/tm_sync.sv",
     "rtl/tm_reset_sync.sv",
+    "rtl/tm_reset_copy.sv",
     "rtl/tm_calendar.sv",
     "rtl/tm_ingress.sv",
     "rtl/tm_egress.sv",

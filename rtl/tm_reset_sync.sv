@@ -2,7 +2,8 @@ module tm_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic stage1_out
 );
 
   logic stage1_q;
@@ -18,6 +19,8 @@ module tm_reset_sync (
       stage2_q <= stage1_q;
     end
   end
+
+  assign stage1_out = stage1_q;
 
   logic func_mode;
 

@@ -65,13 +65,13 @@ reason = "flops become scan flops and the chains are stitched after placement; u
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through a two-flop synchronizer in each clock domain"
+reason = "core reset, asserted asynchronously and released through a two-flop synchronizer in each clock domain. In clk the core, west and east copies have second stages of their own behind one shared first stage, so the three release at the same edge"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "with scan_mode high both reset synchronizers pass rst_n straight through, so that the tester controls the resets; rst_n stays high while the chains shift"
+reason = "with scan_mode high every copy of the core reset, in clk and in hclk, passes rst_n straight through, so that the tester controls the resets; rst_n stays high while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
