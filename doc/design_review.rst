@@ -307,9 +307,9 @@ macro model like that of the data macros.
      - minor
      - The interface (East edge) now states that the port carries no
        response while ``resp_init`` is high. ``resp_valid`` is 0 from the
-       first ``clk`` edge after ``resp_init`` rises, the other ``resp_*``
-       outputs are not specified, and ``resp_valid`` can still be high for
-       the rest of the cycle in which ``rst_n`` falls. Every other ``resp_*``
+       second ``clk`` edge after ``rst_n`` falls, the other ``resp_*``
+       outputs are not specified, and a response before that edge belongs
+       to the reset and is discarded by the shim. Every other ``resp_*``
        output is 0 when ``resp_init`` and ``resp_valid`` are both low. The
        RTL stays as it is, since the shim ignores the port while
        ``resp_init`` is high.

@@ -163,13 +163,14 @@ The egress traffic manager connects to the west edge. It keeps one credit
 counter per client, adds one for every cycle with ``credit_valid`` high for
 that client, takes one for every cell that it sends, and sends a cell only
 while it holds a credit for the cell's client. It clears every counter while
-``credit_init`` is high. A cell sent without a credit is dropped and counted.
+``credit_init`` is high and counts no credit then. A cell sent without a
+credit is dropped and counted.
 
 The FlexE shim connects to the east edge. It sends at most one slot request a
 cycle and must accept every response 7 cycles later, because the slot port has
 no ready signal. While ``resp_init`` is high the shim cancels its outstanding
-requests, since they will not be answered, and sends no new one until it
-falls.
+requests, since they will not be answered, takes no response, and sends no
+new request until it falls.
 
 The fabric's AHB-Lite interconnect connects to the north edge. The block
 decodes ``haddr[11:0]`` only, so the fabric decodes the block's 4 KB window

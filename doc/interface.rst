@@ -65,6 +65,13 @@ counted from the mean clock arrival at the port registers. ``cell_sop``,
 ``cell_eop`` and ``cell_empty`` are stored and returned, and the block gives
 them no meaning of its own.
 
+``credit_valid`` is 0 from the second ``clk`` edge after ``rst_n`` falls
+until ``credit_init`` falls. It is a register reset through the core reset
+tree, so it can still be high for the rest of the cycle in which ``rst_n``
+falls, and for one more cycle when ``rst_n`` falls within the tree's delay
+before an edge. Such a credit belongs to the reset, and the upstream discards
+it, since it clears its credit counts while ``credit_init`` is high.
+
 East edge, on ``clk``
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -130,11 +137,13 @@ high, ``resp_data``, ``resp_sop``, ``resp_eop``, ``resp_empty`` and
 every other ``resp_*`` output is 0.
 
 While ``resp_init`` is high the port carries no response. ``resp_valid`` is 0
-from the first ``clk`` edge after ``resp_init`` rises until it falls, and the
-other ``resp_*`` outputs are not specified. Note that ``resp_init`` rises as
-soon as ``rst_n`` falls, without waiting for a ``clk`` edge, so ``resp_valid``
-can still be high for the rest of that cycle. That response belongs to a
-request that the shim cancels.
+from the second ``clk`` edge after ``rst_n`` falls until ``resp_init`` falls,
+and the other ``resp_*`` outputs are not specified. Note that ``resp_init``
+rises as soon as ``rst_n`` falls, without waiting for a ``clk`` edge, while
+``resp_valid`` is a register reset through the core reset tree. It can still
+be high for the rest of the cycle in which ``rst_n`` falls, and for one more
+cycle when ``rst_n`` falls within the tree's delay before an edge. Such a
+response belongs to the reset, and the shim discards it.
 
 North edge
 ~~~~~~~~~~
@@ -276,13 +285,16 @@ Registers are 32 bits wide at word addresses. The slave decodes
      - ``TOTAL``
      - RO
      - 0
-     - 10:0 stored cells plus held credits over all clients
+     - 10:0 the total that the credit cap tests: cells accepted and not
+       yet returned to the free map, plus held credits
 
 WC counters are read normally, 16 bits wide, saturate at 0xFFFF, and are
 cleared by a write of any value.
 The held credits in ``OCCUPANCY`` and ``TOTAL`` count the credits that have
 been issued and not yet used by a cell. Stored cells are those that no slot
-request has claimed yet.
+request has claimed yet. ``TOTAL`` exceeds the sum of the ``OCCUPANCY``
+fields over all clients by the cell in its write cycle and the claimed cells
+not yet returned to the free map, and equals it once traffic stops.
 
 Link parity flags
 ~~~~~~~~~~~~~~~~~
@@ -355,8 +367,11 @@ register file. It waits longer while an access from before a fabric reset is
 still in the bridge, or while the ``clk`` copy of the core reset is asserted.
 ``hwdata`` is taken in the cycle in which the transfer is carried, which is
 the first cycle of the data phase unless it waits, and the master holds it
-through the wait states as AHB-Lite requires. ``hrdata`` is 0 except in the
-last cycle of a read's data phase.
+through the wait states as AHB-Lite requires. A write whose first data-phase
+cycle ends at the ``hclk`` edge at which ``hresetn`` is first low is carried
+with that cycle's ``hwdata``, unless an earlier access is still in the
+bridge, and then it is dropped. ``hrdata`` is 0 except in the last cycle of a
+read's data phase.
 
 Where requests meet
 -------------------
@@ -413,8 +428,8 @@ Where requests meet
    * - two slot requests of one client in consecutive cycles
      - Each is answered with the next cell of the queue in order, or with
        ``resp_none`` once the queue is empty.
-   * - a credit owed while the total of stored cells and held credits is at
-       the cap
+   * - a credit owed while ``TOTAL``, with the credit on the credit port, is
+       at the cap
      - The credit waits until cells leave the block.
    * - an AHB access during a core reset
      - ERROR. A transfer already in the bridge when the ``hclk`` copy of the
@@ -423,9 +438,12 @@ Where requests meet
        register to the reset value.
    * - an AHB access in the first ``hclk`` cycle after the core reset ends
      - ERROR until the ``hclk`` copy of the core reset releases, two or three
-       ``hclk`` edges after ``rst_n`` rises; then carried. If the ``clk`` copy
-       is still asserted, the transfer waits until it releases. A write that
-       gets ERROR leaves no effect after the reset.
+       ``hclk`` edges after ``rst_n`` rises, and carried after it. A transfer
+       whose address phase is sampled at the first or second ``hclk`` edge
+       after ``rst_n`` rises gets ERROR, at the third ERROR or carried, and
+       from the fourth it is carried. If the ``clk`` copy is still asserted,
+       the transfer waits until it releases. A write that gets ERROR leaves no
+       effect after the reset.
    * - an AHB access during a fabric reset
      - Not taken (see the table above).
    * - an AHB access in the first ``hclk`` cycle after the fabric reset ends

@@ -139,13 +139,23 @@ therefore never exceeds the cap, at least 256 cells are always free, and a
 fresh cell always exists. No cell is dropped for want of a buffer, whatever
 the quotas add up to.
 
-While the quotas add up to at most the cap, the cap never binds, and every
-client is paid its full quota. Above it, owed credits wait until cells leave
-the block. Clients are served in turn, so a client with few calendar slots
-can hold buffer that another client is owed, but no cell that carries a valid
-credit is ever dropped. Moving quota from one client to another is therefore
-safe at any time. The occupancy registers show held credits beside stored
-cells, and the total register shows the sum, so software can see when
+While the quotas add up to at most the cap, every client can hold its whole
+quota at once. Credits that a client holds above a lowered quota count
+against the cap until its upstream spends them, and its stored cells above
+that quota count until slot requests take them. Issued credits cannot be
+taken back, and counting them is the only way to keep every cell that
+carries a valid credit. Quota moved from one client to another is therefore
+paid to the second only as the first spends its credits and its cells leave.
+For example, with ``QUOTA`` of clients a and b at 304 each, both paid in full
+and a's upstream idle, a change to 152 for a and 456 for b leaves b at 304
+credits for as long as a holds its 304.
+
+Above the cap, owed credits wait until cells leave the block. Clients are
+served in turn, so a client with few calendar slots can hold buffer that
+another client is owed, but no cell that carries a valid credit is ever
+dropped. Moving quota from one client to another is therefore safe at any
+time. The occupancy registers show held credits beside stored cells, and the
+total register shows the total that the cap tests, so software can see when
 withheld credits have drained.
 
 An accepted cell is still dropped when some bank could not be the kept one,
@@ -511,12 +521,18 @@ clock, so the ``clk`` copies release together.
 ``rst_n`` must be held low for at least two ``hclk`` cycles (5 ns) with both
 clocks running, so that both halves of the bridge have been reset before
 either copy releases. While the ``clk`` copy is asserted, the west and east
-ports take nothing, ``credit_valid`` and ``resp_valid`` are low, and
-``credit_init`` and ``resp_init`` are high. Slot requests that were in flight
-are not answered, and the shim must cancel its outstanding requests while
-``resp_init`` is high and send none until it falls. A cell or slot request on
-the pins in the first cycle in which ``credit_init`` and ``resp_init`` are low
-is taken.
+ports take nothing, and ``credit_init`` and ``resp_init`` are high.
+``credit_valid`` and ``resp_valid`` are registers reset through the core
+reset tree, and the paths from ``rst_n`` are bounded to one ``clk`` period,
+so both are 0 from the second ``clk`` edge after ``rst_n`` falls until the
+copy releases. Either can be high for the rest of the cycle in which
+``rst_n`` falls, and for one more cycle when ``rst_n`` falls within the
+tree's delay before an edge. A credit or response in those cycles belongs to
+the reset and is discarded by the neighbour. Slot requests that were in
+flight are not answered, and the shim must cancel its outstanding requests
+while ``resp_init`` is high and send none until it falls. A cell or slot
+request on the pins in the first cycle in which ``credit_init`` and
+``resp_init`` are low is taken.
 
 The ``hclk`` copy holds the ``hclk`` half of the bridge in reset, so that
 both toggles restart at 0 together, and every AHB transfer ends with an ERROR
@@ -693,9 +709,10 @@ address from a link macro, also selects the kept and fresh parities. They go
 into the 160 pair parity registers. Both selects are driven through one
 buffer of their own, so that the choice gains a single input.
 
-The base level is not signed off. In the sign-off of r13, setup at SS fails
-on the successor loop alone, with a worst slack of -12.7 ps over 8 ends. The
-change is accepted on timing when the ECO level meets these rules at SS:
+The base level is signed off. Its sign-off figures, which the rules below
+compare against, are recorded with the run that made them in the README,
+section Targets and results. The change is accepted on timing when the ECO
+level meets these rules at SS:
 
 * The worst slack of the successor loop is not below that of the base level.
 * No end that meets timing at the base level fails.
