@@ -228,7 +228,8 @@ Registers are 32 bits wide at word addresses. The slave decodes
      - ``QUOTA[c]``, c < ``NUM_CLIENTS``
      - RW
      - 0
-     - 10:0 quota of client c in cells
+     - 9:0 quota of client c in cells; bit 10 reads 0, and a write with
+       bit 10 set is refused
    * - 0x600 + 4c
      - ``OCCUPANCY[c]``, c < ``NUM_CLIENTS``
      - RO
@@ -355,12 +356,18 @@ transfer is decided by the first row that applies:
      - ERROR
    * - write to a read-only register
      - ERROR, nothing written
+   * - write to ``QUOTA`` that would take the sum of the quotas above the
+       credit cap, or with bit 10 set (a value of 1024 or more in bits 10:0)
+     - ERROR after the wait states of a carried transfer, nothing written
    * - any other read or write
      - carried to the core domain; wait states until the acknowledge
        returns, then OKAY with ``hrdata`` for a read
 
 ERROR takes two cycles, the first with ``hreadyout`` low, as AHB-Lite
-requires. A carried transfer has 6 ``hclk`` wait states at the nominal
+requires. The check of a ``QUOTA`` write adds the written value to the quotas
+of all other clients as they stand when the write reaches the register file,
+and the transfer's ERROR starts in the cycle in which a carried write would
+end with OKAY. A carried transfer has 6 ``hclk`` wait states at the nominal
 clocks, or 7 when a synchronizer's first stage misses a toggle by a cycle: a
 toggle through a two-flop synchronizer each way and two ``clk`` cycles in the
 register file. It waits longer while an access from before a fabric reset is

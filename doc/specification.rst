@@ -136,27 +136,31 @@ not dip while the cell waits for its write. A credit is issued only while
 this total, with the credit issued in the previous cycle, is below the credit
 cap, 1024 - 2 x ``NUM_CLIENTS`` - 256 (608 at 80 clients). The total
 therefore never exceeds the cap, at least 256 cells are always free, and a
-fresh cell always exists. No cell is dropped for want of a buffer, whatever
-the quotas add up to.
+fresh cell always exists. No cell is dropped for want of a buffer.
 
-While the quotas add up to at most the cap, every client can hold its whole
-quota at once. Credits that a client holds above a lowered quota count
-against the cap until its upstream spends them, and its stored cells above
-that quota count until slot requests take them. Issued credits cannot be
-taken back, and counting them is the only way to keep every cell that
-carries a valid credit. Quota moved from one client to another is therefore
-paid to the second only as the first spends its credits and its cells leave.
-For example, with ``QUOTA`` of clients a and b at 304 each, both paid in full
-and a's upstream idle, a change to 152 for a and 456 for b leaves b at 304
-credits for as long as a holds its 304.
+The quotas are held to the cap as well. A quota write is refused, and writes
+nothing, when its value added to the quotas of all other clients, as they
+stand when the write reaches the register file, would exceed the cap. The
+quota field has 10 bits, because the cap is below 1024 at every size. The
+quotas therefore never add up to more than the cap, every client can hold its
+whole quota at once, and a client that owns slots within its quota keeps
+being paid whatever other clients do.
 
-Above the cap, owed credits wait until cells leave the block. Clients are
-served in turn, so a client with few calendar slots can hold buffer that
-another client is owed, but no cell that carries a valid credit is ever
-dropped. Moving quota from one client to another is therefore safe at any
-time. The occupancy registers show held credits beside stored cells, and the
-total register shows the total that the cap tests, so software can see when
-withheld credits have drained.
+The only exception is what a client holds above a lowered quota. Its held
+credits above the new quota count against the cap until its upstream spends
+them, and its stored cells until slot requests take them. Issued credits
+cannot be taken back, and counting them is the only way to keep every cell
+that carries a valid credit. Quota is moved from one client to another by
+lowering the first quota and then raising the second within the cap, and a
+raise that would exceed the cap is refused, so a move is safe at any time.
+The moved quota is paid to the second client only as the first spends its
+credits and its cells leave. For example, with ``QUOTA`` of clients a and b
+at 304 each, both paid in full and a's upstream idle, a change to 152 for a
+and then 456 for b leaves b at 304 credits for as long as a holds its 304.
+
+The occupancy registers show held credits beside stored cells, and the total
+register shows the total that the cap tests, so software can see when
+credits held above a lowered quota have drained.
 
 An accepted cell is still dropped when some bank could not be the kept one,
 because every free cell lies in that bank. The cell is counted in the
@@ -417,12 +421,15 @@ Register interface and clock crossing
 -------------------------------------
 
 The AHB-Lite slave runs on ``hclk``. Calendars, quotas, counters and status
-live in the core domain. The slave refuses every transfer that the interface
-description lists as ERROR by itself, and carries every other transfer to the
-register file through the bridge, one at a time. ``hreadyout`` is low until
-the acknowledge returns. Only word transfers are accepted. The register map
-and the response of every kind of transfer are given in the interface
-description.
+live in the core domain. The slave itself refuses every transfer that the
+interface description lists as ERROR, except a refused quota write, and
+carries every other transfer to the register file through the bridge, one at
+a time. ``hreadyout`` is low until the acknowledge returns. The register file
+refuses a quota write that would take the quotas above the credit cap
+(section Free-cell rule and credit cap), and the acknowledge brings the
+refusal back, so that the slave ends the transfer with ERROR. Only word
+transfers are accepted. The register map and the response of every kind of
+transfer are given in the interface description.
 
 A carried transfer crosses in four steps.
 
@@ -435,22 +442,26 @@ A carried transfer crosses in four steps.
    ``clk``. When its output differs from the last request seen, the ``clk``
    half copies the held registers into ``reg_addr``, ``reg_write`` and
    ``reg_wdata`` and gives the register file a one-cycle ``reg_valid``.
-#. The register file answers two ``clk`` cycles later. The ``clk`` half
-   loads the read data into ``rdata_hold`` and sets the acknowledge toggle
-   ``ack_toggle`` to the request level that it served.
+#. The register file answers two ``clk`` cycles later, with an error flag
+   that is set only for a refused quota write. The ``clk`` half loads the
+   read data and the flag into ``rdata_hold`` and ``error_hold`` and sets the
+   acknowledge toggle ``ack_toggle`` to the request level that it served.
 #. The acknowledge toggle passes ``u_ack_sync`` into ``hclk``. When its
    output differs from the last acknowledge seen, the ``hclk`` half copies
-   ``rdata_hold`` and tells the slave, which ends the transfer with OKAY in
-   the next cycle.
+   ``rdata_hold`` and ``error_hold`` and tells the slave, which in the next
+   cycle ends the transfer with OKAY, or starts the two-cycle ERROR response
+   when the flag is set.
 
 Each held register changes only while the other side does not sample it, so
 the paths from it need a bound of one ``clk`` period and no synchronizer. The
 register file issues its write strobes toward the core one cycle after
 ``reg_valid``, and every register write takes effect at the end of that
-cycle. With ``clk`` at 1.2 GHz and ``hclk`` at 400 MHz the acknowledge
-returns within two ``hclk`` cycles of the request, so a carried transfer has
-6 wait states, or 7 when a synchronizer's first stage misses the toggle by a
-cycle.
+cycle, except a quota write. The register file checks a quota write against
+the cap in that cycle and issues its strobe one cycle later, in the cycle of
+its acknowledge, so a quota write takes effect at the end of that cycle. With
+``clk`` at 1.2 GHz and ``hclk`` at 400 MHz the acknowledge returns within two
+``hclk`` cycles of the request, so a carried transfer has 6 wait states, or 7
+when a synchronizer's first stage misses the toggle by a cycle.
 
 Handshake model
 ~~~~~~~~~~~~~~~
@@ -491,9 +502,11 @@ the receiving state does not expect is an error.
      - 1,854,984 states, about 20 s
 
 The model leaves out the address decode (a refused write stands for every
-ERROR case), the two-cycle ERROR response, the data widths and the register
-file's cycle timing, which it takes as one step. A fabric reset is one step,
-because the fabric issues no transfer while ``hresetn`` is low.
+ERROR case that the slave gives by itself), the register file's quota check,
+whose refusal returns with the acknowledge, the two-cycle ERROR response, the
+data widths and the register file's cycle timing, which it takes as one step.
+A fabric reset is one step, because the fabric issues no transfer while
+``hresetn`` is low.
 
 Two counterexamples changed this specification. A ``rst_n`` pulse shorter
 than an ``hclk`` cycle let the ``clk`` copy release while the ``hclk`` half
