@@ -5,8 +5,8 @@ This description covers everything that is seen at the ports and registers of
 ``suriname_tm``. Cycles are ``clk`` cycles unless ``hclk`` is named. All
 ports are synchronous to the clock given in the tables. Every input is
 registered at the pin and every output comes from a register, except
-``credit_init`` and ``resp_init``, which come from reset synchronizers at
-the west and east edges, and the scan outputs.
+``credit_init`` and ``resp_init``, which come from the west and east copies
+of the core reset, flops placed at those edges, and the scan outputs.
 
 Ports
 -----
@@ -371,14 +371,14 @@ end with OKAY. A carried transfer has 6 ``hclk`` wait states at the nominal
 clocks, or 7 when a synchronizer's first stage misses a toggle by a cycle: a
 toggle through a two-flop synchronizer each way and two ``clk`` cycles in the
 register file. It waits longer while an access from before a fabric reset is
-still in the bridge, or while the ``clk`` copy of the core reset is asserted.
-``hwdata`` is taken in the cycle in which the transfer is carried, which is
-the first cycle of the data phase unless it waits, and the master holds it
-through the wait states as AHB-Lite requires. A write whose first data-phase
-cycle ends at the ``hclk`` edge at which ``hresetn`` is first low is carried
-with that cycle's ``hwdata``, unless an earlier access is still in the
-bridge, and then it is dropped. ``hrdata`` is 0 except in the last cycle of a
-read's data phase.
+still in the bridge, or while the ``clk`` copies of the core reset are
+asserted. ``hwdata`` is taken in the cycle in which the transfer is carried,
+which is the first cycle of the data phase unless it waits, and the master
+holds it through the wait states as AHB-Lite requires. A write whose first
+data-phase cycle ends at the ``hclk`` edge at which ``hresetn`` is first low
+is carried with that cycle's ``hwdata``, unless an earlier access is still
+in the bridge, and then it is dropped. ``hrdata`` is 0 except in the last
+cycle of a read's data phase.
 
 Where requests meet
 -------------------
@@ -448,9 +448,9 @@ Where requests meet
        ``hclk`` edges after ``rst_n`` rises, and carried after it. A transfer
        whose address phase is sampled at the first or second ``hclk`` edge
        after ``rst_n`` rises gets ERROR, at the third ERROR or carried, and
-       from the fourth it is carried. If the ``clk`` copy is still asserted,
-       the transfer waits until it releases. A write that gets ERROR leaves no
-       effect after the reset.
+       from the fourth it is carried. If the ``clk`` copies are still
+       asserted, the transfer waits until they release. A write that gets
+       ERROR leaves no effect after the reset.
    * - an AHB access during a fabric reset
      - Not taken (see the table above).
    * - an AHB access in the first ``hclk`` cycle after the fabric reset ends
@@ -458,7 +458,9 @@ Where requests meet
        states are inserted until its acknowledge has returned, and its read
        data is discarded.
    * - a cell or slot request during a core reset
-     - Ignored. A request on the pins in the first cycle in which
-       ``credit_init`` and ``resp_init`` are low is taken.
+     - Ignored. ``credit_init`` and ``resp_init`` fall at the ``clk`` edge at
+       which the core copy of the reset releases the pin registers, so a
+       request on the pins in the first cycle in which they are low is
+       taken.
    * - ``cell_valid`` high with a client that holds no credit
      - Dropped and counted in ``DROP_NO_CREDIT``.

@@ -472,10 +472,10 @@ order after any delay, and may miss a level that lasts less than a cycle. The
 master issues reads, writes and refused writes, one at a time, and each write
 carries its own value. One register stands for the whole map, and the core
 can change it at any time (a counter event). ``rst_n`` can fall at any point.
-Both copies of the core reset then assert together, each half takes the reset
-at its next edge, and the copies release in either order. ``hresetn`` can
-assert at any point, also while an access is in the bridge. A message that
-the receiving state does not expect is an error.
+The ``clk`` and ``hclk`` copies of the core reset then assert together, each
+half takes the reset at its next edge, and the two copies release in either
+order. ``hresetn`` can assert at any point, also while an access is in the
+bridge. A message that the receiving state does not expect is an error.
 
 .. list-table::
    :header-rows: 1
@@ -520,32 +520,40 @@ effect after the reset, rather than no effect at all.
 Resets
 ------
 
-Only the reset synchronizers have asynchronous flops. Every other flop takes
-its reset synchronously from a synchronized reset, so that every other flop can
-be a scan flop.
+Only the flops of the reset synchronizers are asynchronous. Every other flop
+takes its reset synchronously from a synchronized reset, so that every other
+flop can be a scan flop.
 
 A core reset (``rst_n`` low) returns the whole core domain to its reset
 state, configuration and credit counts included. ``rst_n`` is synchronized
-into ``clk`` and, separately, into ``hclk``. Two more ``clk`` synchronizers
-at the west and east edges drive ``credit_init`` and ``resp_init``, so that
-these outputs do not hang off the tree that resets every register. All of
-them assert asynchronously and release on the second rising edge of their
-clock, so the ``clk`` copies release together.
+into ``clk`` and, separately, into ``hclk``. In ``clk`` its release is
+sampled by one first-stage flop (in ``u_core_reset_sync``), which feeds three
+second-stage flops. The core copy drives the tree that resets every ``clk``
+register. The west and east copies drive ``credit_init`` and ``resp_init``
+and are placed at their edges, off the core tree, so that these outputs do
+not wait for the tree. All three assert asynchronously with ``rst_n``. They
+share the first stage, so they release at the same ``clk`` edge, the second
+at which the first stage samples ``rst_n`` high, which is the second or
+third ``clk`` edge after ``rst_n`` rises. The ``hclk`` copy has a two-flop
+synchronizer of its own in ``hclk`` and releases two or three ``hclk`` edges
+after ``rst_n`` rises, independently of the ``clk`` copies.
+
 ``rst_n`` must be held low for at least two ``hclk`` cycles (5 ns) with both
 clocks running, so that both halves of the bridge have been reset before
-either copy releases. While the ``clk`` copy is asserted, the west and east
-ports take nothing, and ``credit_init`` and ``resp_init`` are high.
+either half is released. While the ``clk`` copies are asserted, the west and
+east ports take nothing, and ``credit_init`` and ``resp_init`` are high.
 ``credit_valid`` and ``resp_valid`` are registers reset through the core
 reset tree, and the paths from ``rst_n`` are bounded to one ``clk`` period,
 so both are 0 from the second ``clk`` edge after ``rst_n`` falls until the
-copy releases. Either can be high for the rest of the cycle in which
+``clk`` copies release. Either can be high for the rest of the cycle in which
 ``rst_n`` falls, and for one more cycle when ``rst_n`` falls within the
 tree's delay before an edge. A credit or response in those cycles belongs to
 the reset and is discarded by the neighbour. Slot requests that were in
 flight are not answered, and the shim must cancel its outstanding requests
 while ``resp_init`` is high and send none until it falls. A cell or slot
 request on the pins in the first cycle in which ``credit_init`` and
-``resp_init`` are low is taken.
+``resp_init`` are low is taken, because the core copy releases the pin
+registers at the same edge.
 
 The ``hclk`` copy holds the ``hclk`` half of the bridge in reset, so that
 both toggles restart at 0 together, and every AHB transfer ends with an ERROR
@@ -553,7 +561,7 @@ response while it is asserted. A transfer that is in the bridge when the
 ``hclk`` copy asserts also ends with ERROR. If it is a write that had already
 reached the register file, the core reset returns that register to its reset
 value, so the write leaves no effect after the reset. At the nominal clocks
-the ``clk`` copy releases first. If the ``hclk`` copy releases first, a
+the ``clk`` copies release first. If the ``hclk`` copy releases first, a
 transfer is carried and waits with wait states until the ``clk`` half leaves
 reset.
 
