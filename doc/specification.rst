@@ -141,10 +141,12 @@ fresh cell always exists. No cell is dropped for want of a buffer.
 The quotas are held to the cap as well. A quota write is refused, and writes
 nothing, when its value added to the quotas of all other clients, as they
 stand when the write reaches the register file, would exceed the cap. The
-quota field has 10 bits, because the cap is below 1024 at every size. The
-quotas therefore never add up to more than the cap, every client can hold its
-whole quota at once, and a client that owns slots within its quota keeps
-being paid whatever other clients do.
+cap is below 1024 at every size (736 at 16 clients), so the quota field has
+10 bits, and a write with bit 10 set, a value of 1024 or more, is always
+refused. The quotas therefore
+never add up to more than the cap, every client can hold its whole quota at
+once, and a client that owns slots within its quota keeps being paid
+whatever other clients do.
 
 The only exception is what a client holds above a lowered quota. Its held
 credits above the new quota count against the cap until its upstream spends
