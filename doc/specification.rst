@@ -136,17 +136,33 @@ not dip while the cell waits for its write. A credit is issued only while
 this total, with the credit issued in the previous cycle, is below the credit
 cap, 1024 - 2 x ``NUM_CLIENTS`` - 256 (608 at 80 clients). The total
 therefore never exceeds the cap, at least 256 cells are always free, and a
-fresh cell always exists. No cell is dropped for want of a buffer, whatever
-the quotas add up to.
+fresh cell always exists. No cell is dropped for want of a buffer.
 
-While the quotas add up to at most the cap, the cap never binds, and every
-client is paid its full quota. Above it, owed credits wait until cells leave
-the block. Clients are served in turn, so a client with few calendar slots
-can hold buffer that another client is owed, but no cell that carries a valid
-credit is ever dropped. Moving quota from one client to another is therefore
-safe at any time. The occupancy registers show held credits beside stored
-cells, and the total register shows the sum, so software can see when
-withheld credits have drained.
+The quotas are held to the cap as well. A quota write is refused, and writes
+nothing, when its value added to the quotas of all other clients, as they
+stand when the write reaches the register file, would exceed the cap. The
+cap is below 1024 at every size (736 at 16 clients), so the quota field has
+10 bits, and a write with bit 10 set, a value of 1024 or more, is always
+refused. The quotas therefore
+never add up to more than the cap, every client can hold its whole quota at
+once, and a client that owns slots within its quota keeps being paid
+whatever other clients do.
+
+The only exception is what a client holds above a lowered quota. Its held
+credits above the new quota count against the cap until its upstream spends
+them, and its stored cells until slot requests take them. Issued credits
+cannot be taken back, and counting them is the only way to keep every cell
+that carries a valid credit. Quota is moved from one client to another by
+lowering the first quota and then raising the second within the cap, and a
+raise that would exceed the cap is refused, so a move is safe at any time.
+The moved quota is paid to the second client only as the first spends its
+credits and its cells leave. For example, with ``QUOTA`` of clients a and b
+at 304 each, both paid in full and a's upstream idle, a change to 152 for a
+and then 456 for b leaves b at 304 credits for as long as a holds its 304.
+
+The occupancy registers show held credits beside stored cells, and the total
+register shows the total that the cap tests, so software can see when
+credits held above a lowered quota have drained.
 
 An accepted cell is still dropped when some bank could not be the kept one,
 because every free cell lies in that bank. The cell is counted in the
@@ -407,12 +423,15 @@ Register interface and clock crossing
 -------------------------------------
 
 The AHB-Lite slave runs on ``hclk``. Calendars, quotas, counters and status
-live in the core domain. The slave refuses every transfer that the interface
-description lists as ERROR by itself, and carries every other transfer to the
-register file through the bridge, one at a time. ``hreadyout`` is low until
-the acknowledge returns. Only word transfers are accepted. The register map
-and the response of every kind of transfer are given in the interface
-description.
+live in the core domain. The slave itself refuses every transfer that the
+interface description lists as ERROR, except a refused quota write, and
+carries every other transfer to the register file through the bridge, one at
+a time. ``hreadyout`` is low until the acknowledge returns. The register file
+refuses a quota write that would take the quotas above the credit cap
+(section Free-cell rule and credit cap), and the acknowledge brings the
+refusal back, so that the slave ends the transfer with ERROR. Only word
+transfers are accepted. The register map and the response of every kind of
+transfer are given in the interface description.
 
 A carried transfer crosses in four steps.
 
@@ -425,22 +444,26 @@ A carried transfer crosses in four steps.
    ``clk``. When its output differs from the last request seen, the ``clk``
    half copies the held registers into ``reg_addr``, ``reg_write`` and
    ``reg_wdata`` and gives the register file a one-cycle ``reg_valid``.
-#. The register file answers two ``clk`` cycles later. The ``clk`` half
-   loads the read data into ``rdata_hold`` and sets the acknowledge toggle
-   ``ack_toggle`` to the request level that it served.
+#. The register file answers two ``clk`` cycles later, with an error flag
+   that is set only for a refused quota write. The ``clk`` half loads the
+   read data and the flag into ``rdata_hold`` and ``error_hold`` and sets the
+   acknowledge toggle ``ack_toggle`` to the request level that it served.
 #. The acknowledge toggle passes ``u_ack_sync`` into ``hclk``. When its
    output differs from the last acknowledge seen, the ``hclk`` half copies
-   ``rdata_hold`` and tells the slave, which ends the transfer with OKAY in
-   the next cycle.
+   ``rdata_hold`` and ``error_hold`` and tells the slave, which in the next
+   cycle ends the transfer with OKAY, or starts the two-cycle ERROR response
+   when the flag is set.
 
 Each held register changes only while the other side does not sample it, so
 the paths from it need a bound of one ``clk`` period and no synchronizer. The
 register file issues its write strobes toward the core one cycle after
 ``reg_valid``, and every register write takes effect at the end of that
-cycle. With ``clk`` at 1.2 GHz and ``hclk`` at 400 MHz the acknowledge
-returns within two ``hclk`` cycles of the request, so a carried transfer has
-6 wait states, or 7 when a synchronizer's first stage misses the toggle by a
-cycle.
+cycle, except a quota write. The register file checks a quota write against
+the cap in that cycle and issues its strobe one cycle later, in the cycle of
+its acknowledge, so a quota write takes effect at the end of that cycle. With
+``clk`` at 1.2 GHz and ``hclk`` at 400 MHz the acknowledge returns within two
+``hclk`` cycles of the request, so a carried transfer has 6 wait states, or 7
+when a synchronizer's first stage misses the toggle by a cycle.
 
 Handshake model
 ~~~~~~~~~~~~~~~
@@ -451,10 +474,10 @@ order after any delay, and may miss a level that lasts less than a cycle. The
 master issues reads, writes and refused writes, one at a time, and each write
 carries its own value. One register stands for the whole map, and the core
 can change it at any time (a counter event). ``rst_n`` can fall at any point.
-Both copies of the core reset then assert together, each half takes the reset
-at its next edge, and the copies release in either order. ``hresetn`` can
-assert at any point, also while an access is in the bridge. A message that
-the receiving state does not expect is an error.
+The ``clk`` and ``hclk`` copies of the core reset then assert together, each
+half takes the reset at its next edge, and the two copies release in either
+order. ``hresetn`` can assert at any point, also while an access is in the
+bridge. A message that the receiving state does not expect is an error.
 
 .. list-table::
    :header-rows: 1
@@ -481,9 +504,11 @@ the receiving state does not expect is an error.
      - 1,854,984 states, about 20 s
 
 The model leaves out the address decode (a refused write stands for every
-ERROR case), the two-cycle ERROR response, the data widths and the register
-file's cycle timing, which it takes as one step. A fabric reset is one step,
-because the fabric issues no transfer while ``hresetn`` is low.
+ERROR case that the slave gives by itself), the register file's quota check,
+whose refusal returns with the acknowledge, the two-cycle ERROR response, the
+data widths and the register file's cycle timing, which it takes as one step.
+A fabric reset is one step, because the fabric issues no transfer while
+``hresetn`` is low.
 
 Two counterexamples changed this specification. A ``rst_n`` pulse shorter
 than an ``hclk`` cycle let the ``clk`` copy release while the ``hclk`` half
@@ -497,26 +522,40 @@ effect after the reset, rather than no effect at all.
 Resets
 ------
 
-Only the reset synchronizers have asynchronous flops. Every other flop takes
-its reset synchronously from a synchronized reset, so that every other flop can
-be a scan flop.
+Only the flops of the reset synchronizers are asynchronous. Every other flop
+takes its reset synchronously from a synchronized reset, so that every other
+flop can be a scan flop.
 
 A core reset (``rst_n`` low) returns the whole core domain to its reset
 state, configuration and credit counts included. ``rst_n`` is synchronized
-into ``clk`` and, separately, into ``hclk``. Two more ``clk`` synchronizers
-at the west and east edges drive ``credit_init`` and ``resp_init``, so that
-these outputs do not hang off the tree that resets every register. All of
-them assert asynchronously and release on the second rising edge of their
-clock, so the ``clk`` copies release together.
+into ``clk`` and, separately, into ``hclk``. In ``clk`` its release is
+sampled by one first-stage flop (in ``u_core_reset_sync``), which feeds three
+second-stage flops. The core copy drives the tree that resets every ``clk``
+register. The west and east copies drive ``credit_init`` and ``resp_init``
+and are placed at their edges, off the core tree, so that these outputs do
+not wait for the tree. All three assert asynchronously with ``rst_n``. They
+share the first stage, so they release at the same ``clk`` edge, the second
+at which the first stage samples ``rst_n`` high, which is the second or
+third ``clk`` edge after ``rst_n`` rises. The ``hclk`` copy has a two-flop
+synchronizer of its own in ``hclk`` and releases two or three ``hclk`` edges
+after ``rst_n`` rises, independently of the ``clk`` copies.
+
 ``rst_n`` must be held low for at least two ``hclk`` cycles (5 ns) with both
 clocks running, so that both halves of the bridge have been reset before
-either copy releases. While the ``clk`` copy is asserted, the west and east
-ports take nothing, ``credit_valid`` and ``resp_valid`` are low, and
-``credit_init`` and ``resp_init`` are high. Slot requests that were in flight
-are not answered, and the shim must cancel its outstanding requests while
-``resp_init`` is high and send none until it falls. A cell or slot request on
-the pins in the first cycle in which ``credit_init`` and ``resp_init`` are low
-is taken.
+either half is released. While the ``clk`` copies are asserted, the west and
+east ports take nothing, and ``credit_init`` and ``resp_init`` are high.
+``credit_valid`` and ``resp_valid`` are registers reset through the core
+reset tree, and the paths from ``rst_n`` are bounded to one ``clk`` period,
+so both are 0 from the second ``clk`` edge after ``rst_n`` falls until the
+``clk`` copies release. Either can be high for the rest of the cycle in which
+``rst_n`` falls, and for one more cycle when ``rst_n`` falls within the
+tree's delay before an edge. A credit or response in those cycles belongs to
+the reset and is discarded by the neighbour. Slot requests that were in
+flight are not answered, and the shim must cancel its outstanding requests
+while ``resp_init`` is high and send none until it falls. A cell or slot
+request on the pins in the first cycle in which ``credit_init`` and
+``resp_init`` are low is taken, because the core copy releases the pin
+registers at the same edge.
 
 The ``hclk`` copy holds the ``hclk`` half of the bridge in reset, so that
 both toggles restart at 0 together, and every AHB transfer ends with an ERROR
@@ -524,7 +563,7 @@ response while it is asserted. A transfer that is in the bridge when the
 ``hclk`` copy asserts also ends with ERROR. If it is a write that had already
 reached the register file, the core reset returns that register to its reset
 value, so the write leaves no effect after the reset. At the nominal clocks
-the ``clk`` copy releases first. If the ``hclk`` copy releases first, a
+the ``clk`` copies release first. If the ``hclk`` copy releases first, a
 transfer is carried and waits with wait states until the ``clk`` half leaves
 reset.
 
@@ -693,9 +732,10 @@ address from a link macro, also selects the kept and fresh parities. They go
 into the 160 pair parity registers. Both selects are driven through one
 buffer of their own, so that the choice gains a single input.
 
-The base level is not signed off. In the sign-off of r13, setup at SS fails
-on the successor loop alone, with a worst slack of -12.7 ps over 8 ends. The
-change is accepted on timing when the ECO level meets these rules at SS:
+The base level is signed off. Its sign-off figures, which the rules below
+compare against, are recorded with the run that made them in the README,
+section Targets and results. The change is accepted on timing when the ECO
+level meets these rules at SS:
 
 * The worst slack of the successor loop is not below that of the base level.
 * No end that meets timing at the base level fails.
