@@ -106,13 +106,24 @@ check-bumps: $(FLOW_OUT)/floorplan.odb
 check-flow: $(FLOW_OUT)/reports/final.route.rpt
 	$(PYTHON) flow/check_flow.py $(FLOW_OUT)/reports/route_global.route.rpt $(FLOW_OUT)/reports/final.route.rpt signoff/pending
 
+# the bad report's rows: none, another mode, another level, a better figure, a row over several items
+# and one without a figure. The ECO case holds figures far past the level's rows to signoff/pending.
+FLOW_FIGURES = setup hold router unrouted overflow
+FLOW_REFUSALS = "no open item lists it" "worse than" "also takes in" "records no figure"
+
 check-flow-case:
 	@mkdir -p $(FLOW_OUT)
 	@if $(PYTHON) flow/check_flow.py tests/cases/flow_bad.global.rpt tests/cases/flow_bad.route.rpt tests/cases/flow_bad.pending \
 	  > $(FLOW_OUT)/flow_bad.log; then echo "the flow check passed a bad report"; exit 1; fi
-	@for check in setup hold router unrouted overflow; do grep -q "^FAIL $$check" $(FLOW_OUT)/flow_bad.log \
+	@for check in $(FLOW_FIGURES); do grep -q "^FAIL $$check:" $(FLOW_OUT)/flow_bad.log \
 	  || { echo "the flow check missed the bad $$check"; exit 1; }; done
-	@echo "the flow check refused the bad report on every figure"
+	@for reason in $(FLOW_REFUSALS); do grep -q "^FAIL .*$$reason" $(FLOW_OUT)/flow_bad.log \
+	  || { echo "the flow check gave no refusal for a row that it must not take: $$reason"; exit 1; }; done
+	@if $(PYTHON) flow/check_flow.py --design suriname_tm_eco --without overflow tests/cases/flow_bad_eco.route.rpt signoff/pending \
+	  > $(FLOW_OUT)/flow_bad_eco.log; then echo "the flow check passed a bad ECO report"; exit 1; fi
+	@for check in setup hold router unrouted; do grep -q "^FAIL $$check:" $(FLOW_OUT)/flow_bad_eco.log \
+	  || { echo "the flow check missed the bad ECO $$check"; exit 1; }; done
+	@echo "the flow check refused the bad reports on every figure"
 
 # layout pictures
 $(FLOW_OUT)/placed.png: flow/picture.tcl $(FLOW_OUT)/placed.odb
