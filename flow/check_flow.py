@@ -14,6 +14,8 @@ import sys
 FIGURES = [
     ("setup", "setup_slack_ps", "slack:setup/func/SS", -1),
     ("hold", "hold_slack_ps", "slack:hold/func/FF", -1),
+    ("shift_setup", "shift_setup_slack_ps", "slack:setup/shift/SS", -1),
+    ("shift_hold", "shift_hold_slack_ps", "slack:hold/shift/FF", -1),
     ("router", "router_violations", "routing:rules/*", +1),
     ("unrouted", "unrouted_nets", "routing:opens", +1),
     ("overflow", "overflow", None, +1),

@@ -50,17 +50,19 @@ $(ECO_OUT)/placed.odb: flow/eco_place.tcl scripts/eco_zones.py $(ECO_SCRIPTS) $(
 $(ECO_OUT)/stitched.odb: flow/eco_stitch.tcl $(ECO_SCRIPTS) $(ECO_OUT)/placed.odb
 	$(call eco_stage,stitch)
 
-$(ECO_OUT)/routed.odb: flow/eco_route.tcl $(ECO_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_SDC) $(ECO_OUT)/stitched.odb
+$(ECO_OUT)/routed.odb: flow/eco_route.tcl $(ECO_SCRIPTS) $(TIMING_SCRIPTS) $(SHIFT_SCRIPTS) $(FLOW_SDC) $(ECO_OUT)/stitched.odb
 	$(call eco_stage,route)
+	$(call shift_timing,$(ECO_OUT)/routed.odb,$(ECO_OUT)/routed.spef,$(ECO_OUT)/reports/eco_routed,$(ECO_OUT)/route_shift)
 
 $(ECO_OUT)/shifted.odb: flow/eco_shift.tcl $(ECO_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_SHIFT_SDC) $(ECO_OUT)/routed.odb
 	$(call eco_stage,shift)
 
 # the final DEF names flattened instances as the base's does
-$(ECO_OUT)/final.odb: flow/eco_repair.tcl flow/def_names.py $(ECO_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_SDC) $(ECO_OUT)/shifted.odb
+$(ECO_OUT)/final.odb: flow/eco_repair.tcl flow/def_names.py $(ECO_SCRIPTS) $(TIMING_SCRIPTS) $(SHIFT_SCRIPTS) $(FLOW_SDC) $(ECO_OUT)/shifted.odb
 	$(call eco_stage,repair)
 	$(PYTHON) flow/def_names.py $(ECO_OUT)/final.def $(ECO_OUT)/final_named.def
 	mv $(ECO_OUT)/final_named.def $(ECO_OUT)/final.def
+	$(call shift_timing,$(ECO_OUT)/final.odb,$(ECO_OUT)/final.spef,$(ECO_OUT)/reports/eco_final,$(ECO_OUT)/repair_shift)
 
 $(ECO_OUT)/final.gds: flow/gds.py $(ECO_OUT)/final.odb
 	$(KLAYOUT_PYTHON) flow/gds.py $(KIT)/KLayout/asap7.lyt $(ECO_OUT)/final.def $@ 'fakeram.*' \

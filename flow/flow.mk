@@ -19,6 +19,18 @@ export FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_OUT FLOW_HOOKS
 FLOW_SCRIPTS = flow/platform.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 TIMING_SCRIPTS = flow/report_timing.tcl
 
+# shift-mode figures of a routed database on its stage's extraction, added to the stage's route summary
+# by a session a corner: $(call shift_timing,DATABASE,SPEF,REPORT_PREFIX,LOG_PREFIX)
+SHIFT_SCRIPTS = flow/report_shift.tcl $(FLOW_SHIFT_SDC)
+
+define shift_timing
+	for corner in SS FF; do \
+	  SHIFT_DB=$(1) SHIFT_SPEF=$(2) SHIFT_PREFIX=$(3) SHIFT_CORNER=$$corner $(PNR_RUN) flow/report_shift.tcl \
+	    > $(4)_$$corner.log 2>&1 || { tail -20 $(4)_$$corner.log; exit 1; }; \
+	  grep '^shift:' $(4)_$$corner.log; \
+	done
+endef
+
 # stages
 # a stage runs the rule's first prerequisite, or the script named as the second argument
 define stage
@@ -47,8 +59,9 @@ $(FLOW_OUT)/cts_shift.odb: flow/hold_shift.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS)
 $(FLOW_OUT)/route_global.odb: flow/route_global.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/cts_shift.odb
 	$(call stage,route_global)
 
-$(FLOW_OUT)/routed.odb: flow/route_detail.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/route_global.odb
+$(FLOW_OUT)/routed.odb: flow/route_detail.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(SHIFT_SCRIPTS) $(FLOW_OUT)/route_global.odb
 	$(call stage,route_detail)
+	$(call shift_timing,$(FLOW_OUT)/routed.odb,$(FLOW_OUT)/routed.spef,$(FLOW_OUT)/reports/routed,$(FLOW_OUT)/route_shift)
 
 # the final DEF names flattened instances as OpenROAD does, so that parasitics written from it read back
 $(FLOW_OUT)/final.odb: flow/eco.tcl flow/slew.tcl flow/def_names.py $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/routed.odb
@@ -57,8 +70,9 @@ $(FLOW_OUT)/final.odb: flow/eco.tcl flow/slew.tcl flow/def_names.py $(FLOW_SCRIP
 	$(PYTHON) flow/def_names.py $(FLOW_OUT)/final.def $(FLOW_OUT)/final_named.def
 	mv $(FLOW_OUT)/final_named.def $(FLOW_OUT)/final.def
 
-$(FLOW_OUT)/reports/final.route.rpt: flow/report_final.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/final.odb
+$(FLOW_OUT)/reports/final.route.rpt: flow/report_final.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(SHIFT_SCRIPTS) $(FLOW_OUT)/final.odb
 	$(call stage,report_final)
+	$(call shift_timing,$(FLOW_OUT)/final.odb,$(FLOW_OUT)/final.spef,$(FLOW_OUT)/reports/final,$(FLOW_OUT)/report_shift)
 
 # GDS: the final DEF streamed by KLayout with the kit's cell layouts; the fakeram macros have none
 KIT = $(FLOW_HOME)/platforms/asap7
@@ -106,9 +120,10 @@ check-bumps: $(FLOW_OUT)/floorplan.odb
 check-flow: $(FLOW_OUT)/reports/final.route.rpt
 	$(PYTHON) flow/check_flow.py $(FLOW_OUT)/reports/route_global.route.rpt $(FLOW_OUT)/reports/final.route.rpt signoff/pending
 
-# the bad report's rows: none, another mode, another level, a better figure, a row over several items
-# and one without a figure. The ECO case holds figures far past the level's rows to signoff/pending.
-FLOW_FIGURES = setup hold router unrouted overflow
+# bad cases: rows of the whole check, of another mode, level or item, with a better figure, over several
+# items or without a figure; the ECO route's figures far past its rows in signoff/pending; and a shift-mode
+# hold miss alone
+FLOW_FIGURES = setup hold shift_setup shift_hold router unrouted overflow
 FLOW_REFUSALS = "no open item lists it" "worse than" "also takes in" "records no figure"
 
 check-flow-case:
@@ -123,6 +138,10 @@ check-flow-case:
 	  > $(FLOW_OUT)/flow_bad_eco.log; then echo "the flow check passed a bad ECO report"; exit 1; fi
 	@for check in setup hold router unrouted; do grep -q "^FAIL $$check:" $(FLOW_OUT)/flow_bad_eco.log \
 	  || { echo "the flow check missed the bad ECO $$check"; exit 1; }; done
+	@if $(PYTHON) flow/check_flow.py --without overflow tests/cases/flow_bad_shift.route.rpt signoff/pending \
+	  > $(FLOW_OUT)/flow_bad_shift.log; then echo "the flow check passed a shift-mode hold miss"; exit 1; fi
+	@grep -q "^FAIL shift_hold:" $(FLOW_OUT)/flow_bad_shift.log && ! grep "^FAIL" $(FLOW_OUT)/flow_bad_shift.log | grep -qv "^FAIL shift_hold:" \
+	  || { echo "the flow check did not refuse the shift-mode hold miss alone"; exit 1; }
 	@echo "the flow check refused the bad reports on every figure"
 
 # layout pictures

@@ -132,3 +132,24 @@ proc report_route_summary {file_name drc_report} {
   close $file
   puts [format "route: setup %.1f ps, hold %.1f ps, %s router violations, %d unrouted nets" $setup $hold $violations $unrouted]
 }
+
+# shift-mode slack of a session's one corner, added to the route summary that the func session wrote:
+# setup at SS and hold at FF
+proc report_shift_summary {prefix corner} {
+  set figures {SS {setup max} FF {hold min}}
+  if {![dict exists $figures $corner]} {
+    error "shift: no figure is taken at $corner"
+  }
+  lassign [dict get $figures $corner] name min_max
+  report_checks -path_delay $min_max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 1 \
+    > $prefix.shift_$name.rpt
+  set slack [worst_slack $min_max]
+  if {abs($slack) > 1e6} {
+    error "shift: no $name path is timed at $corner"
+  }
+  set file [open $prefix.route.rpt a]
+  puts $file [format "shift_%s_slack_ps %.1f" $name $slack]
+  close $file
+  puts [format "shift: %s %.1f ps at %s, setup %.1f ps and hold %.1f ps at this corner" $name $slack $corner \
+    [worst_slack max] [worst_slack min]]
+}
