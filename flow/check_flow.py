@@ -5,6 +5,7 @@ Holds the figures of a routed layout, read from its route summaries, to the open
 The ECO level routes incrementally and has no global route of its own, so it goes --without overflow."""
 
 import fnmatch
+import math
 import re
 import sys
 
@@ -37,7 +38,10 @@ def read_summary(paths):
                     raise ValueError("%s:%d: cannot read '%s'" % (path, number, line.strip()))
                 if fields[0] in figures:
                     raise ValueError("%s:%d: %s is given twice" % (path, number, fields[0]))
-                figures[fields[0]] = float(fields[1])
+                value = float(fields[1])
+                if not math.isfinite(value):
+                    raise ValueError("%s:%d: %s is %s" % (path, number, fields[0], fields[1]))
+                figures[fields[0]] = value
     return figures
 
 
