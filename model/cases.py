@@ -12,7 +12,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from program import (AHB_FABRIC_RESET, AHB_WAIT_CORE_RELEASE, AHB_WAIT_CORE_RESET,
-                     CELL_NO_CREDIT, CHECK_BAD_SLOT_RANGE, CHECK_EITHER,
+                     CELL_NO_CREDIT, CHECK_BAD_SLOT_RANGE, CHECK_EITHER, CHECK_TOTAL, CLK_CREDIT_QUIET,
                      CHECK_NONE, CHECK_OCCUPANCY, CHECK_RECORDED,
                      HTRANS_BUSY, HTRANS_IDLE, HTRANS_NONSEQ, HTRANS_SEQ, RESP_EITHER,
                      RESP_ERROR, RESP_OKAY, Case)
@@ -281,7 +281,7 @@ def fabric_reset():
 
 
 def quotas():
-    case = Case("quotas", "quotas, drops, quotas above the credit cap and moved quota")
+    case = Case("quotas", "quotas, drops, quota writes refused at the credit cap and moved quota")
     configure(case, {c: 2 for c in range(4)}, cal_a={0: 0})
     case.check_credits(clients=range(4))
 
@@ -362,37 +362,61 @@ def quotas():
     case.settle()
     case.check_credits()
 
-    # clients 0 to 15 raised to 12: 642 owed against a cap of 608
-    configure(case, {c: 12 for c in range(16)})
-    case.check_credits(clients=[], whole=False)
+    # clients 0 to 15 raised to 12 in turn: the writes that would take the quotas above the
+    # cap get ERROR and leave the quota as it was
+    m = case.model
+    for client in range(16):
+        case.set_quota(client, 12, refused=None)
+    if all(m.quota[client] == 12 for client in range(16)):
+        raise ValueError(f"{case.name}: no quota write refused")
+    for client in range(16):
+        case.read(QUOTA + 4 * client)
     case.sync()
-    case.read(TOTAL, expect=608)
-    case.xfer(OCCUPANCY + 4 * 3, write=0, check=CHECK_OCCUPANCY)
+    case.settle()
+    case.check_credits()
 
-    # while the cap holds every credit back, every quota takes both bit patterns
-    for pattern in (0x555, 0x2AA):
-        for client in range(80):
-            case.set_quota(client, pattern if client % 2 == 0 else pattern ^ 0x7FF)
-        for client in range(80):
-            case.read(QUOTA + 4 * client)
-    for client in range(80):
-        case.set_quota(client, 12 if client < 16 else base[client])
+    # the largest quota that fits is taken, and one more is refused
+    largest = m.quota[15] + m.cap - sum(m.quota)
+    for value in (largest + 1, 2047, 1024):
+        case.set_quota(15, value, refused=True)
+        case.read(QUOTA + 4 * 15)
+    case.set_quota(15, largest)
+    case.read(QUOTA + 4 * 15)
+    case.sync()
+    case.settle()
+    case.check_credits()
+    case.sync()
+    case.read(TOTAL, expect=m.cap)
+
+    # clients 16 to 79 send all they hold
+    others = {client: m.quota[client] for client in range(16, 80)}
+    send_round_robin(case, others)
+    case.sync()
+    case.read(TOTAL, expect=m.cap)
+
+    # quota moves from clients 16 to 31 to clients 0 to 15 while their cells wait, and the
+    # cap holds back what is owed
+    for client in range(16, 32):
+        case.set_quota(client, 4)
+    for client in range(16):
+        case.set_quota(client, 12)
     case.sync()
     case.settle()
     case.check_credits(clients=[], whole=False)
     case.sync()
-    case.read(TOTAL, expect=608)
+    case.read(TOTAL, expect=m.cap)
+    case.xfer(OCCUPANCY + 4 * 3, write=0, check=CHECK_OCCUPANCY)
 
-    # clients 16 to 79 send all they hold
-    others = {client: base[client] for client in range(16, 80)}
-    send_round_robin(case, others)
+    # while the cap holds every credit back, every quota register takes its bit patterns
+    quota_patterns(case)
     case.sync()
-    case.read(TOTAL, expect=608)
+    case.settle()
+    case.check_credits(clients=[], whole=False)
+    case.sync()
+    case.read(TOTAL, expect=m.cap)
+    case.sync()
 
-    # quota moves from clients 16 to 31 to clients 0 to 15 while their cells wait
-    for client in range(16, 32):
-        case.set_quota(client, 4)
-    case.sync()
+    # the waiting cells leave, and the owed credits follow
     request_round_robin(case, others)
     case.settle()
     case.check_credits()
@@ -423,6 +447,41 @@ def quotas():
     return case
 
 
+def quota_patterns(case):
+    """Alternate bits in neighbouring quota registers, then bit 9 alone, with every
+    other quota at 0 so that the values fit within the cap. A value that cannot fit
+    follows bit 9, gets ERROR and leaves bit 9 to be read back. Every quota is as
+    before at the end."""
+    m = case.model
+    before = list(m.quota)
+    for client in range(80):
+        case.set_quota(client, 0)
+    for first in range(0, 80, 2):
+        second = first + 1
+        for low, high in ((0x155, 0x0AA), (0x0AA, 0x155)):
+            case.set_quota(first, low)
+            case.set_quota(second, high)
+            case.read(QUOTA + 4 * first)
+            case.read(QUOTA + 4 * second)
+        case.set_quota(second, 0)
+        for client in (first, second):
+            case.set_quota(client, 0x200)
+            case.set_quota(client, 0x7FF if client % 2 else 0x3FF, refused=True)
+            case.read(QUOTA + 4 * client)
+            case.set_quota(client, 0)
+    for client in range(80):
+        case.set_quota(client, before[client])
+
+
+def move_quotas(case, quotas):
+    """Writes the lowered quotas before the raised ones, so that no write takes the
+    sum above the cap on its way to a total that fits."""
+    m = case.model
+    order = sorted(quotas, key=lambda client: (quotas[client] > m.quota[client], client))
+    for client in order:
+        case.set_quota(client, quotas[client])
+
+
 def select_flag_sweep(case, deep, shallow, cycles, rng, rewrite=False):
     """Fills the buffer with cells of the deep clients and then sends and
     requests cells of random clients. A deep client is requested only while
@@ -441,8 +500,7 @@ def select_flag_sweep(case, deep, shallow, cycles, rng, rewrite=False):
     for client in deep:
         quotas[client] = (m.cap - 16 - 4 * len(shallow)) // len(deep)
     fill = sum(quotas[client] - 2 for client in deep) - 16
-    for client in range(80):
-        case.set_quota(client, quotas.get(client, 0))
+    move_quotas(case, {client: quotas.get(client, 0) for client in range(80)})
     case.sync()
 
     # the other clients spend what they hold
@@ -730,6 +788,8 @@ def ahb():
     case.write(CAL_B, 0x12345601)
     case.read(CAL_B)
     case.write(QUOTA + 4 * 79, 0xFFFFF805)
+    case.read(QUOTA + 4 * 79)
+    case.set_quota(79, 0xFFFFFC05, refused=True)
     case.read(QUOTA + 4 * 79)
     case.write(ECC_INJECT, 0xFFFFFF7C)
     case.read(ECC_INJECT)
@@ -1141,6 +1201,127 @@ def collisions():
     return case
 
 
+def quota_hog(clients=80):
+    """Client 1 has no slot, so its cells never leave, and it asks for all the
+    quota that client 0 leaves and then more. Client 0 owns every slot of
+    calendar A, which is requested at random in every cycle, and must keep
+    its full rate of one cell in every cycle."""
+    suffix = "" if clients == 80 else f"_{clients}"
+    case = Case("quota_hog" + suffix, f"a client without a slot asks for more quota than the cap leaves, "
+                f"{clients} clients", num_clients=clients)
+    m = case.model
+    owner, hog = 0, 1
+    case.read(INFO)
+    for slot in range(SLOTS):
+        case.write(CAL_A + 4 * slot, owner)
+    case.set_quota(owner, 16)
+    largest = m.cap - 16
+    case.set_quota(hog, largest + 1, refused=True)
+    case.read(QUOTA + 4 * hog)
+    case.set_quota(hog, largest)
+    case.set_quota(hog, 2047, refused=True)
+    case.read(QUOTA + 4 * hog)
+    case.read(QUOTA + 4 * owner)
+    case.sync()
+
+    # the hog fills its quota within about twice its size in cycles; the window follows
+    case.free(3000, senders=(owner, hog), owner=owner)
+    case.window(True)
+    case.free(5000, senders=(owner, hog), owner=owner)
+    case.window(False, least=5000)
+    settle_free(case)
+    for client in (owner, hog):
+        case.xfer(OCCUPANCY + 4 * client, write=0, check=CHECK_OCCUPANCY)
+    case.xfer(TOTAL, write=0, check=CHECK_TOTAL)
+    read_counters(case, [DROP_NO_CREDIT, DROP_NO_BUFFER])
+    case.read(QUOTA + 4 * hog)
+    case.sync()
+    return case
+
+
+def quota_held(clients=80):
+    """Every client asks for the same quota, more than the cap allows in all.
+    Client c owns slot s of calendar A when c = s mod 10, and the slots are
+    requested in turn. The upstream sends cells of clients 0 to 9 alone and
+    holds the credits of every other client, whose quotas are later written to
+    0. Each of clients 0 to 9 with a quota must be answered with a cell on
+    every request."""
+    suffix = "" if clients == 80 else f"_{clients}"
+    # the clients from 10 up must be able to hold the whole cap: 70 x 15 at 80 clients, 6 x 128 at 16
+    quota = 15 if clients == 80 else 128
+    case = Case("quota_held" + suffix, f"credits held by the upstream for clients without traffic, "
+                f"{clients} clients", num_clients=clients)
+    m = case.model
+    case.read(INFO)
+    for slot in range(SLOTS):
+        case.write(CAL_A + 4 * slot, slot % 10)
+    for client in range(clients):
+        case.set_quota(client, quota, refused=None)
+    if sum(m.quota) != quota * len([c for c in range(clients) if m.quota[c]]) or m.quota[-1] != 0:
+        raise ValueError(f"{case.name}: every write should be taken until the cap is reached")
+    for client in range(clients):
+        case.read(QUOTA + 4 * client)
+    case.sync()
+    owners = [client for client in range(10) if m.quota[client]]
+
+    traffic = dict(senders=(0, 9), turn=True, modulus=10)
+    case.free(5000, **traffic)
+    start = case.clk_mark()
+    case.ahb_wait_clk(start)
+    for client in range(10, clients):
+        case.set_quota(client, 0)
+    written = case.ahb_mark()
+    case.free(2000, **traffic)
+    case.clk_wait_ahb(written)
+    case.window(True)
+    case.free(5000, **traffic)
+    case.window(False, least=5000 * len(owners) // 10)
+    settle_free(case)
+    for client in (0, 9, 10, clients - 1):
+        case.xfer(OCCUPANCY + 4 * client, write=0, check=CHECK_OCCUPANCY)
+    case.xfer(TOTAL, write=0, check=CHECK_TOTAL)
+    read_counters(case, [DROP_NO_CREDIT, DROP_NO_BUFFER])
+    for client in range(clients):
+        case.read(QUOTA + 4 * client)
+    case.sync()
+    return case
+
+
+def settle_free(case):
+    """After free traffic: the pipeline drains and the credits stop."""
+    case.idle(12)
+    case.clk_op(CLK_CREDIT_QUIET, 64)
+    case.sync()
+
+
+def reset_release(hold=False):
+    """A cell and a slot request on the pins in the first cycle in which the
+    init outputs are low, after core resets whose release is sampled at several
+    points of the hclk period. With hold, the first stage of the core reset
+    synchronizer misses the first edge, as after a metastable sample, and the
+    block must still take both."""
+    name = "reset_release_held" if hold else "reset_release"
+    case = Case(name, "cell and slot request in the first cycle after a core reset" +
+                (", first synchronizer stage held" if hold else ""))
+    configure(case, {0: 4, 1: 4}, cal_a={0: 0, 1: 1})
+    for delay in range(5):
+        case.cycle(cell=0)
+        case.cycle(cell=1, slot=(0, 0))
+        case.idle(delay)
+        case.reset_assert()
+        case.idle(6)
+        case.reset_release(hold=hold)
+        case.cycle(cell=(0, case.next_tag()), cell_mode=CELL_NO_CREDIT, slot=(0, 0))
+        case.cycle(cell=(1, case.next_tag()), cell_mode=CELL_NO_CREDIT, slot=(90, 1))
+        case.drain()
+        case.sync()
+        read_counters(case, [DROP_NO_CREDIT, BAD_SLOT])
+        case.read(CAL_A)
+        case.read(QUOTA)
+        configure(case, {0: 4, 1: 4}, cal_a={0: 0, 1: 1})
+    return case
+
+
 RUNS = [workload, core_reset, fabric_reset, quotas, calendar, ecc, ahb, bad_ids, collisions]
 
 
@@ -1156,11 +1337,17 @@ def write_case(case, folder):
     return len(clk), len(ahb_words)
 
 
+# the fault runs, and the same at 16 clients for the build of that size; the held reset runs
+# on RTL alone
+FAULT_RUNS = [quota_hog, quota_held, reset_release, lambda: reset_release(hold=True),
+              lambda: quota_hog(16), lambda: quota_held(16)]
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, "tests", "cases")
     os.makedirs(folder, exist_ok=True)
-    for run in RUNS:
+    for run in RUNS + FAULT_RUNS:
         case = run()
         clk, ahb_words = write_case(case, folder)
         print(f"{case.name}: {clk} clk words, {ahb_words} hclk words, "

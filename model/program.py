@@ -35,6 +35,7 @@ EXP_NONE_EITHER = 2
 EXP_CELL_INJECT_EITHER = 3
 EXP_CELL_INJECT_AFTER = 4
 EXP_IGNORED = 5
+EXP_FREE = 7
 
 # hclk program operations
 AHB_END = 0
@@ -92,6 +93,16 @@ def clk_word(op, **f):
     elif op == CLK_CHECK_HELD:
         w |= f["client"] << 114
         w |= f["value"]
+    elif op == CLK_IDLE:
+        # free traffic: senders low to high, requests at random or in turn, slot to client by
+        # one owner or by slot modulo a count
+        w |= f.get("free", 0) << 32
+        w |= f.get("turn", 0) << 33
+        w |= f.get("by_slot", 0) << 34
+        w |= f.get("owner", 0) << 41
+        w |= f.get("low", 0) << 48
+        w |= f.get("high", 0) << 55
+        w |= f.get("value", 0)
     else:
         w |= f.get("value", 0)
     return w
@@ -119,6 +130,7 @@ def ahb_word(op, **f):
         w |= f.get("other_wait", 0) << 59
         w |= f.get("max_wait", 0) << 51
         w |= f.get("error_waits", 0) << 42
+        w |= f.get("carried", 0) << 43
     elif op == AHB_FABRIC_RESET:
         w |= f.get("delay", 0) << 32
         w |= f["value"]
@@ -144,6 +156,7 @@ class Case:
         self.tag = 0x100
         self.requests = {}
         self.clk_pending = False
+        self.free_cycles = 0
 
     # clk side
 
@@ -161,6 +174,8 @@ class Case:
         three (lane, bit) of the cell's code words that the macros store
         inverted, data bits 0 to 63 and check bits 64 to 71."""
         m = self.model
+        if self.free_cycles:
+            raise ValueError(f"{self.name}: the model does not follow the free traffic")
         fields = {}
         model_cell = None
         if cell is not None:
@@ -247,6 +262,19 @@ class Case:
             if response is not None:
                 self._expect(self.model.cycle - 1 - LATENCY, response)
 
+    def free(self, count, senders, turn=False, owner=None, modulus=None):
+        """Free traffic for count cycles, which the model does not follow: the bench
+        upstream sends a cell of the clients senders[0] to senders[1] in turn whenever it
+        holds a credit of one, and the shim requests a slot of calendar A in every cycle,
+        at random or every slot in turn. The bench expects the slot's client to be owner,
+        or the slot number modulo modulus, and checks every response against the cells
+        that it sent. Only register accesses and idle cycles may follow."""
+        if (owner is None) == (modulus is None):
+            raise ValueError(f"{self.name}: free traffic needs an owner or a modulus")
+        self.free_cycles += count
+        self.clk_op(CLK_IDLE, count, free=1, turn=int(turn), by_slot=int(modulus is not None),
+                    owner=owner if owner is not None else modulus, low=senders[0], high=senders[1])
+
     def clk_op(self, op, value=0, **extra):
         self.clk_pending = True
         self.clk.append({"op": op, "value": value, **extra})
@@ -288,16 +316,22 @@ class Case:
         self.clk_op(CLK_RESET_ASSERT)
         m.core_reset()
 
-    def reset_release(self):
+    def reset_release(self, hold=False):
         """Releases rst_n in this cycle; the next cycle() is the first one in
-        which credit_init and resp_init are low."""
-        self.clk_op(CLK_RESET_RELEASE)
+        which credit_init and resp_init are low. With hold, the first stage of
+        the core reset synchronizer is held over one more edge, and the init
+        outputs may fall one cycle later."""
+        self.clk_op(CLK_RESET_RELEASE, int(hold))
         self.idle(2)
-        self.clk_op(CLK_WAIT_INIT)
+        self.clk_op(CLK_WAIT_INIT, int(hold))
         self.model.core_release()
 
-    def window(self, start):
-        self.clk_op(CLK_WINDOW_START if start else CLK_WINDOW_END)
+    def window(self, start, least=0):
+        """least is the count of cells out that the requests of the window must reach."""
+        if start:
+            self.clk_op(CLK_WINDOW_START)
+        else:
+            self.clk_op(CLK_WINDOW_END, least)
 
     # hclk side
 
@@ -351,6 +385,8 @@ class Case:
     def write(self, addr, value, apply=True, **f):
         resp = self.model.write_reg(addr, value) if apply else "okay"
         f.setdefault("resp", RESP_OKAY if resp == "okay" else RESP_ERROR)
+        if resp == "refused":
+            f.setdefault("carried", 1)
         self.xfer(addr, write=1, wdata=value, **f)
 
     def read(self, addr, expect=None, mask=0xFFFFFFFF, **f):
@@ -375,8 +411,16 @@ class Case:
         self._after_clk()
         self.ahb.append({"op": op, "value": value, **f})
 
-    def set_quota(self, client, value):
-        self.write(QUOTA + 4 * client, value)
+    def set_quota(self, client, value, refused=False):
+        """refused says whether the block must refuse the write, or None for
+        whatever the model decides."""
+        resp = self.model.write_reg(QUOTA + 4 * client, value)
+        if refused is not None and (resp != "okay") != refused:
+            raise ValueError(f"{self.name}: quota {value} of client {client} "
+                             f"{'taken' if resp == 'okay' else 'refused'} at model cycle {self.model.cycle}")
+        self.xfer(QUOTA + 4 * client, write=1, wdata=value,
+                  resp=RESP_OKAY if resp == "okay" else RESP_ERROR, carried=int(resp == "refused"))
+        return resp == "okay"
 
     # output
 
@@ -396,7 +440,7 @@ class Case:
             elif entry["op"] == CLK_CHECK_HELD:
                 clk.append(clk_word(CLK_CHECK_HELD, client=entry["client"], value=entry["value"]))
             else:
-                clk.append(clk_word(entry["op"], value=entry.get("value", 0)))
+                clk.append(clk_word(entry["op"], **{k: v for k, v in entry.items() if k != "op"}))
         clk.append(clk_word(CLK_END))
         ahb = []
         for entry in self.ahb:
@@ -410,4 +454,4 @@ class Case:
         """Watchdog in clk cycles: the modelled cycles plus the register
         accesses, which cost up to about 40 clk cycles each."""
         transfers = sum(1 for e in self.ahb if e["op"] == AHB_XFER)
-        return self.model.cycle + 60 * transfers + 20000
+        return self.model.cycle + self.free_cycles + 60 * transfers + 20000

@@ -11,6 +11,7 @@ LANES = 8
 CODE_BITS = 72
 UNASSIGNED = 0x7F
 LATENCY = 7
+QUOTA_LIMIT = 1024
 
 MASK64 = (1 << 64) - 1
 
@@ -243,7 +244,13 @@ class TrafficManager:
         if kind == "cal":
             self.calendar[field[1]][field[2]] = value & 0x7F
         elif kind == "quota":
-            self.quota[field[1]] = value & 0x7FF
+            # refused when bit 10 is set or when the quotas would add up to more than the cap
+            client = field[1]
+            value &= 0x7FF
+            others = sum(self.quota) - self.quota[client]
+            if value >= QUOTA_LIMIT or others + value > self.cap:
+                return "refused"
+            self.quota[client] = value
         elif kind == "counter":
             self.counters[field[1]] = 0
         elif kind == "status":

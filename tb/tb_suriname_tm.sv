@@ -2,13 +2,17 @@
 
 module tb_suriname_tm;
 
+  // a build at another size defines BENCH_CLIENTS, which also sizes the block
+`ifdef BENCH_CLIENTS
+  localparam int NUM_CLIENTS = `BENCH_CLIENTS;
+`else
   localparam int NUM_CLIENTS = 80;
+`endif
   localparam int CREDIT_CAP = 1024 - 2 * NUM_CLIENTS - 256;
   localparam int LATENCY = 7;
   localparam int CLK_WORDS = 32768;
   localparam int AHB_WORDS = 4096;
   localparam int HISTORY = 65536;
-  localparam int MAX_ERRORS = 20;
 
   // clk program
   localparam logic [3:0] CLK_END = 4'd0;
@@ -39,6 +43,7 @@ module tb_suriname_tm;
   localparam logic [2:0] EXP_INJECT_EITHER = 3'd3;
   localparam logic [2:0] EXP_INJECT_AFTER = 3'd4;
   localparam logic [2:0] EXP_IGNORED = 3'd5;
+  localparam logic [2:0] EXP_FREE = 3'd7;
 
   // hclk program
   localparam logic [3:0] AHB_END = 4'd0;
@@ -114,7 +119,11 @@ module tb_suriname_tm;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+`ifdef BENCH_CLIENTS
+  suriname_tm #(.NUM_CLIENTS(NUM_CLIENTS)) dut (
+`else
   suriname_tm dut (
+`endif
     .clk           (clk),
     .hclk          (hclk),
     .rst_n         (rst_n),
@@ -166,6 +175,7 @@ module tb_suriname_tm;
   logic [255:0] ahb_program [AHB_WORDS];
 
   int errors = 0;
+  int max_errors = 20;
   int core_cycle = 0;
   int fabric_cycle = 0;
   int limit_cycles = 100000;
@@ -176,7 +186,7 @@ module tb_suriname_tm;
     if (finished) return;
     errors++;
     $display("MISMATCH %s (clk cycle %0d, hclk cycle %0d, %0t)", message, core_cycle, fabric_cycle, $realtime);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= max_errors) begin
       $display("stopping after %0d mismatches", errors);
       $display("BENCH FAIL");
       finished = 1'b1;
@@ -274,6 +284,7 @@ module tb_suriname_tm;
     int low_ps;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("max_errors=%d", max_errors));
     high_ps = int'(period_ns * 500.0);
     low_ps = int'(period_ns * 1000.0) - high_ps;
     forever begin
@@ -311,6 +322,19 @@ module tb_suriname_tm;
   } request_t;
 
   request_t requests [$];
+
+  // cells of the free-running upstream in the order sent, for the claims of its requests
+  typedef struct {
+    int          client;
+    logic [23:0] tag;
+    int          cycle;
+  } sent_t;
+
+  sent_t sent [$];
+  logic [23:0] free_tag = 24'hC00000;
+  int free_turn = 0;
+  int free_last = 0;
+
   int held [NUM_CLIENTS];
   int stored [NUM_CLIENTS];
   int quota [NUM_CLIENTS];
@@ -343,6 +367,7 @@ module tb_suriname_tm;
   int window_cycles = 0;
   int window_cells = 0;
   int window_dequeued = 0;
+  int window_least = 0;
   realtime window_start_ns = 0;
   realtime window_end_ns = 0;
 
@@ -378,6 +403,7 @@ module tb_suriname_tm;
     stored_total = 0;
     unfreed = 0;
     requests.delete();
+    sent.delete();
   endtask
 
   // response of one request
@@ -447,6 +473,7 @@ module tb_suriname_tm;
   // outputs of the core clock domain in this cycle
   task automatic observe_core();
     int total;
+    int oldest;
     request_t r;
     if (!judge_core) return;
 
@@ -465,6 +492,20 @@ module tb_suriname_tm;
 
     // claims in stage 3 and frees after stage 5 of the requests in flight
     foreach (requests[i]) begin
+      // a free request claims the oldest cell of its client that was on the west pins before it
+      if (requests[i].kind == EXP_FREE && requests[i].cycle + 2 == core_cycle) begin
+        oldest = -1;
+        foreach (sent[k]) begin
+          if (oldest < 0 && sent[k].client == int'(requests[i].client)) oldest = k;
+        end
+        if (oldest >= 0 && sent[oldest].cycle < requests[i].cycle) begin
+          requests[i].kind = EXP_CELL;
+          requests[i].tag = sent[oldest].tag;
+          sent.delete(oldest);
+        end else begin
+          requests[i].kind = EXP_NONE;
+        end
+      end
       if (claims(requests[i])) begin
         if (requests[i].cycle + 2 == core_cycle) begin
           stored[requests[i].client]--;
@@ -527,6 +568,32 @@ module tb_suriname_tm;
     end
   endtask
 
+  // The first stage of the core reset synchronizer is held at its reset value over the first edge
+  // after rst_n rises, as a metastable sample of the release would be, so the second stages see 0
+  // at the second edge. It forces a flop inside the block, so it exists in RTL builds with
+  // BENCH_RESET_HOLD alone, and a run that asks for it fails in any other build. After the second
+  // edge the flop is forced to 1, its own value by then, and released only after the third edge,
+  // because the simulator keeps a released flop at its forced value in some builds and returns it
+  // to its own value in others.
+  task automatic hold_first_stage();
+`ifdef BENCH_RESET_HOLD
+    force dut.u_core_reset_sync.stage1_q = 1'b0;
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        #0.05;
+        force dut.u_core_reset_sync.stage1_q = 1'b1;
+        @(posedge clk);
+        #0.05;
+        release dut.u_core_reset_sync.stage1_q;
+        if (dut.u_core_reset_sync.stage1_q !== 1'b1) fail("first stage of the core reset synchronizer not 1 after its hold");
+      end
+    join_none
+`else
+    fail("this run holds the core reset synchronizer, which needs an RTL build with BENCH_RESET_HOLD");
+`endif
+  endtask
+
   // clk program
   int clk_pc = 1;
   int idle_left = 0;
@@ -561,6 +628,11 @@ module tb_suriname_tm;
           stored[client]++;
           stored_total++;
           if (window_open) window_cells++;
+          if (w[89] && w[80:78] == EXP_FREE) begin
+            sent.push_back('{client: int'(client), tag: tag, cycle: core_cycle});
+          end else if (sent.size() > 0) begin
+            fail($sformatf("scripted cell %0h while cells of the free traffic are stored", tag));
+          end
         end
         CELL_NO_CREDIT: begin
           if (held[client] != 0) fail($sformatf("client %0d holds %0d credits where the script expects none", client, held[client]));
@@ -588,11 +660,47 @@ module tb_suriname_tm;
         fail($sformatf("request of cycle %0d: flip flag %b and delivered-data mask disagree", core_cycle, r.flip));
       end
       pending_flip = '0;
+      if (r.kind != EXP_FREE && r.kind != EXP_IGNORED && sent.size() > 0) begin
+        fail($sformatf("scripted request of cycle %0d while cells of the free traffic are stored", core_cycle));
+      end
       if (r.kind != EXP_IGNORED) begin
         requests.push_back(r);
         if (w[88:82] >= 7'd80) bad_slot_events++;
       end
     end
+  endtask
+
+  // one cycle of free traffic: the upstream sends a cell of the next client in the range that
+  // holds a credit, and the shim requests a random slot of calendar A or every slot in turn
+  task automatic drive_free(input logic [127:0] w);
+    logic [127:0] c;
+    int low;
+    int span;
+    int client;
+    int slot;
+    c = '0;
+    c[127:124] = CLK_CYCLE;
+    low = int'(w[54:48]);
+    span = int'(w[61:55]) - low + 1;
+    for (int k = 1; k <= span; k++) begin
+      client = low + (free_last - low + k) % span;
+      if (held[client] >= 1) begin
+        free_last = client;
+        free_tag++;
+        c[123] = 1'b1;
+        c[122:121] = CELL_ACCEPT;
+        c[120:114] = 7'(client);
+        c[113:90] = free_tag;
+        break;
+      end
+    end
+    slot = w[33] ? free_turn % 80 : int'($urandom_range(79, 0));
+    free_turn++;
+    c[89] = 1'b1;
+    c[88:82] = 7'(slot);
+    c[80:78] = EXP_FREE;
+    c[77:71] = 7'(w[34] ? slot % int'(w[47:41]) : int'(w[47:41]));
+    drive_cycle(c);
   endtask
 
   task automatic run_clk_program();
@@ -615,7 +723,11 @@ module tb_suriname_tm;
           return;
         end
         CLK_IDLE: begin
-          if (idle_left == 0) idle_left = int'(w[31:0]);
+          if (idle_left == 0) begin
+            idle_left = int'(w[31:0]);
+            free_last = int'(w[61:55]);
+          end
+          if (w[32]) drive_free(w);
           idle_left--;
           if (idle_left <= 0) begin
             idle_left = 0;
@@ -639,14 +751,19 @@ module tb_suriname_tm;
         CLK_RESET_RELEASE: begin
           rst_n = 1'b1;
           release_cycle = core_cycle;
+          if (w[0]) hold_first_stage();
           clk_pc++;
         end
         CLK_WAIT_INIT: begin
+          // after a held first stage the init outputs may fall one edge later
           if (credit_init !== 1'b0 || resp_init !== 1'b0) begin
-            if (core_cycle - release_cycle == 2) fail("credit_init still high on the second clk edge after rst_n rose");
+            if (core_cycle - release_cycle == 2 + int'(w[0])) fail("credit_init still high on the second clk edge after rst_n rose");
             return;
           end
-          if (core_cycle - release_cycle != 2) fail($sformatf("credit_init fell %0d cycles after rst_n rose", core_cycle - release_cycle));
+          if (core_cycle - release_cycle < 2 || core_cycle - release_cycle > 2 + int'(w[0])) begin
+            fail($sformatf("credit_init fell %0d cycles after rst_n rose", core_cycle - release_cycle));
+          end
+          if (w[0]) $display("held release: init outputs low %0d cycles after rst_n rose", core_cycle - release_cycle);
           clk_pc++;
         end
         CLK_CHECK_HELD: begin
@@ -672,6 +789,7 @@ module tb_suriname_tm;
         end
         CLK_WINDOW_END: begin
           window_open = 1'b0;
+          window_least = int'(w[31:0]);
           window_cycles = core_cycle - window_start;
           window_end_ns = $realtime;
           clk_pc++;
@@ -747,6 +865,9 @@ module tb_suriname_tm;
       $display("FIGURE sustained_from_ns %0.1f", window_start_ns);
       $display("FIGURE sustained_to_ns %0.1f", window_end_ns);
       $display("window: %0d cycles, %0d cells in, %0d cells out", window_cycles, window_cells, window_dequeued);
+      if (window_dequeued < window_least) begin
+        fail($sformatf("window of %0d cycles: %0d cells out, at least %0d expected", window_cycles, window_dequeued, window_least));
+      end
     end
     if (responses_seen > 0) begin
       $display("FIGURE slot_latency_cycles %0d", latency_max);
@@ -814,6 +935,7 @@ module tb_suriname_tm;
     int client;
     int low;
     int high;
+    logic quota_write;
     string what;
     w = data_phase.word;
     addr = w[251:220];
@@ -823,19 +945,29 @@ module tb_suriname_tm;
     what = $sformatf("%s %h", w[219] ? "write" : "read", addr);
     if (w[172:171] == RESP_OKAY && error) fail($sformatf("%s: ERROR, expected OKAY", what));
     if (w[172:171] == RESP_ERROR && !error) fail($sformatf("%s: OKAY, expected ERROR", what));
-    if (w[172:171] == RESP_ERROR && error && !w[42] && data_phase.cycles != 2) begin
+    if (w[172:171] == RESP_ERROR && error && !w[42] && !w[43] && data_phase.cycles != 2) begin
       fail($sformatf("%s: ERROR after %0d cycles, expected 2", what, data_phase.cycles));
+    end
+    // a write that the register file refuses is carried first, so its ERROR follows the wait states
+    if (w[172:171] == RESP_ERROR && error && w[43] && data_phase.cycles - 2 < 6) begin
+      fail($sformatf("%s: ERROR after %0d wait states, expected the 6 or 7 of a carried transfer", what, data_phase.cycles - 2));
     end
     if (!error && w[58:51] == 0 && data_phase.cycles - 1 < 6) begin
       fail($sformatf("%s: OKAY after %0d wait states, expected 6 or 7", what, data_phase.cycles - 1));
     end
     if (w[71:68] != 0 && w[170:168] != CHECK_RECORDED) recorded[w[71:68]] = error ? RESP_ERROR : RESP_OKAY;
-    if (error) return;
+    quota_write = w[219] && addr[11:0] >= 12'h400 && addr[11:0] < 12'h400 + 4 * NUM_CLIENTS;
+    client = int'(addr[11:2]) - 'h100;
+
+    // a refused quota write changes nothing, so the bound raised at its address phase falls back
+    if (error) begin
+      if (quota_write) quota_bound_until[client] = core_cycle + 6;
+      return;
+    end
 
     if (w[219]) begin
       // the bench follows the quotas that the block has been given
-      if (addr[11:0] >= 12'h400 && addr[11:0] < 12'h400 + 4 * NUM_CLIENTS) begin
-        client = int'(addr[11:2]) - 'h100;
+      if (quota_write) begin
         quota[client] = int'(w[204:173] & 32'h7FF);
         quota_bound_until[client] = core_cycle + 6;
         if (quota[client] > quota_bound[client]) quota_bound[client] = quota[client];
