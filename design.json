@@ -66,7 +66,9 @@
       "+test=ecc",
       "+test=ahb",
       "+test=bad_ids",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=quota_hog",
+      "+test=quota_held"
     ],
     "timescale": "1ns/1ps"
   },
