@@ -1,6 +1,6 @@
 --- a/tb/tb_suriname_tm.sv
 +++ b/tb/tb_suriname_tm.sv
-@@ -28,6 +28,11 @@
+@@ -32,6 +32,11 @@
    localparam logic [3:0] CLK_LIMIT = 4'd14;
    localparam logic [3:0] CLK_FLIP = 4'd15;
  
@@ -12,15 +12,15 @@
    localparam logic [1:0] CELL_ACCEPT = 2'd0;
    localparam logic [1:0] CELL_NO_CREDIT = 2'd1;
    localparam logic [1:0] CELL_BAD_CLIENT = 2'd2;
-@@ -39,6 +44,7 @@
+@@ -43,6 +48,7 @@
    localparam logic [2:0] EXP_INJECT_EITHER = 3'd3;
    localparam logic [2:0] EXP_INJECT_AFTER = 3'd4;
    localparam logic [2:0] EXP_IGNORED = 3'd5;
 +  localparam logic [2:0] EXP_UNSPECIFIED = 3'd6;
+   localparam logic [2:0] EXP_FREE = 3'd7;
  
    // hclk program
-   localparam logic [3:0] AHB_END = 4'd0;
-@@ -61,6 +67,9 @@
+@@ -66,6 +72,9 @@
    localparam logic [2:0] CHECK_TOTAL = 3'd4;
    localparam logic [2:0] CHECK_BAD_SLOT_RANGE = 3'd5;
    localparam logic [2:0] CHECK_EITHER = 3'd6;
@@ -30,7 +30,7 @@
  
    localparam logic [1:0] OWNER_NONE = 2'd0;
    localparam logic [1:0] OWNER_THIS = 2'd1;
-@@ -261,6 +270,51 @@
+@@ -271,6 +280,51 @@
      fault_next = (fault_next + 1) % fakeram_faults::ENTRIES;
    endtask
  
@@ -82,7 +82,7 @@
    function automatic logic [511:0] lane_flip(input logic [2:0] lane);
      logic [511:0] mask;
      mask = '0;
-@@ -307,6 +361,7 @@
+@@ -318,6 +372,7 @@
      logic        flip;
      logic [2:0]  alt_lane;
      logic [511:0] flip_mask;
@@ -90,7 +90,7 @@
      logic        in_window;
    } request_t;
  
-@@ -325,6 +380,7 @@
+@@ -349,6 +404,7 @@
    logic either_switched = 1'b0;
    logic inject_option = 1'b0;
    logic [511:0] pending_flip = '0;
@@ -98,10 +98,10 @@
  
    int clk_marker = 0;
    int ahb_marker = 0;
-@@ -378,6 +434,11 @@
-     stored_total = 0;
+@@ -404,6 +460,11 @@
      unfreed = 0;
      requests.delete();
+     sent.delete();
 +    link_faults.delete();
 +    if (link_armed) begin
 +      link_armed = 1'b0;
@@ -110,7 +110,7 @@
    endtask
  
    // response of one request
-@@ -387,6 +448,7 @@
+@@ -413,6 +474,7 @@
      logic [511:0] other;
      string what;
      what = $sformatf("request of cycle %0d", r.cycle);
@@ -118,7 +118,7 @@
      if (r.kind == EXP_NONE || r.kind == EXP_NONE_EITHER) begin
        if (resp_none !== 1'b1) fail($sformatf("%s: resp_none %b, expected an empty answer", what, resp_none));
        if (resp_error !== 1'b0 || resp_sop !== 1'b0 || resp_eop !== 1'b0 || resp_empty !== '0 || resp_data !== '0) begin
-@@ -407,7 +469,7 @@
+@@ -433,7 +495,7 @@
      end
  
      data = payload(r.tag);
@@ -127,7 +127,7 @@
      if (resp_none !== 1'b0) begin
        fail($sformatf("%s: resp_none, expected cell %0h of client %0d", what, r.tag, r.client));
        return;
-@@ -441,9 +503,22 @@
+@@ -467,9 +529,22 @@
    endtask
  
    function automatic logic claims(input request_t r);
@@ -151,7 +151,7 @@
    // outputs of the core clock domain in this cycle
    task automatic observe_core();
      int total;
-@@ -454,10 +529,7 @@
+@@ -481,10 +556,7 @@
      if (core_reset_sampled && credit_init !== 1'b1) fail("credit_init low while rst_n is asserted");
      if (credit_init !== 1'b0) begin
        if (credit_valid !== 1'b0 || credit_client !== '0) fail("credit port active while credit_init is high");
@@ -163,7 +163,7 @@
        clear_core_state();
        quiet_cycles = 0;
        return;
-@@ -519,12 +591,7 @@
+@@ -560,12 +632,7 @@
      end else if (resp_valid !== 1'b0) begin
        fail("response without a request");
      end
@@ -176,8 +176,8 @@
 +    check_resp_idle();
    endtask
  
-   // clk program
-@@ -547,6 +614,11 @@
+   // The first stage of the core reset synchronizer is held at its reset value over the first edge
+@@ -614,6 +681,11 @@
        cell_sop = tag_flags[0];
        cell_eop = tag_flags[1];
        cell_empty = tag_flags[7:2];
@@ -189,7 +189,7 @@
        for (int i = 0; i < 3; i++) begin
          if (w[21 - 10 * i +: 7] != '0) add_fault(tag, w[28 - 10 * i +: 3], w[21 - 10 * i +: 7] - 7'd1);
        end
-@@ -583,11 +655,16 @@
+@@ -655,11 +727,16 @@
        r.flip = w[35];
        r.alt_lane = w[34:32];
        r.flip_mask = pending_flip;
@@ -203,10 +203,10 @@
 +      end
        pending_flip = '0;
 +      pending_fields = '0;
-       if (r.kind != EXP_IGNORED) begin
-         requests.push_back(r);
-         if (w[88:82] >= 7'd80) bad_slot_events++;
-@@ -689,7 +766,12 @@
+       if (r.kind != EXP_FREE && r.kind != EXP_IGNORED && sent.size() > 0) begin
+         fail($sformatf("scripted request of cycle %0d while cells of the free traffic are stored", core_cycle));
+       end
+@@ -807,7 +884,12 @@
            clk_pc++;
          end
          CLK_FLIP: begin
@@ -220,7 +220,7 @@
            clk_pc++;
          end
          default: begin
-@@ -703,9 +785,12 @@
+@@ -821,9 +903,12 @@
    // core clock domain, one step per cycle
    function automatic string case_path(input string suffix);
      string name;
@@ -234,7 +234,7 @@
    endfunction
  
    initial begin
-@@ -729,6 +814,7 @@
+@@ -847,6 +932,7 @@
        observe_core();
        if (core_cycle < HISTORY) bad_slot_history[core_cycle] = bad_slot_events;
        if (!core_started && credit_init === 1'b0 && resp_init === 1'b0) core_started = 1'b1;
@@ -242,7 +242,7 @@
        if (core_started) run_clk_program();
        if (core_cycle < HISTORY) bad_slot_history[core_cycle] = bad_slot_events;
        if (clk_done && ahb_done && owner == OWNER_NONE && owner_next == OWNER_NONE && requests.size() == 0) finish_run();
-@@ -791,6 +877,7 @@
+@@ -912,6 +998,7 @@
    logic [255:0] address_word = '0;
    logic pending = 1'b0;
    int ahb_pc = 0;
@@ -250,7 +250,7 @@
    int ahb_count = 0;
    int ahb_idle_left = 0;
    int reset_delay = -1;
-@@ -871,6 +958,9 @@
+@@ -1003,6 +1090,9 @@
        CHECK_TOTAL: begin
          if (value !== 32'(held_total + stored_total)) fail($sformatf("%s: total %0d, the upstream sees %0d", what, value, held_total + stored_total));
        end
@@ -260,7 +260,7 @@
        CHECK_BAD_SLOT_RANGE: begin
          low = history(data_phase.start_cycle - 6) - history(clear_to);
          high = history(core_cycle + 1) - history(clear_from - 6);
-@@ -934,6 +1024,19 @@
+@@ -1066,6 +1156,19 @@
      address_word = w;
    endtask
  
@@ -280,7 +280,7 @@
    task automatic drive_idle();
      hsel = 1'b0;
      htrans = 2'b00;
-@@ -947,6 +1050,15 @@
+@@ -1079,6 +1182,15 @@
        w = ahb_program[ahb_pc];
        case (w[255:252])
          AHB_END: begin
@@ -368,10 +368,10 @@
  EXP_CELL_INJECT_AFTER = 4
  EXP_IGNORED = 5
 +EXP_UNSPECIFIED = 6
+ EXP_FREE = 7
  
  # hclk program operations
- AHB_END = 0
-@@ -87,7 +94,8 @@
+@@ -88,7 +95,8 @@
          for index, (lane, bit) in enumerate(f.get("faults", [])):
              w |= ((lane << 7) | (bit + 1)) << (21 - 10 * index)
      elif op == CLK_FLIP:
@@ -381,15 +381,15 @@
          w |= f["mask"]
      elif op == CLK_CHECK_HELD:
          w |= f["client"] << 114
-@@ -143,6 +151,7 @@
+@@ -155,6 +163,7 @@
          self.record = 0
          self.tag = 0x100
          self.requests = {}
 +        self.cells = {}
          self.clk_pending = False
+         self.free_cycles = 0
  
-     # clk side
-@@ -201,6 +210,8 @@
+@@ -216,6 +225,8 @@
          else:
              entry = {"op": CLK_CYCLE, "fields": fields}
          self.clk.append(entry)
@@ -398,7 +398,7 @@
          pin_cycle = m.cycle
          if cell_mode == CELL_ACCEPT:
              m.upstream[model_cell[0]] -= 1
-@@ -224,6 +235,10 @@
+@@ -239,6 +250,10 @@
          if response.flips:
              f.update(flip=1)
              entry["flips"] = list(response.flips)
@@ -409,7 +409,7 @@
          inject = entry["inject"]
          if inject is not None:
              if inject[0] == "either":
-@@ -231,6 +246,28 @@
+@@ -246,6 +261,28 @@
              else:
                  f.update(kind=EXP_CELL_INJECT_AFTER, lane=inject[1], alt_lane=inject[1])
  
@@ -438,7 +438,7 @@
      def _step_quiet(self):
          """A model cycle that the bench spends waiting, with nothing on the pins."""
          response, _ = self.model.step()
-@@ -392,6 +429,10 @@
+@@ -436,6 +473,10 @@
                  if f.get("kind") == EXP_CELL:
                      for lane, mask in entry.get("flips", []):
                          clk.append(clk_word(CLK_FLIP, lane=lane, mask=mask))
@@ -451,7 +451,7 @@
                  clk.append(clk_word(CLK_CHECK_HELD, client=entry["client"], value=entry["value"]))
 --- a/model/cases.py
 +++ b/model/cases.py
-@@ -1129,7 +1129,385 @@
+@@ -1322,7 +1322,385 @@
      return case
  
  
