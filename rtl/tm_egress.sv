@@ -52,26 +52,24 @@ module tm_egress (
   logic         cell_uncorrectable;
   logic [3:0]   bank_hit;
 
-  // bank gather
+  // bank gather. Banks 0 and 1 are merged first, west of the middle, so that one wire a bit crosses
+  // to the east half, where the response is built. Synthesis regroups a plain four-way select as it
+  // sees fit, and a grouping that keeps banks 0 and 1 apart takes both across the middle, which the
+  // macro field's M6 cannot carry.
+  (* keep *) logic [575:0] word_west;
+  (* keep *) logic [31:0]  link_west;
+
+  assign word_west = d5_bank[0] ? bank1_word : bank0_word;
+  assign link_west = d5_bank[0] ? bank1_link : bank0_link;
+
   always_comb begin
-    case (d5_bank)
-      2'd0: begin
-        word_selected = bank0_word;
-        link_selected = bank0_link;
-      end
-      2'd1: begin
-        word_selected = bank1_word;
-        link_selected = bank1_link;
-      end
-      2'd2: begin
-        word_selected = bank2_word;
-        link_selected = bank2_link;
-      end
-      default: begin
-        word_selected = bank3_word;
-        link_selected = bank3_link;
-      end
-    endcase
+    if (d5_bank[1]) begin
+      word_selected = d5_bank[0] ? bank3_word : bank2_word;
+      link_selected = d5_bank[0] ? bank3_link : bank2_link;
+    end else begin
+      word_selected = word_west;
+      link_selected = link_west;
+    end
   end
 
   always_ff @(posedge clk) begin
