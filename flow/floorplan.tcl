@@ -8,8 +8,7 @@ read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 
-# outline from the starting utilization
-set utilization 0.63
+# cell and macro area
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -26,44 +25,35 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 40} {
   error "expected 40 macros, found [llength $macros]"
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# the spine must hold the 42 um link macros with a row or more of rails beneath them, so that the supply
-# rails run the full width; where the target core is too flat for that, the west and east margins grow,
-# which makes the core narrower and taller at the same area, and the die stays twice as wide as tall
+# the outline and the macro field are fixed at RTL freeze, at the core that gave the starting
+# utilization then. Later netlists keep them, so that macro and pin places do not move, and must stay
+# within a point of that utilization.
 set row_height 0.27
 set site_width 0.054
 set margin_y 0.54
+set margin_x 3.564
+set core_height [expr {632 * $row_height}]
+set core_width [expr {6228 * $site_width}]
+set utilization 0.63
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($start_utilization - $utilization) > 0.01} {
+  error [format "floorplan: the netlist fills %.2f%% of the frozen core, more than a point from %.0f%%" \
+    [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
+}
+
+# the spine must hold the 42 um link macros with a row or more of rails beneath them, so that the supply
+# rails run the full width
 set halo_y 0.54
 set spine_needed [expr {42.0 + 2 * $halo_y + 4 * $row_height}]
 # macros stacked in a column keep two M4 pitches apart: their obstructions need the wide-metal spacing
 # (0.072 um), and so does a wire into a pin at the foot of the upper one
 set row_gap 0.096
-set guess [expr {int(sqrt($core_target / 2.0) / $row_height)}]
-for {set step 0} {$step < 100} {incr step} {
-  set margin_x [expr {$margin_y + $step * 0.432}]
-  set best_miss 1.0
-  for {set rows [expr {$guess - 10}]} {$rows <= $guess + 30} {incr rows} {
-    set height [expr {$rows * $row_height}]
-    set width [expr {round((2 * ($height + 2 * $margin_y) - 2 * $margin_x) / $site_width) * $site_width}]
-    set miss [expr {abs(($cell_area + $macro_area) / ($width * $height) - $utilization)}]
-    if {$miss < $best_miss} {
-      set best_miss $miss
-      set core_height $height
-      set core_width $width
-    }
-  }
-  set spine [expr {$core_height - (ceil($margin_y / 0.048 - 1e-6) * 0.048 - $margin_y) - 3 * 42.0 - 2 * $row_gap}]
-  if {$spine >= $spine_needed} {
-    break
-  }
-}
+set spine [expr {$core_height - (ceil($margin_y / 0.048 - 1e-6) * 0.048 - $margin_y) - 3 * 42.0 - 2 * $row_gap}]
 if {$spine < $spine_needed} {
   error [format "floorplan: the spine is %.2f um high and cannot hold the 42 um link macros" $spine]
 }
 set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {2 * $die_height}]
-set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, margin %.2f um, spine %.2f um, utilization %.2f%%" \
   $cell_area $macro_area $die_width $die_height $core_width $core_height $margin_x $spine [expr {100 * $start_utilization}]]
 
