@@ -110,7 +110,7 @@ foreach root $select_nets {
   lassign [centre $driver] x y
   if {[llength [dict get $loads 1]]} {
     set flip [odb::dbInst_create $block $inverter select_invert_$select_count]
-    set flipped [odb::dbNet_create $block select_invert_$select_count]
+    set flipped [odb::dbNet_create $block select_inverted_$select_count]
     [$flip findITerm A] connect $root
     [$flip findITerm Y] connect $flipped
     $flip setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
