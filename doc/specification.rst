@@ -884,8 +884,11 @@ of 44.41 um. Three 42 um macros fit in that height and four do not, so the data
 macros stand in columns of three, stacked 0.096 um apart so that the wide M4
 supply metal of two macros keeps its spacing.
 
-The outline is frozen with the RTL at commit 2d5358a. The limits take it as
-follows.
+The outline is frozen with the RTL at commit 2d5358a, and with it the core
+and the macro field. A later netlist keeps them and must fill the core within
+a point of 63%, so that no macro or pin moves. The netlist with the refused
+quota writes and the shared reset stage fills it to 63.07% (9,511 um2 of
+cells). The limits take the outline as follows.
 
 .. list-table::
    :header-rows: 1
@@ -917,7 +920,11 @@ follows.
   and the response registers.
 * The write bus (576 bits) runs east from the west strip over the macro
   columns on M6 and drops into every channel. The read data leaves each
-  channel's registers and is gathered east, bank by bank, on M6.
+  channel's registers and is gathered east, bank by bank, on M6. Banks 0
+  and 1 are merged first, west of the middle, by a net kept through
+  synthesis, so that one wire a bit crosses the middle of the field. With
+  the two banks merged last, both crossed it, and the field's M6 could not
+  carry them.
 * West pins follow the lane order of ``cell_data`` and east pins the lane
   order of ``resp_data``, so that no bus crosses itself. AHB, clocks, resets
   and scan are on the north edge.
