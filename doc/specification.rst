@@ -922,9 +922,9 @@ cells). The limits take the outline as follows.
   columns on M6 and drops into every channel. The read data leaves each
   channel's registers and is gathered east, bank by bank, on M6. Banks 0
   and 1 are merged first, west of the middle, by a net kept through
-  synthesis, so that one wire a bit crosses the middle of the field. With
-  the two banks merged last, both crossed it, and the field's M6 could not
-  carry them.
+  synthesis, so that one wire a bit crosses the middle of the field. A
+  grouping that merged them last would take both across, more than the
+  field's M6 carries.
 * West pins follow the lane order of ``cell_data`` and east pins the lane
   order of ``resp_data``, so that no bus crosses itself. AHB, clocks, resets
   and scan are on the north edge.
