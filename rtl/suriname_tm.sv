@@ -58,7 +58,7 @@ module suriname_tm #(
   logic                 bridge_rst_n;
   logic                 west_rst_n;
   logic                 east_rst_n;
-  logic                 core_stage1;
+  logic                 core_released;
 
   logic                 in_valid;
   logic [6:0]           in_client;
@@ -161,42 +161,43 @@ module suriname_tm #(
 
   // resets
   tm_reset_sync u_core_reset_sync (
-    .clk        (clk),
-    .rst_n_in   (rst_n),
-    .scan_mode  (scan_mode),
-    .rst_n_out  (core_rst_n),
-    .stage1_out (core_stage1)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (core_rst_n),
+    .released_out (core_released)
   );
 
-  // the hclk copy's first stage feeds no other copy
+  // the hclk copy feeds no other copy
   /* verilator lint_off PINCONNECTEMPTY */
   tm_reset_sync u_bridge_reset_sync (
-    .clk        (hclk),
-    .rst_n_in   (rst_n),
-    .scan_mode  (scan_mode),
-    .rst_n_out  (bridge_rst_n),
-    .stage1_out ()
+    .clk          (hclk),
+    .rst_n_in     (rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (bridge_rst_n),
+    .released_out ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // the init outputs take their own copies of the core reset, placed at the west and east
   // edges, because the core copy's tree reaches every register and is too slow for the port
-  // budgets. the copies share the core copy's first stage, so that the release of rst_n is
-  // sampled once and all three clk copies leave reset at the same edge
+  // budgets. the copies are registered from the core copy's synchronized release, so that the
+  // release of rst_n is sampled once and the init outputs fall one edge after the core copy
+  // releases, never before it
   tm_reset_copy u_west_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .stage1_in (core_stage1),
-    .scan_mode (scan_mode),
-    .rst_n_out (west_rst_n)
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .released_in (core_released),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (west_rst_n)
   );
 
   tm_reset_copy u_east_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .stage1_in (core_stage1),
-    .scan_mode (scan_mode),
-    .rst_n_out (east_rst_n)
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .released_in (core_released),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (east_rst_n)
   );
 
   assign credit_init = !west_rst_n;

@@ -1,19 +1,20 @@
 module tm_reset_copy (
   input  logic clk,
   input  logic rst_n_in,
-  input  logic stage1_in,
+  input  logic released_in,
   input  logic scan_mode,
   output logic rst_n_out
 );
 
-  logic stage2_q;
+  logic copy_q;
 
-  // second stage behind another synchronizer's first stage, so that both release at the same edge
+  // a stage behind a synchronizer's output: asserts with rst_n, and releases one edge after that
+  // synchronizer, never before it
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
-      stage2_q <= 1'b0;
+      copy_q <= 1'b0;
     end else begin
-      stage2_q <= stage1_in;
+      copy_q <= released_in;
     end
   end
 
@@ -29,7 +30,7 @@ module tm_reset_copy (
     .A1(scan_mode),
     .A2(rst_n_in),
     .B1(func_mode),
-    .B2(stage2_q),
+    .B2(copy_q),
     .Y(rst_n_out)
   );
 

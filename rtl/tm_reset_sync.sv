@@ -3,7 +3,7 @@ module tm_reset_sync (
   input  logic rst_n_in,
   input  logic scan_mode,
   output logic rst_n_out,
-  output logic stage1_out
+  output logic released_out
 );
 
   logic stage1_q;
@@ -20,7 +20,7 @@ module tm_reset_sync (
     end
   end
 
-  assign stage1_out = stage1_q;
+  assign released_out = stage2_q;
 
   logic func_mode;
 
