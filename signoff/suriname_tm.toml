@@ -40,7 +40,7 @@ reason = "flops become scan flops and the chains are stitched after placement; u
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through a two-flop synchronizer in each clock domain. In clk the core, west and east copies have second stages of their own behind one shared first stage, so the three release at the same edge"
+reason = "core reset, asserted asynchronously and released through a two-flop synchronizer in each clock domain. In clk the west and east copies, which drive the init outputs, are registered from the core copy's synchronized release, so they release one edge after it"
 
 [[crossing]]
 scheme = "other"
