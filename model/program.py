@@ -320,7 +320,7 @@ class Case:
         """Releases rst_n in this cycle; the next cycle() is the first one in
         which credit_init and resp_init are low. With hold, the first stage of
         the core reset synchronizer is held over one more edge, and the init
-        outputs may fall one cycle later."""
+        outputs fall one cycle later."""
         self.clk_op(CLK_RESET_RELEASE, int(hold))
         self.idle(2)
         self.clk_op(CLK_WAIT_INIT, int(hold))

@@ -569,12 +569,12 @@ module tb_suriname_tm;
   endtask
 
   // The first stage of the core reset synchronizer is held at its reset value over the first edge
-  // after rst_n rises, as a metastable sample of the release would be, so the second stages see 0
-  // at the second edge. It forces a flop inside the block, so it exists in RTL builds with
-  // BENCH_RESET_HOLD alone, and a run that asks for it fails in any other build. After the second
-  // edge the flop is forced to 1, its own value by then, and released only after the third edge,
-  // because the simulator keeps a released flop at its forced value in some builds and returns it
-  // to its own value in others.
+  // after rst_n rises, as a metastable sample of the release would be, so the second stage sees 0
+  // at the second edge and the west and east copies at the third. It forces a flop inside the
+  // block, so it exists in RTL builds with BENCH_RESET_HOLD alone, and a run that asks for it fails
+  // in any other build. After the second edge the flop is forced to 1, its own value by then, and
+  // released only after the third edge, because the simulator keeps a released flop at its forced
+  // value in some builds and returns it to its own value in others.
   task automatic hold_first_stage();
 `ifdef BENCH_RESET_HOLD
     force dut.u_core_reset_sync.stage1_q = 1'b0;
@@ -755,12 +755,15 @@ module tb_suriname_tm;
           clk_pc++;
         end
         CLK_WAIT_INIT: begin
-          // after a held first stage the init outputs may fall one edge later
+          // the init outputs fall one edge after the core copy releases, and a held first stage
+          // delays both by one more edge
           if (credit_init !== 1'b0 || resp_init !== 1'b0) begin
-            if (core_cycle - release_cycle == 2 + int'(w[0])) fail("credit_init still high on the second clk edge after rst_n rose");
+            if (core_cycle - release_cycle == 3 + int'(w[0])) begin
+              fail($sformatf("credit_init still high on clk edge %0d after rst_n rose", 3 + int'(w[0])));
+            end
             return;
           end
-          if (core_cycle - release_cycle < 2 || core_cycle - release_cycle > 2 + int'(w[0])) begin
+          if (core_cycle - release_cycle != 3 + int'(w[0])) begin
             fail($sformatf("credit_init fell %0d cycles after rst_n rose", core_cycle - release_cycle));
           end
           if (w[0]) $display("held release: init outputs low %0d cycles after rst_n rose", core_cycle - release_cycle);
