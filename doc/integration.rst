@@ -198,6 +198,13 @@ Clocks and resets
    * - ``scan_en``, ``scan_mode``
      - 0 in functional operation; both 1 to shift the 16 scan chains
 
+``rst_n`` is synchronized inside the block. Its release is sampled once into
+``clk`` by a two-flop synchronizer that resets the core, and ``credit_init``
+and ``resp_init`` come from one flop each at the west and east edges,
+registered from that synchronizer's output. They fall at the third or fourth
+``clk`` edge after ``rst_n`` rises, one edge after the core leaves reset, so
+a cell or slot request in the first cycle in which they are low is taken.
+
 The clock insertion below is the mean arrival at the block's registers after
 an edge at its pin, from the logs of ``make views`` on r13. The timing models
 count it with no driver at the pin, and the SDC with its

@@ -57,8 +57,8 @@ West edge, on ``clk``
    * - ``credit_init``
      - 1
      - out
-     - high while the core domain is in reset; the upstream clears its
-       credit counts
+     - high while the core domain is in reset and for one ``clk`` cycle
+       after; the upstream clears its credit counts
 
 Inputs have an input delay of 375 ps and outputs an output delay of 415 ps,
 counted from the mean clock arrival at the port registers. ``cell_sop``,
@@ -126,8 +126,9 @@ East edge, on ``clk``
    * - ``resp_init``
      - 1
      - out
-     - high while the core domain is in reset; the shim cancels its
-       outstanding requests and sends none until it falls
+     - high while the core domain is in reset and for one ``clk`` cycle
+       after; the shim cancels its outstanding requests and sends none until
+       it falls
 
 Inputs have an input delay of 335 ps and outputs an output delay of 335 ps.
 Every request with ``slot_valid`` high is answered exactly 7 cycles later with
@@ -371,14 +372,14 @@ end with OKAY. A carried transfer has 6 ``hclk`` wait states at the nominal
 clocks, or 7 when a synchronizer's first stage misses a toggle by a cycle: a
 toggle through a two-flop synchronizer each way and two ``clk`` cycles in the
 register file. It waits longer while an access from before a fabric reset is
-still in the bridge, or while the ``clk`` copies of the core reset are
-asserted. ``hwdata`` is taken in the cycle in which the transfer is carried,
-which is the first cycle of the data phase unless it waits, and the master
-holds it through the wait states as AHB-Lite requires. A write whose first
-data-phase cycle ends at the ``hclk`` edge at which ``hresetn`` is first low
-is carried with that cycle's ``hwdata``, unless an earlier access is still
-in the bridge, and then it is dropped. ``hrdata`` is 0 except in the last
-cycle of a read's data phase.
+still in the bridge, or while the core copy of the reset is asserted.
+``hwdata`` is taken in the cycle in which the transfer is carried, which is
+the first cycle of the data phase unless it waits, and the master holds it
+through the wait states as AHB-Lite requires. A write whose first data-phase
+cycle ends at the ``hclk`` edge at which ``hresetn`` is first low is carried
+with that cycle's ``hwdata``, unless an earlier access is still in the bridge,
+and then it is dropped. ``hrdata`` is 0 except in the last cycle of a read's
+data phase.
 
 Where requests meet
 -------------------
@@ -448,8 +449,8 @@ Where requests meet
        ``hclk`` edges after ``rst_n`` rises, and carried after it. A transfer
        whose address phase is sampled at the first or second ``hclk`` edge
        after ``rst_n`` rises gets ERROR, at the third ERROR or carried, and
-       from the fourth it is carried. If the ``clk`` copies are still
-       asserted, the transfer waits until they release. A write that gets
+       from the fourth it is carried. If the core copy is still asserted,
+       the transfer waits until it releases. A write that gets
        ERROR leaves no effect after the reset.
    * - an AHB access during a fabric reset
      - Not taken (see the table above).
@@ -458,9 +459,9 @@ Where requests meet
        states are inserted until its acknowledge has returned, and its read
        data is discarded.
    * - a cell or slot request during a core reset
-     - Ignored. ``credit_init`` and ``resp_init`` fall at the ``clk`` edge at
-       which the core copy of the reset releases the pin registers, so a
-       request on the pins in the first cycle in which they are low is
-       taken.
+     - Ignored. ``credit_init`` and ``resp_init`` fall at the third or
+       fourth ``clk`` edge after ``rst_n`` rises, one edge after the core
+       copy of the reset releases the pin registers, so a request on the
+       pins in the first cycle in which they are low is taken.
    * - ``cell_valid`` high with a client that holds no credit
      - Dropped and counted in ``DROP_NO_CREDIT``.

@@ -202,9 +202,10 @@ a client number at or above ``NUM_CLIENTS`` is dropped and counted as a bad
 client, and a cell of a client that holds no credit is dropped and counted as
 no credit. Neither returns a credit, and neither changes the held count.
 
-``credit_init`` is high while the core domain is in reset. The upstream must
-clear its credit counts while it is high. After a core reset every quota is 0,
-so no credit is issued until software writes the quotas.
+``credit_init`` is high while the core domain is in reset and for one ``clk``
+cycle after. The upstream must clear its credit counts while it is high. After
+a core reset every quota is 0, so no credit is issued until software writes
+the quotas.
 
 Enqueue pipeline
 ----------------
@@ -474,7 +475,7 @@ order after any delay, and may miss a level that lasts less than a cycle. The
 master issues reads, writes and refused writes, one at a time, and each write
 carries its own value. One register stands for the whole map, and the core
 can change it at any time (a counter event). ``rst_n`` can fall at any point.
-The ``clk`` and ``hclk`` copies of the core reset then assert together, each
+The core and ``hclk`` copies of the core reset then assert together, each
 half takes the reset at its next edge, and the two copies release in either
 order. ``hresetn`` can assert at any point, also while an access is in the
 bridge. A message that the receiving state does not expect is an error.
@@ -529,33 +530,37 @@ flop can be a scan flop.
 A core reset (``rst_n`` low) returns the whole core domain to its reset
 state, configuration and credit counts included. ``rst_n`` is synchronized
 into ``clk`` and, separately, into ``hclk``. In ``clk`` its release is
-sampled by one first-stage flop (in ``u_core_reset_sync``), which feeds three
-second-stage flops. The core copy drives the tree that resets every ``clk``
-register. The west and east copies drive ``credit_init`` and ``resp_init``
+sampled once, by the two-flop synchronizer ``u_core_reset_sync``. Its second
+stage drives the core copy, the tree that resets every ``clk`` register. The
+west and east copies (``u_west_reset_sync`` and ``u_east_reset_sync``, one
+flop each) drive ``credit_init`` and ``resp_init`` through the scan bypass
 and are placed at their edges, off the core tree, so that these outputs do
-not wait for the tree. All three assert asynchronously with ``rst_n``. They
-share the first stage, so they release at the same ``clk`` edge, the second
-at which the first stage samples ``rst_n`` high, which is the second or
-third ``clk`` edge after ``rst_n`` rises. The ``hclk`` copy has a two-flop
+not wait for the tree. They are registered from the synchronizer's second
+stage, because a synchronizer's first stage must feed exactly one flop of its
+own clock. All three assert asynchronously with ``rst_n``. The core copy
+releases at the second ``clk`` edge at which the first stage samples
+``rst_n`` high, which is the second or third ``clk`` edge after ``rst_n``
+rises. The west and east copies release at the next ``clk`` edge, the third
+or fourth after ``rst_n`` rises. The ``hclk`` copy has a two-flop
 synchronizer of its own in ``hclk`` and releases two or three ``hclk`` edges
 after ``rst_n`` rises, independently of the ``clk`` copies.
 
 ``rst_n`` must be held low for at least two ``hclk`` cycles (5 ns) with both
 clocks running, so that both halves of the bridge have been reset before
-either half is released. While the ``clk`` copies are asserted, the west and
-east ports take nothing, and ``credit_init`` and ``resp_init`` are high.
-``credit_valid`` and ``resp_valid`` are registers reset through the core
-reset tree, and the paths from ``rst_n`` are bounded to one ``clk`` period,
-so both are 0 from the second ``clk`` edge after ``rst_n`` falls until the
-``clk`` copies release. Either can be high for the rest of the cycle in which
-``rst_n`` falls, and for one more cycle when ``rst_n`` falls within the
-tree's delay before an edge. A credit or response in those cycles belongs to
-the reset and is discarded by the neighbour. Slot requests that were in
-flight are not answered, and the shim must cancel its outstanding requests
-while ``resp_init`` is high and send none until it falls. A cell or slot
-request on the pins in the first cycle in which ``credit_init`` and
-``resp_init`` are low is taken, because the core copy releases the pin
-registers at the same edge.
+either half is released. While the core copy is asserted, the west and east
+ports take nothing. ``credit_init`` and ``resp_init`` are high until the west
+and east copies release. ``credit_valid`` and ``resp_valid`` are registers
+reset through the core reset tree, and the paths from ``rst_n`` are bounded to
+one ``clk`` period, so both are 0 from the second ``clk`` edge after ``rst_n``
+falls until ``credit_init`` and ``resp_init`` fall. Either can be high for the
+rest of the cycle in which ``rst_n`` falls, and for one more cycle when
+``rst_n`` falls within the tree's delay before an edge. A credit or response
+in those cycles belongs to the reset and is discarded by the neighbour. Slot
+requests that were in flight are not answered, and the shim must cancel its
+outstanding requests while ``resp_init`` is high and send none until it falls.
+A cell or slot request on the pins in the first cycle in which ``credit_init``
+and ``resp_init`` are low is taken, because the core copy releases the pin
+registers one edge earlier.
 
 The ``hclk`` copy holds the ``hclk`` half of the bridge in reset, so that
 both toggles restart at 0 together, and every AHB transfer ends with an ERROR
@@ -563,7 +568,7 @@ response while it is asserted. A transfer that is in the bridge when the
 ``hclk`` copy asserts also ends with ERROR. If it is a write that had already
 reached the register file, the core reset returns that register to its reset
 value, so the write leaves no effect after the reset. At the nominal clocks
-the ``clk`` copies release first. If the ``hclk`` copy releases first, a
+the core copy releases first. If the ``hclk`` copy releases first, a
 transfer is carried and waits with wait states until the ``clk`` half leaves
 reset.
 
