@@ -891,9 +891,8 @@ supply metal of two macros keeps its spacing.
 
 The outline is frozen with the RTL at commit 2d5358a, and with it the core
 and the macro field. A later netlist keeps them and must fill the core within
-a point of 63%, so that no macro or pin moves. The netlist with the refused
-quota writes and the shared reset stage fills it to 63.07% (9,511 um2 of
-cells). The limits take the outline as follows.
+a point of 63%, so that no macro or pin moves. The present netlist fills it
+to 63.06% (9,503 um2 of cells, run r29). The limits take the outline as follows.
 
 .. list-table::
    :header-rows: 1
