@@ -115,8 +115,8 @@ file reads at every corner.
 
 The port budgets count from the mean clock arrival at the port registers. The
 file gives that arrival as the clock pin of one register (``-reference_pin``),
-the register nearest the mean at SS, TT and FF together. On r13 that pin is
-within 0.3 ps of the mean at every corner, as the log of ``make views``
+the register nearest the mean at SS, TT and FF together. On r29 that pin is
+within 0.2 ps of the mean at every corner, as the log of ``make views``
 shows for each clock and corner. A timer that does not take a reference pin
 can instead add the clock insertion of the table in Clocks and resets to each
 budget.
@@ -206,7 +206,7 @@ registered from that synchronizer's output. They fall at the third or fourth
 a cell or slot request in the first cycle in which they are low is taken.
 
 The clock insertion below is the mean arrival at the block's registers after
-an edge at its pin, from the logs of ``make views`` on r13. The timing models
+an edge at its pin, from the logs of ``make views`` on r29. The timing models
 count it with no driver at the pin, and the SDC with its
 ``BUFx4_ASAP7_75t_R`` driver and 4 fF load.
 
@@ -219,21 +219,21 @@ count it with no driver at the pin, and the SDC with its
      - TT
      - FF
    * - ``clk``, no driver
-     - 279.3 ps
-     - 208.4 ps
-     - 168.7 ps
+     - 285.0 ps
+     - 213.2 ps
+     - 173.1 ps
    * - ``clk``, SDC driver
-     - 309.6 ps
-     - 226.9 ps
-     - 181.3 ps
+     - 329.4 ps
+     - 239.0 ps
+     - 189.7 ps
    * - ``hclk``, no driver
-     - 58.3 ps
-     - 45.7 ps
-     - 38.4 ps
+     - 54.0 ps
+     - 41.4 ps
+     - 34.4 ps
    * - ``hclk``, SDC driver
-     - 96.5 ps
-     - 68.6 ps
-     - 53.3 ps
+     - 83.4 ps
+     - 59.4 ps
+     - 46.7 ps
 
 Port timing
 -----------
@@ -242,7 +242,7 @@ Input and output delays are budgets at the block's pins, counted from the
 mean clock arrival at the block's port registers. The chip must deliver
 inputs and take outputs within the rest of the cycle. Measured from the edge
 at the clock pin, an input may therefore arrive its budget plus the clock
-insertion after that edge (375 + 279.3 ps for ``cell_*`` at SS).
+insertion after that edge (375 + 285.0 ps for ``cell_*`` at SS).
 
 .. list-table::
    :header-rows: 1
@@ -284,8 +284,8 @@ floorplan.
 
 The static IR drop limit of 3% per rail belongs to the block alone, counted
 from its bumps. The chip's own drop down to the bumps comes on top of it, so
-the chip must budget that drop separately. Sign-off of r19 read 2.10% on VDD
-and 2.64% on VSS at the macros' Liberty power. M8 and M9 over the block are
+the chip must budget that drop separately. Sign-off of r29 read 2.11% on VDD
+and 2.61% on VSS at the macros' Liberty power. M8 and M9 over the block are
 taken by its mesh. Signals of the chip may not cross the block on M1 to M7.
 
 ECO level
@@ -341,9 +341,9 @@ clock gate at 1, and OpenROAD's timer then passes no clock through the gates.
 Read back by OpenROAD at FF, the ``shift`` views of r13 left 12,953 endpoints
 unconstrained, and the check failed on them.
 
-The worst slacks of the read-back on r19 (``make check-views`` in ``make
-signoff``) are given below beside those of the sign-off of r19, which
-extracts its own parasitics.
+The worst slacks of the read-back on r29 (``make check-views`` on r29's
+build) are given below beside those of the sign-off of r29, which extracts
+its own parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -355,30 +355,30 @@ extracts its own parasitics.
      - Hold, views
      - Hold, sign-off
    * - ``func`` SS
-     - 0.3 ps
-     - 5.0 ps
-     - 34.4 ps
-     - 34.2 ps
+     - 18.4 ps
+     - 25.3 ps
+     - 20.8 ps
+     - 19.6 ps
    * - ``func`` TT
-     - 115.1 ps
-     - 118.3 ps
-     - 22.9 ps
-     - 20.7 ps
+     - 154.6 ps
+     - 155.4 ps
+     - 19.1 ps
+     - 17.9 ps
    * - ``func`` FF
-     - 176.1 ps
-     - 177.7 ps
-     - 6.3 ps
-     - 5.5 ps
+     - 212.3 ps
+     - 212.2 ps
+     - 9.4 ps
+     - 6.1 ps
    * - ``shift`` FF
-     - 7,823.5 ps
-     - 7,842.6 ps
-     - 6.4 ps
-     - 5.5 ps
+     - 7,814.7 ps
+     - 7,841.3 ps
+     - 9.5 ps
+     - 6.1 ps
 
 A read-back of ``func`` at SS with the SPEF that sign-off extracted from r13,
 in place of the views' own, gave -12.7 ps and 27.2 ps, the sign-off figures,
-so the difference comes from the extraction alone. On r19 the views' SPEF is
-the more pessimistic for setup, and gives 0.8 to 0.9 ps more hold slack than
+so the difference comes from the extraction alone. On r29 the views' SPEF is
+the more pessimistic for setup, and gives 3.3 to 3.4 ps more hold slack than
 sign-off at FF in both modes; the chip should keep that much hold margin at
 the block's pins.
 
