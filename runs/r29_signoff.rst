@@ -1,0 +1,127 @@
+r29: the base laid out again with refused quota writes and one reset release
+=============================================================================
+
+The RTL changed in three places: a QUOTA write that would take the quotas
+above the credit cap ends with ERROR and writes nothing (quota field of 10
+bits, a running sum in the register file, the refusal carried back through
+the bridge), the core reset's release is sampled once into ``clk`` with the
+init outputs registered from the core synchronizer's output, and the gather
+merges banks 0 and 1 first through a kept net. The base was laid out again
+from synthesis with the flow of the same commits, at 8 threads.
+
+Layout attempts
+---------------
+
+The first two layouts of the new netlist failed global routing, and the
+causes were found from the router's messages and the placed DEF before each
+next run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - r29a
+     - refused quota writes, reset copies behind the shared first stage
+     - global route failed (GRT-0116): 368 gcell edges short near
+       (205.2, 127.7) um, 2,364 nets across the middle against 2,066 tracks
+   * - r29b
+     - floorplan held to the frozen core (the netlist had moved every macro
+       by 0.43 um)
+     - global route failed: 595 edges short, 2,462 nets across the middle
+   * - r29c
+     - gather: banks 0 and 1 merged first, kept through synthesis
+     - routed clean: setup +12.1 ps, hold +9.0 ps, 0 violations; sign-off's
+       gate-level tools could not read the netlist (an inverter and its net
+       both named ``select_invert_0``)
+   * - r29d
+     - the bank select's inverted net named apart
+     - same figures; sign-off's crossing check failed: the shared first
+       stage fed three flops
+   * - r29
+     - init copies registered from the core synchronizer's output
+     - routed clean, signed off
+
+The cause of r29a and r29b was in the netlist. Counting the nets of the placed
+DEF that cross x = 167.6 um, the gather's bank 1 read registers added 192 and
+the descriptors 226 to 572 over the earlier netlist. Tracing each bit of the
+gather register ``s6_word`` back through its cone showed why: the earlier
+netlist merged banks 0 and 1 first in 561 of 576 bits, and the new one merged
+banks 2 and 3 first in 572 bits and took banks 0 and 1 separately into the
+last gate. Either that gate sat west, and the merged east banks and the
+result crossed back, or it sat east, and both west banks crossed. With the
+west merge kept (``word_west`` and ``link_west`` in the egress), every bit
+merges banks 0 and 1 first, and the router reported no congestion at all in
+r29c (the earlier base had warned of 14% of the die above 115%).
+
+Base level figures
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r19 (signed off before)
+     - r29
+   * - synthesized cells, flops
+     - 64,713, 15,367
+     - 65,324, 15,346 (registers in sign-off)
+   * - starting utilization
+     - 62.99%
+     - 63.06% (frozen core)
+   * - placed setup slack (flow)
+     - +20.0 ps
+     - +33.2 ps
+   * - route: setup, hold, violations (flow)
+     - not in its record
+     - +14.1 ps, +13.6 ps, 0
+   * - final: setup, hold (flow); shift setup, hold
+     - not in its record
+     - +14.1 ps, +9.5 ps; +7,661.5 ps, +9.5 ps
+   * - setup at SS, TT, FF (sign-off)
+     - +5.0, +118.3, +177.7 ps
+     - +25.3, +155.4, +212.2 ps
+   * - hold, worst (sign-off)
+     - +5.5 ps at FF
+     - +6.1 ps at FF, both modes
+   * - power at TT, workload
+     - 164.3 mW
+     - 162.8 mW (134.7 mW in the macros)
+   * - IR drop, VDD and VSS
+     - 2.10%, 2.64%
+     - 2.11%, 2.61%
+   * - cell area, wire length
+     - 12,622 um2, 1.190 m
+     - 12,388 um2, 1.027 m
+   * - coverage, lines and branches
+     - 99.46%, 98.87%
+     - 99.47%, 98.94%
+   * - mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+
+``signoff run signoff/suriname_tm.toml -j 8 --record`` on r29's build (layout
+inputs of commit d811896, sign-off configuration and bench of d0a9716), from
+00:57 to 01:51 on 2026-12-24::
+
+    PASS  crossings    6 of 6 items passed, 141 s
+    PASS  slack        42 of 42 items passed, 519 s
+    PASS  bench        15 of 15 items passed, 544 s
+    PASS  gatesim      22 of 22 items passed, 965 s
+    PASS  ir           2 of 2 items passed, 1085 s
+    PASS  mutants      2 of 2 items passed, 1388 s
+    PASS  sdc          21 of 21 items passed, 3256 s
+    SIGNOFF PASS suriname_tm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures replace r19's in ``runs/signoff.csv``. On the same build: ``make
+views check-views check-views-case`` passed (the readback of each corner's
+Liberty and SPEF with the mode's SDC: setup +18.4 ps at SS, hold +9.4 ps at
+FF), ``make check-scan check-scan-case check-reset-x check-reset-x-case``
+passed (SCAN PASS, RESET-X PASS, and each bad netlist refused), ``make
+check-targets check-targets-case`` passed (SLVT 8.8% synthesized, 26.7% in the
+layout, macro clock lead -37.9 to +11.7 ps) and ``make check-flow`` passed on
+every figure, the shift mode's included.
+
+Not run on r29: a ``make signoff`` from a clean checkout, and the release run
+with ``--release`` (see below for what was run).
