@@ -125,3 +125,73 @@ every figure, the shift mode's included.
 
 Not run on r29: a ``make signoff`` from a clean checkout, and the release run
 with ``--release`` (see below for what was run).
+
+ECO level on r29's base
+-----------------------
+
+``make eco-layout THREADS=4`` on r29's build, the flow's defaults (whole
+cones copied, zones from minimum cuts, repair before the route, changed nets
+routed alone). The same stages at 8 threads with CI's route time (``make
+check-eco-route THREADS=8 ECO_ROUTE_SECONDS=600``) gave the same figures, and
+CI's clean checkout of 08c0ea6 gave them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r27 (earlier base)
+     - r29
+   * - patch
+     - 2,082 cells added, 472 swept, 4,137 nets to route
+     - 2,179 cells added, 488 swept, 4,228 nets to route
+   * - after the route stage
+     - 1,087 violations
+     - 183 violations, setup -145.9 ps, hold +8.0 ps, shift hold +7.8 ps
+   * - after the repair (flow)
+     - 1,002 violations, setup -156.6 ps
+     - 183 violations, setup -146.0 ps, hold +8.0 ps
+   * - equivalence of the routed netlist with the patched RTL
+     - EQUIVALENT
+     - EQUIVALENT (``make eco-equiv-routed``, also in CI)
+   * - macro and pin places against the base
+     - same
+     - SAME PLACE PASS, and the case with one macro moved refused
+
+On the new base the violations left are in the control spine, at x 200 to
+210 um and 160 to 170 um (143 of 183 on M6), where the copied decodes of the
+client cross to the pair parity registers; over bank 3's macro column, where
+r27 left most of its 1,002, none remain.
+
+``make eco-signoff THREADS=8`` on that build, from 02:20: the checks below
+ended before the run's own process was ended by the kernel for lack of
+memory at about 03:00, while the base's release run went beside it (the
+constraint audit and the goals of this level had not ended)::
+
+    PASS  frozen       7 of 7 items passed, 256 s
+    OPEN  electrical   7 of 13 items passed, 330 s
+    OPEN  slack        41 of 42 items passed, 344 s
+    PASS  equiv        6 of 6 items passed, 352 s
+    PASS  bench        15 of 15 items passed, 360 s
+    OPEN  lvs          6 of 7 items passed, 390 s
+    PASS  power        4 of 4 items passed, 846 s
+    PASS  ir           2 of 2 items passed, 1113 s
+    PASS  gatesim      22 of 22 items passed, 1149 s
+    PASS  rtl          7 of 7 items passed, 1175 s
+    OPEN  routing      4 of 19 items passed, 1246 s
+    OPEN  drc          3 of 7 items passed, 1488 s
+    PASS  mutants      2 of 2 items passed, 1618 s
+
+* slack: setup at SS in func -125.5 ps, ``u_enqueue.e2_client[2]`` to bit 31
+  of ``u_bank0.u_link.u_macro``, 266 of 34,263 endpoints, -17.13 ns in all;
+  every other item, hold included, passed.
+* electrical: 17 pins over 320 ps at SS and 6 at TT and FF in each mode, the
+  worst the scan enable pins of the link clock gates of the pair parity
+  (``u_descriptors.g_client[73].u_gate_link.u_icg/SE``, 401.6 ps at SS).
+* routing: 206 violations in sign-off's own trace (92 shorts on M6, 51
+  end-of-line keep-outs on M6, 18 on M4, the rest cut and metal spacing).
+* lvs: 80 shorts; drc: 24 markers beyond a stock block's (M6.S.2 14, V5 5,
+  V6 3, M4.S.2 2), all at the router's violations.
+* The own checks beside it passed: equivalence of the final netlist, the
+  macro and pin places with their bad case, SCAN PASS and RESET-X PASS.
+* ``make views LEVEL=suriname_tm_eco``: extraction refuses the layout's 174
+  faults (RCX-0577), so the ECO level's views were not built.
