@@ -11,8 +11,9 @@ Overflow counts gcell edges over the real routing capacity. Cell area is that
 of the standard cells after the last repair, without macros, taps and fill.
 
 signoff.csv is generated: the sign-off command wrote it with ``--record``
-during the r19 run (``make signoff SIGNOFF_FLAGS=--record``), and its record
-check holds later runs within 2% of these figures.
+during the sign-off of r29 (``signoff run signoff/suriname_tm.toml -j 8
+--record``), and its record check holds later runs within 2% of these
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +317,30 @@ check holds later runs within 2% of these figures.
      - 386
      -
      - r26_signoff.rst
+   * - r29a, r29b, base
+     - global route, failed (the gather's bank grouping)
+     -
+     -
+     -
+     - 368 and 595 edges short
+     -
+     -
+     - r29_signoff.rst
+   * - r29, base (refused quota writes, one reset release)
+     - final database and GDS; whole sign-off, SIGNOFF PASS
+     - +14.1 (flow); +25.3 (sign-off)
+     - 0
+     - +9.5 (flow); +6.1 (sign-off, FF)
+     - 0
+     - 0
+     - 12,388
+     - r29_signoff.rst
+   * - r29, ECO level
+     - ECO repair; sign-off ended before its audit
+     - -146.0 (flow); -125.5 (sign-off)
+     - -17.1 (sign-off)
+     - +8.0 (flow)
+     -
+     - 183 (flow); 206 (sign-off)
+     -
+     - r29_signoff.rst
