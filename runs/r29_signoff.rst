@@ -123,8 +123,26 @@ check-targets check-targets-case`` passed (SLVT 8.8% synthesized, 26.7% in the
 layout, macro clock lead -37.9 to +11.7 ps) and ``make check-flow`` passed on
 every figure, the shift mode's included.
 
-Not run on r29: a ``make signoff`` from a clean checkout, and the release run
-with ``--release`` (see below for what was run).
+Clean checkout and release run
+------------------------------
+
+CI's script (``bash .ci/run`` with an empty ``HOME``) on a clean clone of
+08c0ea6 beside the locked limits passed all ten steps, the ECO level's route
+(1,018 s) included. Its synthesized netlist, final DEF and routed netlist
+have the MD5 sums of r29's (``final.def`` ``661a68ca...``); the GDS merged
+from that DEF differs in its time stamps only. ``signoff run
+signoff/suriname_tm.toml --release -j 8`` on that clean build, from 02:50
+to 03:46::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 449 s
+    PASS  sdc          21 of 21 items passed, 3316 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS suriname_tm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run: a ``make signoff`` from a clean checkout to its end on both levels;
+the levels were built and signed off stage by stage.
 
 ECO level on r29's base
 -----------------------

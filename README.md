@@ -52,7 +52,7 @@ have only a typical view.
 | Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 | sign-off, r29 |
 | Router violations | none | 0 | flow and sign-off routing, r29 |
 | DRC and LVS | no marker beyond a stock block's | both pass | sign-off, r29 |
-| Sign-off verdict | SIGNOFF PASS | `suriname_tm`: SIGNOFF PASS, 28 passed (r29); release run: RELEASE_RESULT; `suriname_tm_eco`: not signed off | sign-off, r29 |
+| Sign-off verdict | SIGNOFF PASS | `suriname_tm`: SIGNOFF PASS, 28 passed (r29); release run on the clean checkout of 08c0ea6: SIGNOFF PASS, 29 passed; `suriname_tm_eco`: not signed off | sign-off, r29 |
 
 The late change, `suriname_tm_eco`, against the same targets, on r29's base.
 Its figures come from the ECO stages of `make eco-layout THREADS=4` with the
@@ -84,7 +84,12 @@ sign-off, `make eco-signoff THREADS=8`, on that build.
 `suriname_tm` is signed off: the whole sign-off of r29 ends `SIGNOFF PASS
 suriname_tm: 28 passed`, with `signoff/pending` holding no row of that
 level, and the project's own checks (scan, reset X, targets, flow) and the
-views check pass on its build (`runs/r29_signoff.rst`). RELEASE_SENTENCE
+views check pass on its build (`runs/r29_signoff.rst`). `signoff run
+signoff/suriname_tm.toml --release -j 8` on the build of CI's clean checkout
+of 08c0ea6 (the same netlists and final DEF as r29, byte for byte), with the
+locked limits beside it, ends `SIGNOFF PASS suriname_tm: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, its record check
+holding every figure to r29's: the release bars are met (see Release 1.0).
 
 Closed in r29:
 
@@ -142,7 +147,32 @@ messages of the implementation tools are kept in `tools/` (see
 
 ## Release 1.0
 
-RELEASE_SECTION
+Release 1.0 is the base level `suriname_tm` as signed off in r29, with the
+late change recorded as not signed off. The design files of the release are
+those of commit 08c0ea6; the commits after it add run records, open items
+and this README.
+
+- `suriname_tm`: signed off. The whole sign-off of r29 ends `SIGNOFF PASS
+  suriname_tm: 28 passed` and wrote `runs/signoff.csv`. CI's run on a clean
+  checkout of 08c0ea6 passed every step (10 of 10) and rebuilt the
+  synthesized netlist, the final DEF and the routed netlist of r29 byte for
+  byte (the GDS differs only in the time stamps that the merge writes).
+  `signoff run signoff/suriname_tm.toml --release -j 8` on that clean build,
+  from 02:50 to 03:46 on 2026-12-24, ends `SIGNOFF PASS suriname_tm: 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults`, the
+  lock and the record check included.
+- `suriname_tm_eco`: not signed off; every miss stands in `signoff/pending`
+  with its figure (`runs/r29_signoff.rst`), and its layout picture is
+  `runs/r29_eco_buses.png`. Its hand-off views could not be built:
+  extraction refuses the faults that the router leaves in its wires.
+- Hand-off views of the base (GDS, abstract LEF, Liberty at SS, TT and FF,
+  routed netlist, SPEF per corner, the SDC of each mode in full, the pin
+  order) are built by `make views` and held to each other by `make
+  check-views`, which passed on r29; the pin order is unchanged from
+  `doc/pin_order.txt`, and `doc/integration.rst` tells how to read the views.
+- Not done for this release: a `make signoff` from a clean checkout that
+  ran to its end on both levels (the levels of r29 were built and signed
+  off stage by stage), and the ECO level's views.
 
 ## RTL freeze
 
