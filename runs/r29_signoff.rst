@@ -213,3 +213,21 @@ constraint audit and the goals of this level had not ended)::
   macro and pin places with their bad case, SCAN PASS and RESET-X PASS.
 * ``make views LEVEL=suriname_tm_eco``: extraction refuses the layout's 174
   faults (RCX-0577), so the ECO level's views were not built.
+
+The constraint audit and the goals were run again on the same build with
+``--only`` (``routing,sdc,constrained,exceptions,clocks,goals`` in 3,130 s,
+then ``design,size,placement,frozen,bench,goals``, since goals take their
+figures from the other checks)::
+
+    OPEN  routing      4 of 19 items passed, 532 s
+    OPEN  clocks       14 of 16 items passed, 3129 s
+    PASS  constrained  19 of 19 items passed, 3129 s
+    PASS  exceptions   3 of 3 items passed, 3129 s
+    PASS  sdc          21 of 21 items passed, 3130 s
+    PASS  frozen       7 of 7 items passed, 144 s
+    OPEN  goals        10 of 12 items passed, 0 s
+
+* clocks: clock slew at TT 148.1 ps against 60 ps at ``u_bank3.link_q[16]``,
+  44 of 15,567 clock pins over, beside the router's violations.
+* goals: 2,739 cells added (at most 1,500) and 7,963 nets rerouted (at most
+  5,000).

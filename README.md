@@ -58,14 +58,17 @@ The late change, `suriname_tm_eco`, against the same targets, on r29's base.
 Its figures come from the ECO stages of `make eco-layout THREADS=4` with the
 flow's defaults (whole cones copied, new cells in zones from minimum cuts,
 repaired before their route, changed nets routed alone) and from its whole
-sign-off, `make eco-signoff THREADS=8`, on that build.
+sign-off, `make eco-signoff THREADS=8`, on that build. That run's own process
+was ended by the kernel for lack of memory, while the base's release run went
+beside it, after every check but the constraint audit and the goals had
+ended; those were run again on the same build with `--only`.
 
 | Target | Specification or plan | Measured | Run |
 | --- | --- | --- | --- |
 | Outline, pins, pin order, macro places, placement, clock tree | unchanged from `suriname_tm` | kept: the frozen check passed 7 of 7 items | sign-off, r29 |
 | Macro and pin places, own check | identical to the base's | die, 40 macros and 1,231 pins at the same places; a layout with one macro moved refused | `make check-eco-place`, r29 |
-| Cells added | at most 1,500 | ECO_CELLS (2,179 by the whole-cone patch) | sign-off goals, r29 |
-| Nets rerouted | at most 5,000 | ECO_NETS | sign-off goals, r29 |
+| Cells added | at most 1,500 | 2,739 (2,179 by the whole-cone patch) | sign-off goals, r29 |
+| Nets rerouted | at most 5,000 | 7,963 | sign-off goals, r29 |
 | Router violations | none | 183 after the flow (CI's route: 183), in the spine at x 200 to 210 um and 160 to 170 um | flow and sign-off routing, r29 |
 | DRC and LVS | no marker beyond a stock block's | 24 markers beyond a stock block's (M6.S.2 14, V5 5, V6 3, M4 2); 80 shorts | sign-off drc and lvs, r29 |
 | Setup at SS | slack not negative | -125.5 ps (u_enqueue.e2_client[2] through the copied decode of the client to the link macro's bit 31), 266 of 34,263 endpoints | sign-off slack, r29 |
@@ -75,9 +78,9 @@ sign-off, `make eco-signoff THREADS=8`, on that build.
 | Gate-level simulation | the bench on the netlists | 22 of 22 items passed | sign-off gatesim, r29 |
 | Bench, coverage and mutants on the patched RTL | all runs pass, 90% coverage, mutants as the base | bench 15 of 15, coverage 3 of 3, mutants 2 of 2 items passed | sign-off, r29 |
 | Power and static IR drop | reported; 3% per rail | both pass | sign-off power and ir, r29 |
-| Constraint audit | as the base | ECO_AUDIT | sign-off, r29 |
+| Constraint audit | as the base | sdc, constrained and exceptions pass; clocks open: clock slew at TT 148.1 ps against 60 ps, 44 of 15,567 clock pins over | sign-off, r29 (run again with `--only`, see below) |
 | Hand-off views | built and checked | not built: extraction refuses the layout's 174 faults (RCX-0577) | `make views LEVEL=suriname_tm_eco`, r29 |
-| Sign-off verdict | SIGNOFF PASS | ECO_VERDICT | sign-off, r29 |
+| Sign-off verdict | SIGNOFF PASS | not signed off: routing, drc, lvs, slack, electrical and clocks open, goals missed | sign-off, r29 |
 
 ## What is closed and what is open
 
