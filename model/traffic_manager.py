@@ -244,10 +244,12 @@ class TrafficManager:
         if kind == "cal":
             self.calendar[field[1]][field[2]] = value & 0x7F
         elif kind == "quota":
-            # refused when bit 10 is set or when the quotas would add up to more than the cap
+            # refused when bit 10 is set or when the new quota and, for every other client, the
+            # larger of its quota and what it holds would add up to more than the cap
             client = field[1]
             value &= 0x7FF
-            others = sum(self.quota) - self.quota[client]
+            others = sum(max(self.quota[c], self.quota[c] - self.owed(c))
+                         for c in range(self.num_clients) if c != client)
             if value >= QUOTA_LIMIT or others + value > self.cap:
                 return "refused"
             self.quota[client] = value

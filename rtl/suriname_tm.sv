@@ -149,6 +149,8 @@ module suriname_tm #(
   logic [10:0]          held_rd_value;
   logic [10:0]          count_rd_value;
   logic [10:0]          total_value;
+  logic [10:0]          excess_value;
+  logic signed [11:0]   slack_rd_value;
   logic                 ev_drop_bad_client;
   logic                 ev_drop_no_credit;
   logic                 ev_drop_no_buffer;
@@ -240,6 +242,8 @@ module suriname_tm #(
     .quota_rd_value  (quota_rd_value),
     .held_rd_value   (held_rd_value),
     .total_value     (total_value),
+    .excess_value    (excess_value),
+    .slack_rd_value  (slack_rd_value),
     .take_client     (in_client),
     .take_request    (take_request),
     .has_credit      (has_credit),
@@ -502,6 +506,8 @@ module suriname_tm #(
     .held_rd_value        (held_rd_value),
     .count_rd_value       (count_rd_value),
     .total_value          (total_value),
+    .excess_value         (excess_value),
+    .slack_rd_value       (slack_rd_value),
     .ev_drop_bad_client   (ev_drop_bad_client),
     .ev_drop_no_credit    (ev_drop_no_credit),
     .ev_drop_no_buffer    (ev_drop_no_buffer),

@@ -12,6 +12,8 @@ module tm_credits #(
   output logic [9:0]  quota_rd_value,
   output logic [10:0] held_rd_value,
   output logic [10:0] total_value,
+  output logic [10:0] excess_value,
+  output logic signed [11:0] slack_rd_value,
 
   input  logic [6:0]  take_client,
   input  logic        take_request,
@@ -59,6 +61,21 @@ module tm_credits #(
   logic signed [1:0]      early_old;
   logic                   claim_old;
   logic signed [1:0]      early [NUM_CLIENTS];
+
+  // what clients hold above their quotas, summed
+  logic signed [11:0]     current [NUM_CLIENTS];
+  logic [NUM_CLIENTS-1:0] quota_hits;
+  logic [NUM_CLIENTS-1:0] nobuf_hits;
+  logic [NUM_CLIENTS-1:0] at_most_zero;
+  logic [NUM_CLIENTS-1:0] below_zero;
+  logic [NUM_CLIENTS-1:0] below_minus_one;
+  logic [NUM_CLIENTS-1:0] claim_below;
+  logic                   excess_up;
+  logic                   excess_nobuf_down;
+  logic                   excess_claim_down;
+  logic [10:0]            excess;
+  logic [10:0]            excess_old;
+  logic [10:0]            excess_new;
 
   // register reads
   always_comb begin
@@ -155,13 +172,56 @@ module tm_credits #(
   // owed flags from the slack of this cycle, less the credit on the credit port
   always_comb begin
     for (int c = 0; c < NUM_CLIENTS; c++) begin
-      logic signed [11:0] current;
       pending_hit[c] = pending_valid && pending_client == 7'(c);
-      current = pending_hit[c] ? pending_slack : slack[c];
-      owed_one_next[c] = in_flight[c] ? current > 12'sd1 : current > 12'sd0;
-      owed_two_next[c] = in_flight[c] ? current > 12'sd2 : current > 12'sd1;
+      current[c] = pending_hit[c] ? pending_slack : slack[c];
+      owed_one_next[c] = in_flight[c] ? current[c] > 12'sd1 : current[c] > 12'sd0;
+      owed_two_next[c] = in_flight[c] ? current[c] > 12'sd2 : current[c] > 12'sd1;
     end
   end
+
+  // excess: the sum over clients of what each holds above its quota, the negative part of its
+  // slack. The events of a cycle are taken in turn, credit on the port first, then the no-buffer
+  // return, then the claim, each against the slack that the ones before it leave. A quota write
+  // changes its client's slack through the pending slack, so that client's events of the write
+  // cycle are left out here and its change is taken whole in the cycle after.
+  always_comb begin
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      quota_hits[c] = quota_wr_en && quota_wr_client == 7'(c);
+      nobuf_hits[c] = nobuf_en && nobuf_client == 7'(c) && !quota_hits[c];
+      at_most_zero[c] = current[c] <= 12'sd0;
+      below_zero[c] = current[c] < 12'sd0;
+      below_minus_one[c] = current[c] < -12'sd1;
+      case ({in_flight[c], nobuf_hits[c]})
+        2'b10:   claim_below[c] = at_most_zero[c];
+        2'b01:   claim_below[c] = below_minus_one[c];
+        default: claim_below[c] = below_zero[c];
+      endcase
+    end
+    excess_up = |(in_flight & ~quota_hits & at_most_zero);
+    excess_nobuf_down = |(nobuf_hits & (in_flight & at_most_zero | ~in_flight & below_zero));
+    excess_claim_down = |(claim_hits & ~quota_hits & claim_below);
+  end
+
+  assign excess_new = pending_slack < 12'sd0 ? 11'(-pending_slack) : 11'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      excess <= '0;
+    end else if (pending_valid) begin
+      excess <= excess + excess_new - excess_old + 11'(excess_up) - 11'(excess_nobuf_down) - 11'(excess_claim_down);
+    end else begin
+      excess <= excess + 11'(excess_up) - 11'(excess_nobuf_down) - 11'(excess_claim_down);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (quota_wr_en) begin
+      excess_old <= slack_before < 12'sd0 ? 11'(-slack_before) : 11'd0;
+    end
+  end
+
+  assign excess_value = excess;
+  assign slack_rd_value = slack_before;
 
   for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_client
     logic              quota_hit;

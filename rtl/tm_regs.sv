@@ -28,6 +28,8 @@ module tm_regs #(
   input  logic [10:0] held_rd_value,
   input  logic [10:0] count_rd_value,
   input  logic [10:0] total_value,
+  input  logic [10:0] excess_value,
+  input  logic signed [11:0] slack_rd_value,
   input  logic        ev_drop_bad_client,
   input  logic        ev_drop_no_credit,
   input  logic        ev_drop_no_buffer,
@@ -54,6 +56,8 @@ module tm_regs #(
   logic        quota_wr_high;
   logic [9:0]  quota_sum;
   logic [10:0] sum_after;
+  logic signed [12:0] own_excess;
+  logic signed [12:0] reserved_after;
   logic        quota_write;
   logic        quota_refused;
   logic        counter_write;
@@ -100,11 +104,15 @@ module tm_regs #(
     end
   end
 
-  // a quota write is refused when the quotas would add up to more than the credit cap.
-  // the sum holds the client's own quota, so taking that out cannot wrap.
+  // a quota write is refused when the new quota and, for every other client, the larger of
+  // its quota and what it holds would add up to more than the credit cap. Quotas plus the
+  // excess of every client, less the written client's quota and excess, give the other clients'
+  // part. The sum holds the client's own quota, so taking that out cannot wrap.
   assign quota_write = access_valid && access_write && access_group == 3'd2;
   assign sum_after = 11'(quota_sum - quota_rd_value) + 11'(quota_wr_value);
-  assign quota_refused = quota_wr_high || sum_after > 11'(CREDIT_CAP);
+  assign own_excess = slack_rd_value < 12'sd0 ? 13'(slack_rd_value) : 13'sd0;
+  assign reserved_after = $signed({2'b00, sum_after}) + $signed({2'b00, excess_value}) + own_excess;
+  assign quota_refused = quota_wr_high || reserved_after > $signed(13'(CREDIT_CAP));
 
   assign counter_write = access_valid && access_write && access_group == 3'd4;
   assign status_write = counter_write && access_index == 5'd16;

@@ -20,15 +20,17 @@ BENCH_KIT_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asa
 BENCH_SOURCES = tb/tb_suriname_tm.sv
 BENCH_BINARY = $(BENCH_DIR)/obj/$(BENCH_TOP)
 BENCH_DEFINES ?=
+# RTL builds check the credit block's internal sums; a netlist build sets this empty
+BENCH_PROBES ?= +define+BENCH_PROBES
 
 # the simulator's Verilator-compatible front end when the tools name one
 BENCH_VERILATOR ?= verilator
 
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES)
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) tb/credit_probe.svh
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_VERILATOR) --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(BENCH_DEFINES) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(BENCH_DEFINES) $(BENCH_PROBES) -Itb \
 	  $(BENCH_RTL) $(BENCH_MACROS) $(addprefix -v ,$(BENCH_KIT_CELLS)) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -E '%Error' $(BENCH_DIR)/build.log | head -20; exit 1; }
 

@@ -1233,4 +1233,8 @@ module tb_suriname_tm;
     end
   end
 
+`ifdef BENCH_PROBES
+`include "credit_probe.svh"
+`endif
+
 endmodule
