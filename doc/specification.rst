@@ -181,9 +181,11 @@ For every client the block keeps the number of credits that the upstream
 holds (held credits, up to 1,024). A client is owed credits while its stored
 cells, its cell in the write cycle of the enqueue and its held credits add up
 to less than its quota. Stored cells are the cells of its queue that no slot
-request has claimed yet. Owed credits leave on the credit port, at most one
-per cycle, with the owed clients served round-robin. In steady state this
-returns one credit for every cell that leaves. A raised quota is paid out in
+request has claimed yet. Owed credits leave on the credit port, one in every
+cycle in which a client is owed and the cap test passes. The owed clients are
+served round-robin in increasing client number, starting after the client
+granted last (at client 0 after a core reset). In steady state this returns
+one credit for every cell that leaves. A raised quota is paid out in
 credits, and a lowered one withholds credits until the client is back within
 it. A quota write applies to credits issued from the third cycle after the
 cycle in which the register file writes it.
@@ -342,7 +344,13 @@ for a slot number of 80 or more.
 
 Throughput follows from the pipeline. One cell is written and one read in
 every cycle, and one client can own consecutive slots with a queue of any
-depth, including one cell deep while its cells keep arriving.
+depth, including one cell deep while its cells keep arriving. One client on
+every slot gets one cell per cycle with a quota of at least 7 and an upstream
+that sends in the cycle after each credit, the credit loop being 7 cycles.
+With a quota q below 7 it gets q/7 cells per cycle. The credit cap holds a
+place for each of its cells for 8 cycles, from the grant of the credit until
+the cell returns to the free map, so where the other clients take all but r
+places under the cap (r below 8), the client gets at most r/8 cells per cycle.
 
 Pipeline model
 ~~~~~~~~~~~~~~
