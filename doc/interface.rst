@@ -357,18 +357,23 @@ transfer is decided by the first row that applies:
      - ERROR
    * - write to a read-only register
      - ERROR, nothing written
-   * - write to ``QUOTA`` that would take the sum of the quotas above the
-       credit cap, or with bit 10 set (a value of 1024 or more in bits 10:0)
+   * - write to ``QUOTA`` whose value, added to the larger of quota and
+       holding (below) of every other client, would exceed the credit cap,
+       or with bit 10 set (a value of 1024 or more in bits 10:0)
      - ERROR after the wait states of a carried transfer, nothing written
    * - any other read or write
      - carried to the core domain; wait states until the acknowledge
        returns, then OKAY with ``hrdata`` for a read
 
 ERROR takes two cycles, the first with ``hreadyout`` low, as AHB-Lite
-requires. The check of a ``QUOTA`` write adds the written value to the quotas
-of all other clients as they stand when the write reaches the register file,
-and the transfer's ERROR starts in the cycle in which a carried write would
-end with OKAY. A carried transfer has 6 ``hclk`` wait states at the nominal
+requires. The holding of a client in the check of a ``QUOTA`` write is its
+held credits with a credit on ``credit_valid``, its stored cells and a cell in
+its enqueue write cycle, as they stand in the ``clk`` cycle in which the
+register file checks the write (the Suriname-TM specification, sections
+Free-cell rule and credit cap and Register interface and clock crossing). A
+write that lowers a quota is never refused. The transfer's ERROR starts in the
+cycle in which a carried write would end with OKAY.
+A carried transfer has 6 ``hclk`` wait states at the nominal
 clocks, or 7 when a synchronizer's first stage misses a toggle by a cycle: a
 toggle through a two-flop synchronizer each way and two ``clk`` cycles in the
 register file. It waits longer while an access from before a fabric reset is

@@ -139,26 +139,35 @@ therefore never exceeds the cap, at least 256 cells are always free, and a
 fresh cell always exists. No cell is dropped for want of a buffer.
 
 The quotas are held to the cap as well. A quota write is refused, and writes
-nothing, when its value added to the quotas of all other clients, as they
-stand when the write reaches the register file, would exceed the cap. The
-cap is below 1024 at every size (736 at 16 clients), so the quota field has
-10 bits, and a write with bit 10 set, a value of 1024 or more, is always
-refused. The quotas therefore
-never add up to more than the cap, every client can hold its whole quota at
-once, and a client that owns slots within its quota keeps being paid
-whatever other clients do.
+nothing, when the new quota and, for every other client, the larger of its
+quota and what it holds would add up to more than the cap. What a client
+holds is the count that its owed test uses (section Credits): its held
+credits with a credit on the credit port, its stored cells and its cell in
+the write cycle of the enqueue. They are taken as they stand in the cycle in which the
+register file checks the write (section Register interface and clock
+crossing). The cap is below 1024 at every size (736 at 16 clients), so the
+quota field has 10 bits, and a write with bit 10 set, a value of 1024 or
+more, is always refused. A write that lowers a quota is never refused,
+because the sum cannot grow.
 
-The only exception is what a client holds above a lowered quota. Its held
-credits above the new quota count against the cap until its upstream spends
-them, and its stored cells until slot requests take them. Issued credits
-cannot be taken back, and counting them is the only way to keep every cell
-that carries a valid credit. Quota is moved from one client to another by
-lowering the first quota and then raising the second within the cap, and a
-raise that would exceed the cap is refused, so a move is safe at any time.
-The moved quota is paid to the second client only as the first spends its
-credits and its cells leave. For example, with ``QUOTA`` of clients a and b
-at 304 each, both paid in full and a's upstream idle, a change to 152 for a
-and then 456 for b leaves b at 304 credits for as long as a holds its 304.
+The quotas, with what each client holds above its own quota, therefore never
+add up to more than the cap. Every client can hold its whole quota at once,
+and a client that owns slots within its quota keeps being paid whatever other
+clients do. Credits held above a lowered quota count against the cap until
+the upstream spends them, and stored cells until slot requests take them,
+because issued credits cannot be taken back and every cell that carries a
+valid credit must be kept. They starve no other client, since no raise is
+accepted against them.
+
+Quota is moved from one client to another by lowering the first quota and
+then raising the second. While the first client still holds more than its
+new quota, a raise that needs the places of that excess is refused, and
+software repeats it once the first client's upstream has spent those credits
+and its cells have left. A moved quota is therefore never paid out of places
+that another client still holds. For example, with ``QUOTA`` of clients a and
+b at 304 each at 80 clients, both paid in full and a's upstream idle, a change
+to 152 for a is taken, and a raise of b to 456 is refused while a holds its
+304 and taken once a holds 152 or less.
 
 The occupancy registers show held credits beside stored cells, and the total
 register shows the total that the cap tests, so software can see when
@@ -436,11 +445,11 @@ live in the core domain. The slave itself refuses every transfer that the
 interface description lists as ERROR, except a refused quota write, and
 carries every other transfer to the register file through the bridge, one at
 a time. ``hreadyout`` is low until the acknowledge returns. The register file
-refuses a quota write that would take the quotas above the credit cap
-(section Free-cell rule and credit cap), and the acknowledge brings the
-refusal back, so that the slave ends the transfer with ERROR. Only word
-transfers are accepted. The register map and the response of every kind of
-transfer are given in the interface description.
+refuses a quota write by the rule of section Free-cell rule and credit cap,
+and the acknowledge brings the refusal back, so that the slave ends the
+transfer with ERROR. Only word transfers are accepted. The register map and
+the response of every kind of transfer are given in the interface
+description.
 
 A carried transfer crosses in four steps.
 
