@@ -64,8 +64,10 @@ $(FLOW_OUT)/routed.odb: flow/route_detail.tcl $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) 
 	$(call shift_timing,$(FLOW_OUT)/routed.odb,$(FLOW_OUT)/routed.spef,$(FLOW_OUT)/reports/routed,$(FLOW_OUT)/route_shift)
 
 # the final DEF names flattened instances as OpenROAD does, so that parasitics written from it read back
-$(FLOW_OUT)/final.odb: flow/eco.tcl flow/slew.tcl flow/def_names.py $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) $(FLOW_OUT)/routed.odb
+$(FLOW_OUT)/final.odb: flow/eco.tcl flow/hold_shift_routed.tcl flow/slew.tcl flow/def_names.py $(FLOW_SCRIPTS) $(TIMING_SCRIPTS) \
+                       $(FLOW_SHIFT_SDC) $(FLOW_OUT)/routed.odb
 	$(call stage,eco)
+	$(call stage,hold_shift_routed,flow/hold_shift_routed.tcl)
 	$(call stage,slew,flow/slew.tcl)
 	$(PYTHON) flow/def_names.py $(FLOW_OUT)/final.def $(FLOW_OUT)/final_named.def
 	mv $(FLOW_OUT)/final_named.def $(FLOW_OUT)/final.def
