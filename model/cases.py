@@ -394,30 +394,35 @@ def quotas():
     case.sync()
     case.read(TOTAL, expect=m.cap)
 
-    # quota moves from clients 16 to 31 to clients 0 to 15 while their cells wait, and the
-    # cap holds back what is owed
+    # quota moves from clients 16 to 31 to clients 0 to 15 while their cells wait. The raises
+    # would fit the quotas, but the lowered clients still hold above theirs, so each is refused
     for client in range(16, 32):
         case.set_quota(client, 4)
+    raised = [client for client in range(16) if m.quota[client] < 12]
+    if not raised or sum(m.quota) + sum(12 - m.quota[client] for client in raised) > m.cap:
+        raise ValueError(f"{case.name}: the raises must fit the quotas alone")
+    for client in raised:
+        case.set_quota(client, 12, refused=True)
     for client in range(16):
-        case.set_quota(client, 12)
+        case.read(QUOTA + 4 * client)
     case.sync()
     case.settle()
     case.check_credits(clients=[], whole=False)
     case.sync()
     case.read(TOTAL, expect=m.cap)
     case.xfer(OCCUPANCY + 4 * 3, write=0, check=CHECK_OCCUPANCY)
-
-    # while the cap holds every credit back, every quota register takes its bit patterns
-    quota_patterns(case)
-    case.sync()
-    case.settle()
-    case.check_credits(clients=[], whole=False)
-    case.sync()
-    case.read(TOTAL, expect=m.cap)
+    case.xfer(OCCUPANCY + 4 * 16, write=0, check=CHECK_OCCUPANCY)
     case.sync()
 
-    # the waiting cells leave, and the owed credits follow
+    # the waiting cells leave, and the same raises are then taken and paid out
     request_round_robin(case, others)
+    case.settle()
+    case.check_credits()
+    case.sync()
+    case.read(TOTAL)
+    for client in raised:
+        case.set_quota(client, 12)
+    case.sync()
     case.settle()
     case.check_credits()
     case.sync()
@@ -444,42 +449,42 @@ def quotas():
     rng = random.Random(3)
     select_flag_sweep(case, range(12), range(12, 16), 8000, rng)
     select_flag_sweep(case, range(0, 80, 2), range(1, 80, 2), 4000, rng, rewrite=True)
+
+    # every quota register takes its bit patterns
+    quota_patterns(case)
     return case
 
 
 def quota_patterns(case):
-    """Alternate bits in neighbouring quota registers, then bit 9 alone, with every
-    other quota at 0 so that the values fit within the cap. A value that cannot fit
-    follows bit 9, gets ERROR and leaves bit 9 to be read back. Every quota is as
-    before at the end."""
-    m = case.model
-    before = list(m.quota)
-    for client in range(80):
-        case.set_quota(client, 0)
+    """Alternate bits in neighbouring quota registers, then bit 9 alone, each group
+    after a core reset, so that every other quota is 0 and nothing is held. A value
+    that cannot fit follows bit 9, gets ERROR and leaves bit 9 to be read back. The
+    quotas that are taken are paid out while the bus goes on, at times that the model
+    does not follow, so the next core reset clears those credits. A group lasts too
+    few cycles for them to change the outcome of any of its writes. Every quota and
+    calendar entry is at its reset value at the end."""
     for first in range(0, 80, 2):
         second = first + 1
+        reset_core(case)
         for low, high in ((0x155, 0x0AA), (0x0AA, 0x155)):
             case.set_quota(first, low)
             case.set_quota(second, high)
             case.read(QUOTA + 4 * first)
             case.read(QUOTA + 4 * second)
-        case.set_quota(second, 0)
         for client in (first, second):
+            reset_core(case)
             case.set_quota(client, 0x200)
             case.set_quota(client, 0x7FF if client % 2 else 0x3FF, refused=True)
             case.read(QUOTA + 4 * client)
-            case.set_quota(client, 0)
-    for client in range(80):
-        case.set_quota(client, before[client])
+    reset_core(case)
 
 
-def move_quotas(case, quotas):
-    """Writes the lowered quotas before the raised ones, so that no write takes the
-    sum above the cap on its way to a total that fits."""
-    m = case.model
-    order = sorted(quotas, key=lambda client: (quotas[client] > m.quota[client], client))
-    for client in order:
-        case.set_quota(client, quotas[client])
+def reset_core(case):
+    case.sync()
+    case.reset_assert()
+    case.idle(6)
+    case.reset_release()
+    case.sync()
 
 
 def select_flag_sweep(case, deep, shallow, cycles, rng, rewrite=False):
@@ -500,14 +505,20 @@ def select_flag_sweep(case, deep, shallow, cycles, rng, rewrite=False):
     for client in deep:
         quotas[client] = (m.cap - 16 - 4 * len(shallow)) // len(deep)
     fill = sum(quotas[client] - 2 for client in deep) - 16
-    move_quotas(case, {client: quotas.get(client, 0) for client in range(80)})
+    targets = {client: quotas.get(client, 0) for client in range(80)}
+    lowered = [client for client in range(80) if targets[client] < m.quota[client]]
+    for client in lowered:
+        case.set_quota(client, targets[client])
     case.sync()
 
-    # the other clients spend what they hold
-    others = [client for client in range(80) if client not in quotas]
-    send_round_robin(case, {client: m.upstream[client] for client in others})
+    # the clients with lowered quotas spend what they hold, so that the raises fit
+    send_round_robin(case, {client: m.upstream[client] for client in lowered})
     case.drain()
-    request_round_robin(case, {client: len(m.queue[client]) for client in others})
+    request_round_robin(case, {client: len(m.queue[client]) for client in lowered})
+    for client in range(80):
+        if targets[client] > m.quota[client]:
+            case.set_quota(client, targets[client])
+    case.sync()
 
     if rewrite:
         start = case.clk_mark()
