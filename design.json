@@ -69,7 +69,8 @@
       "+test=bad_ids",
       "+test=collisions",
       "+test=quota_hog",
-      "+test=quota_held"
+      "+test=quota_held",
+      "+test=quota_move"
     ],
     "timescale": "1ns/1ps"
   },

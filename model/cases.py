@@ -1298,6 +1298,56 @@ def quota_held(clients=80):
     return case
 
 
+def quota_move(clients=80):
+    """Client 0 owns every slot of calendar A, which is requested at random in
+    every cycle, and sends a cell whenever it holds a credit. Client 1 holds the
+    rest of the cap in credits that its upstream never spends. Its quota is then
+    moved to client 2, whose upstream keeps whatever it is paid. The raise must
+    be refused while client 1 still holds its credits, and client 0 must keep
+    its full rate of one cell in every cycle."""
+    suffix = "" if clients == 80 else f"_{clients}"
+    case = Case("quota_move" + suffix, f"quota moved away from a client whose upstream keeps its credits, "
+                f"{clients} clients", num_clients=clients)
+    m = case.model
+    owner, first, second = 0, 1, 2
+    moved = m.cap - 16
+    case.read(INFO)
+    for slot in range(SLOTS):
+        case.write(CAL_A + 4 * slot, owner)
+    case.set_quota(owner, 16)
+    case.set_quota(first, moved)
+    case.sync()
+    case.settle()
+    case.check_credits(clients=(owner, first, second))
+
+    # the owner at full rate, then the move
+    traffic = dict(senders=(owner, owner), owner=owner)
+    case.free(1000, **traffic)
+    start = case.clk_mark()
+    case.ahb_wait_clk(start)
+    case.set_quota(first, 0)
+    case.set_quota(second, moved, refused=True)
+    case.read(QUOTA + 4 * second)
+    written = case.ahb_mark()
+
+    # a raise taken here would be paid out of the places that the owner frees within a few
+    # hundred cycles, so the window starts well after the writes
+    case.free(3000, **traffic)
+    case.clk_wait_ahb(written)
+    case.window(True)
+    case.free(5000, **traffic)
+    case.window(False, least=5000)
+    settle_free(case)
+    for client in (owner, first, second):
+        case.xfer(OCCUPANCY + 4 * client, write=0, check=CHECK_OCCUPANCY)
+    case.xfer(TOTAL, write=0, check=CHECK_TOTAL)
+    read_counters(case, [DROP_NO_CREDIT, DROP_NO_BUFFER])
+    for client in (owner, first, second):
+        case.read(QUOTA + 4 * client)
+    case.sync()
+    return case
+
+
 def settle_free(case):
     """After free traffic: the pipeline drains and the credits stop."""
     case.idle(12)
@@ -1350,8 +1400,8 @@ def write_case(case, folder):
 
 # the fault runs, and the same at 16 clients for the build of that size; the held reset runs
 # on RTL alone
-FAULT_RUNS = [quota_hog, quota_held, reset_release, lambda: reset_release(hold=True),
-              lambda: quota_hog(16), lambda: quota_held(16)]
+FAULT_RUNS = [quota_hog, quota_held, quota_move, reset_release, lambda: reset_release(hold=True),
+              lambda: quota_hog(16), lambda: quota_held(16), lambda: quota_move(16)]
 
 
 def main():

@@ -13,7 +13,7 @@ BENCH_TOP = tb_suriname_tm
 BENCH_DIR ?= build/tb
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 0.833
-BENCH_RUNS ?= workload core_reset fabric_reset quotas calendar ecc ahb bad_ids collisions quota_hog quota_held
+BENCH_RUNS ?= workload core_reset fabric_reset quotas calendar ecc ahb bad_ids collisions quota_hog quota_held quota_move
 BENCH_RTL ?= $(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))
 BENCH_MACROS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
 BENCH_KIT_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
@@ -50,7 +50,7 @@ bench: $(BENCH_BINARY)
 
 # the block and the bench at 16 clients, on the cases written for that size
 BENCH_16_DIR ?= build/tb16
-BENCH_16_RUNS ?= quota_hog_16 quota_held_16
+BENCH_16_RUNS ?= quota_hog_16 quota_held_16 quota_move_16
 
 bench-16:
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH_16_DIR) BENCH_DEFINES=+define+BENCH_CLIENTS=16 \
