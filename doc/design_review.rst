@@ -353,3 +353,74 @@ macro model like that of the data macros.
        items of the ECO level.
      - setup at SS in the ECO level's sign-off, on the paths into the pair
        parity registers and the link macros' write data
+
+Quota check on holdings
+-----------------------
+
+The quota check that counts what each client holds was reviewed in the same
+way, from the specification (sections Free-cell rule and credit cap, Credits,
+Dequeue pipeline and Register interface and clock crossing) and the interface
+description as they stand with it. The cases were worked in a simulation of
+the block's ports on the RTL (``clk`` at 0.833 ns, ``hclk`` at 2.5 ns) and on
+the reference model. The check itself held in every case worked: writes at
+and around the cap at 80 and 16 clients, a client lowering and raising its
+own quota, lowerings that land while credits to the same client are granted
+(41 landing times), several clients above lowered quotas, and the example of
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Client 0 owns every slot with ``QUOTA`` 7 and client 1 holds all 601
+       credits of its quota, so the quotas add up to the cap. Client 0 gets
+       7,000 cells in 8,000 cycles, and with 3 next to 605 it gets 3/8, not
+       the one cell per cycle and the q/7 that the throughput paragraph
+       gave, because the cap holds a place for 8 cycles.
+     - medium
+     - The specification (Dequeue pipeline) gives the rate as the least of
+       1, q/7 and r/8 for r places left to the client, and one cell per
+       cycle at a quota of 8 or more whatever the other clients hold.
+     - ``quota_move`` (quota 16 beside a client that holds 592: 5,000 cells
+       in 5,000 cycles); the q/7 and r/8 figures are measured in the
+       review's simulation only
+   * - Q2
+     - Clients a and b at 304, a's upstream holds its credits. The change
+       of a to 152 is taken, and the raise of b to 456 is refused for as
+       long as the upstream holds them. Once it spends them, a's cells stay
+       stored while a has no slot, and the raise is refused until slot
+       requests take them.
+     - medium
+     - The specification (Free-cell rule and credit cap) states when a move
+       ends, that the first client keeps a slot until then, that held
+       credits cannot be taken back, and that software can raise in steps
+       up to what fits. Issued credits stay valid by design, so no way to
+       take them back is added.
+     - ``quotas`` (raises refused while lowered clients' cells wait, the
+       same raises taken after the cells leave)
+   * - Q3
+     - Software repeats a refused raise while the core is reset. The raise
+       is taken after the reset, and the loop ends normally with every
+       other quota and every calendar entry cleared.
+     - low
+     - The specification says that a core reset also ends a raise with
+       ERROR and clears the quotas and calendars, which software reads back
+       before it repeats the raise. No register that records a core reset
+       is added by this change.
+     - none (documents only)
+   * - Q4
+     - The reference model sees a claim and a freed cell in the same step,
+       so its credit loop is 5 cycles and its place loop 7, against 7 and 8
+       in the RTL: one client at quota 3 gets 0.600 cells per cycle in the
+       model and 3/7 in the RTL.
+     - low
+     - None. The bench compares the cells, responses, counters and
+       registers that the model predicts, not its timing of credits, so the
+       throughput figures stand for the RTL alone.
+     - listed as a weakness

@@ -169,6 +169,15 @@ b at 304 each at 80 clients, both paid in full and a's upstream idle, a change
 to 152 for a is taken, and a raise of b to 456 is refused while a holds its
 304 and taken once a holds 152 or less.
 
+A move ends only when the first client's excess has drained, which needs its
+upstream to spend the held credits and slot requests to take its stored
+cells, so the first client keeps a calendar slot until then. The block cannot
+take held credits back, and a move waits for as long as the upstream holds
+them. The check is exact, so software can also raise in steps up to what
+fits. A core reset during the retries also ends a raise with ERROR, and it
+clears every quota and calendar entry, which software can read back before it
+repeats the raise.
+
 The occupancy registers show held credits beside stored cells, and the total
 register shows the total that the cap tests, so software can see when
 credits held above a lowered quota have drained.
@@ -356,10 +365,13 @@ every cycle, and one client can own consecutive slots with a queue of any
 depth, including one cell deep while its cells keep arriving. One client on
 every slot gets one cell per cycle with a quota of at least 7 and an upstream
 that sends in the cycle after each credit, the credit loop being 7 cycles.
-With a quota q below 7 it gets q/7 cells per cycle. The credit cap holds a
-place for each of its cells for 8 cycles, from the grant of the credit until
-the cell returns to the free map, so where the other clients take all but r
-places under the cap (r below 8), the client gets at most r/8 cells per cycle.
+With a quota q below 7 it gets q/7 cells per cycle. Both hold while the
+other clients leave it at least 8 places under the cap. The cap holds a place
+for each of its cells for 8 cycles, from the grant of the credit until the
+cell returns to the free map, so with r places left to it the rate is the
+least of 1, q/7 and r/8. The quota check leaves every client at least its
+quota in places, so a quota of 8 or more gives one cell per cycle whatever
+the other clients hold.
 
 Pipeline model
 ~~~~~~~~~~~~~~
