@@ -70,7 +70,8 @@
       "+test=collisions",
       "+test=quota_hog",
       "+test=quota_held",
-      "+test=quota_move"
+      "+test=quota_move",
+      "+test=quota_lower_sweep"
     ],
     "timescale": "1ns/1ps"
   },

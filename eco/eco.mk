@@ -64,7 +64,7 @@ eco-bench: eco-cases
 	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  last=$$(grep -v '^- ' $(ECO_BENCH_DIR)/$$run.log | tail -1); \
 	  cycles=$$(sed -n 's/^FIGURE cycles //p' $(ECO_BENCH_DIR)/$$run.log); \
-	  printf '%-14s %-12s %8s cycles %6s ms\n' "$$run" "$$last" "$$cycles" "$$took"; \
+	  printf '%-18s %-12s %8s cycles %6s ms\n' "$$run" "$$last" "$$cycles" "$$took"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status

@@ -1348,6 +1348,59 @@ def quota_move(clients=80):
     return case
 
 
+def quota_lower_sweep():
+    """Client 0 owns every slot of calendar A, which is requested at random in
+    every cycle, and sends a cell whenever it holds a credit. At full rate it
+    is owed the three credits of the credit pipeline, so a quota lowered by 3
+    lands when it holds exactly the new quota, and the two credits granted on
+    the old quota reach the credit port in the next two cycles beside claims
+    of its cells. Each round lowers the quota by 1 to 5 and raises it back,
+    at landings a few hclk cycles apart, after idle cycles in which the client
+    is paid in full. Client 1 is then raised to the cap less client 0's quota,
+    which must be taken, because no client holds above its quota."""
+    case = Case("quota_lower_sweep", "quota of a client at full rate lowered to what it holds, "
+                "at many landings, 80 clients")
+    m = case.model
+    owner, other = 0, 1
+    quota = 16
+    case.read(INFO)
+    for slot in range(SLOTS):
+        case.write(CAL_A + 4 * slot, owner)
+    case.set_quota(owner, quota)
+    case.sync()
+    case.settle()
+    case.check_credits(clients=(owner, other))
+
+    # the owner at full rate, then a lowering and a raise in each round
+    traffic = dict(senders=(owner, owner), owner=owner)
+    for cut in range(1, 6):
+        for gap in range(4):
+            case.idle(24)
+            start = case.clk_mark()
+            case.ahb_wait_clk(start)
+            case.ahb_idle(gap)
+            case.set_quota(owner, quota - cut)
+            case.set_quota(owner, quota)
+            written = case.ahb_mark()
+            case.free(120, **traffic)
+            case.clk_wait_ahb(written)
+    settle_free(case)
+    case.xfer(OCCUPANCY + 4 * owner, write=0, check=CHECK_OCCUPANCY)
+    case.xfer(TOTAL, write=0, check=CHECK_TOTAL)
+
+    # a miscounted excess shows as a refusal of the largest raise that fits
+    case.set_quota(other, m.cap - quota, refused=False)
+    case.read(QUOTA + 4 * other)
+    case.sync()
+    settle_free(case)
+    for client in (owner, other):
+        case.xfer(OCCUPANCY + 4 * client, write=0, check=CHECK_OCCUPANCY)
+    case.xfer(TOTAL, write=0, check=CHECK_TOTAL)
+    read_counters(case, [DROP_NO_CREDIT, DROP_NO_BUFFER])
+    case.sync()
+    return case
+
+
 def settle_free(case):
     """After free traffic: the pipeline drains and the credits stop."""
     case.idle(12)
@@ -1400,7 +1453,7 @@ def write_case(case, folder):
 
 # the fault runs, and the same at 16 clients for the build of that size; the held reset runs
 # on RTL alone
-FAULT_RUNS = [quota_hog, quota_held, quota_move, reset_release, lambda: reset_release(hold=True),
+FAULT_RUNS = [quota_hog, quota_held, quota_move, quota_lower_sweep, reset_release, lambda: reset_release(hold=True),
               lambda: quota_hog(16), lambda: quota_held(16), lambda: quota_move(16)]
 
 

@@ -13,7 +13,7 @@ BENCH_TOP = tb_suriname_tm
 BENCH_DIR ?= build/tb
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 0.833
-BENCH_RUNS ?= workload core_reset fabric_reset quotas calendar ecc ahb bad_ids collisions quota_hog quota_held quota_move
+BENCH_RUNS ?= workload core_reset fabric_reset quotas calendar ecc ahb bad_ids collisions quota_hog quota_held quota_move quota_lower_sweep
 BENCH_RTL ?= $(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))
 BENCH_MACROS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
 BENCH_KIT_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
@@ -43,7 +43,7 @@ bench: $(BENCH_BINARY)
 	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
 	  cycles=$$(sed -n 's/^FIGURE cycles //p' $(BENCH_DIR)/$$run.log); \
-	  printf '%-14s %-12s %8s cycles %6s ms\n' "$$run" "$$last" "$$cycles" "$$took"; \
+	  printf '%-18s %-12s %8s cycles %6s ms\n' "$$run" "$$last" "$$cycles" "$$took"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
