@@ -70,8 +70,7 @@
       "+test=collisions",
       "+test=quota_hog",
       "+test=quota_held",
-      "+test=quota_move",
-      "+test=quota_lower_sweep"
+      "+test=quota_move"
     ],
     "timescale": "1ns/1ps"
   },

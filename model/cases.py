@@ -1300,11 +1300,18 @@ def quota_held(clients=80):
 
 def quota_move(clients=80):
     """Client 0 owns every slot of calendar A, which is requested at random in
-    every cycle, and sends a cell whenever it holds a credit. Client 1 holds the
-    rest of the cap in credits that its upstream never spends. Its quota is then
-    moved to client 2, whose upstream keeps whatever it is paid. The raise must
-    be refused while client 1 still holds its credits, and client 0 must keep
-    its full rate of one cell in every cycle."""
+    every cycle, and sends a cell whenever it holds a credit. At full rate it
+    is owed the three credits of the credit pipeline, so a quota lowered by 3
+    lands when it holds exactly the new quota, and the two credits granted on
+    the old quota reach the credit port in the next two cycles beside claims
+    of its cells. Rounds first lower its quota by 1 to 5 and raise it back, at
+    landings a few hclk cycles apart, after idle cycles in which it is paid in
+    full. Client 1 is then given the rest of the cap, which must be taken,
+    since no client holds above its quota, and holds it in credits that its
+    upstream never spends. Its quota is then moved to client 2, whose upstream
+    keeps whatever it is paid. The raise must be refused while client 1 still
+    holds its credits, and client 0 must keep its full rate of one cell in
+    every cycle."""
     suffix = "" if clients == 80 else f"_{clients}"
     case = Case("quota_move" + suffix, f"quota moved away from a client whose upstream keeps its credits, "
                 f"{clients} clients", num_clients=clients)
@@ -1315,13 +1322,38 @@ def quota_move(clients=80):
     for slot in range(SLOTS):
         case.write(CAL_A + 4 * slot, owner)
     case.set_quota(owner, 16)
-    case.set_quota(first, moved)
     case.sync()
     case.settle()
     case.check_credits(clients=(owner, first, second))
 
-    # the owner at full rate, then the move
+    # the owner at full rate, its quota lowered and raised in each round
     traffic = dict(senders=(owner, owner), owner=owner)
+    for cut in range(1, 6):
+        for gap in range(4):
+            case.idle(24)
+            start = case.clk_mark()
+            case.ahb_wait_clk(start)
+            case.ahb_idle(gap)
+            case.set_quota(owner, 16 - cut)
+            case.set_quota(owner, 16)
+            written = case.ahb_mark()
+            case.free(120, **traffic)
+            case.clk_wait_ahb(written)
+    settle_free(case)
+    case.xfer(OCCUPANCY + 4 * owner, write=0, check=CHECK_OCCUPANCY)
+    case.xfer(TOTAL, write=0, check=CHECK_TOTAL)
+
+    # a miscounted excess shows as a refusal of the largest raise that fits
+    case.set_quota(first, moved, refused=False)
+    case.read(QUOTA + 4 * first)
+    case.sync()
+    settle_free(case)
+    for client in (owner, first):
+        case.xfer(OCCUPANCY + 4 * client, write=0, check=CHECK_OCCUPANCY)
+    case.xfer(TOTAL, write=0, check=CHECK_TOTAL)
+    case.sync()
+
+    # the owner at full rate, then the move
     case.free(1000, **traffic)
     start = case.clk_mark()
     case.ahb_wait_clk(start)
@@ -1344,59 +1376,6 @@ def quota_move(clients=80):
     read_counters(case, [DROP_NO_CREDIT, DROP_NO_BUFFER])
     for client in (owner, first, second):
         case.read(QUOTA + 4 * client)
-    case.sync()
-    return case
-
-
-def quota_lower_sweep():
-    """Client 0 owns every slot of calendar A, which is requested at random in
-    every cycle, and sends a cell whenever it holds a credit. At full rate it
-    is owed the three credits of the credit pipeline, so a quota lowered by 3
-    lands when it holds exactly the new quota, and the two credits granted on
-    the old quota reach the credit port in the next two cycles beside claims
-    of its cells. Each round lowers the quota by 1 to 5 and raises it back,
-    at landings a few hclk cycles apart, after idle cycles in which the client
-    is paid in full. Client 1 is then raised to the cap less client 0's quota,
-    which must be taken, because no client holds above its quota."""
-    case = Case("quota_lower_sweep", "quota of a client at full rate lowered to what it holds, "
-                "at many landings, 80 clients")
-    m = case.model
-    owner, other = 0, 1
-    quota = 16
-    case.read(INFO)
-    for slot in range(SLOTS):
-        case.write(CAL_A + 4 * slot, owner)
-    case.set_quota(owner, quota)
-    case.sync()
-    case.settle()
-    case.check_credits(clients=(owner, other))
-
-    # the owner at full rate, then a lowering and a raise in each round
-    traffic = dict(senders=(owner, owner), owner=owner)
-    for cut in range(1, 6):
-        for gap in range(4):
-            case.idle(24)
-            start = case.clk_mark()
-            case.ahb_wait_clk(start)
-            case.ahb_idle(gap)
-            case.set_quota(owner, quota - cut)
-            case.set_quota(owner, quota)
-            written = case.ahb_mark()
-            case.free(120, **traffic)
-            case.clk_wait_ahb(written)
-    settle_free(case)
-    case.xfer(OCCUPANCY + 4 * owner, write=0, check=CHECK_OCCUPANCY)
-    case.xfer(TOTAL, write=0, check=CHECK_TOTAL)
-
-    # a miscounted excess shows as a refusal of the largest raise that fits
-    case.set_quota(other, m.cap - quota, refused=False)
-    case.read(QUOTA + 4 * other)
-    case.sync()
-    settle_free(case)
-    for client in (owner, other):
-        case.xfer(OCCUPANCY + 4 * client, write=0, check=CHECK_OCCUPANCY)
-    case.xfer(TOTAL, write=0, check=CHECK_TOTAL)
-    read_counters(case, [DROP_NO_CREDIT, DROP_NO_BUFFER])
     case.sync()
     return case
 
@@ -1453,7 +1432,7 @@ def write_case(case, folder):
 
 # the fault runs, and the same at 16 clients for the build of that size; the held reset runs
 # on RTL alone
-FAULT_RUNS = [quota_hog, quota_held, quota_move, quota_lower_sweep, reset_release, lambda: reset_release(hold=True),
+FAULT_RUNS = [quota_hog, quota_held, quota_move, reset_release, lambda: reset_release(hold=True),
               lambda: quota_hog(16), lambda: quota_held(16), lambda: quota_move(16)]
 
 
