@@ -11,8 +11,9 @@ Overflow counts gcell edges over the real routing capacity. Cell area is that
 of the standard cells after the last repair, without macros, taps and fill.
 
 signoff.csv is generated: the sign-off command wrote it with ``--record``
-during the sign-off of r29 (``signoff run signoff/suriname_tm.toml -j 8
---record``), and its record check holds later runs within 2% of these
+during r30's ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, the rows of
+``suriname_tm`` in the base's sign-off and those of ``suriname_tm_eco`` in the
+ECO level's, and its record check holds later runs within 2% of these
 figures.
 
 .. list-table::
@@ -344,3 +345,30 @@ figures.
      - 183 (flow); 206 (sign-off)
      -
      - r29_signoff.rst
+   * - r30a, base (quota check on holdings)
+     - final database; slack of sign-off only
+     - +1.2 (flow); +8.5 (sign-off)
+     - 0
+     - +5.4 (flow); -4.4 (sign-off, shift, FF)
+     - 0
+     - 0
+     -
+     - r30_signoff.rst
+   * - r30, base
+     - final database and GDS; whole sign-off, SIGNOFF PASS
+     - +1.2 (flow); +8.5 (sign-off)
+     - 0
+     - +5.4 (flow); +3.6 (sign-off, FF)
+     - 0
+     - 0
+     - 12,591
+     - r30_signoff.rst
+   * - r30, ECO level
+     - ECO repair and views; whole sign-off
+     - -99.6 (flow); -76.8 (sign-off)
+     - -9.9 (sign-off)
+     - +5.4 (flow); +3.7 (sign-off, FF)
+     -
+     - 0
+     - 12,858
+     - r30_signoff.rst
