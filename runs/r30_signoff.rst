@@ -217,3 +217,25 @@ checks were not run again after the removal. The rows of slack, electrical,
 clocks and the two goals carry r30's figures. The cause of the clean route
 on the new base was not studied. ``make eco-equiv`` proved the final
 netlist equal to the patched RTL, and the same place check passed.
+
+Clean checkout and release run
+------------------------------
+
+CI's script (``bash .ci/run`` with an empty ``HOME``) on a clean clone of
+bf28b3c beside the locked limits passed all ten steps in 1,492 s, the ECO
+level's route (1,118 s, 0 router violations, setup -99.5 ps) included; its
+final DEF has r30's MD5 sum.
+
+``signoff run signoff/suriname_tm.toml --release -j 8`` on that clean build,
+from 10:00 to 10:50, stopped drc and lvs on a GDS that CI's flow does not
+write::
+
+    ERROR drc          0 of 1 items passed, 85 s
+    ERROR lvs          0 of 1 items passed, 85 s
+    PASS  sdc          21 of 21 items passed, 2791 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL suriname_tm (not signed off): 27 passed; failed: drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The GDS was merged from that build's final DEF (``flow/gds.py``, the flow's
+GDS step) and drc and lvs were run on it alone: lvs 7 of 7 and drc 3 of 3 items passed (10:51 to 11:01). A whole release run on a build with the GDS was not repeated.
+

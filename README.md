@@ -140,6 +140,11 @@ Also open, outside sign-off's rows:
   model size, where its liveness pass does not finish. The register bridge's
   model leaves out the register file's quota refusal, which returns with
   the acknowledge like a read's data.
+- Release 1.1 has no single release run with every check: CI's build has
+  no GDS, so drc and lvs of the release run were run again with `--only`
+  on the GDS merged from its final DEF (see Release 1.1).
+- The ECO level's routing, lvs and drc were not run again after r29's stale
+  rows were removed; every other item of those checks passed in r30.
 - The data macros' `wd_in` pins carry no Liberty slew limit, so neither the
   flow nor sign-off checks their slew.
 - The base flow's func hold figure in the route summary comes from a session
@@ -164,9 +169,17 @@ within its quota. The design files of the release are those of commit
 - `suriname_tm`: signed off. r30's `make signoff` from a clean checkout of
   191f659 ends the base's sign-off with `SIGNOFF PASS suriname_tm: 28
   passed` and wrote `runs/signoff.csv`; the scan, reset-X, target and views
-  checks passed in the same run. The release run (`signoff run
-  signoff/suriname_tm.toml --release`) on CI's clean build has not run at
-  this commit.
+  checks passed in the same run. CI's script on a clean checkout of bf28b3c
+  passed every step (10 of 10, 1,492 s) and rebuilt r30's final DEF byte
+  for byte. `signoff run signoff/suriname_tm.toml --release -j 8` on that
+  clean build (10:00 to 10:50 on 2026-12-24) ended `SIGNOFF FAIL
+  suriname_tm: 27 passed; failed: drc, lvs`, the lock and the record check
+  passed: CI's flow writes no GDS, and drc and lvs stopped on the missing
+  `build/flow/final.gds`. The GDS was then merged from that build's final
+  DEF by the flow's own GDS step, and `signoff run --only drc,lvs` on it
+  passed both (lvs 7 of 7, drc 3 of 3 items, 10:51 to 11:01). No single release
+  run holds every check of this release; a release run on a build with the
+  GDS was not repeated.
 - `suriname_tm_eco`: not signed off; every miss stands in `signoff/pending`
   with its figure (`runs/r30_signoff.rst`), and its layout picture is
   `runs/r30_eco_buses.png`. Its hand-off views are built and agree.
